@@ -1,0 +1,206 @@
+=============
+Design review
+=============
+
+The plan of record was reviewed before design work began, against the
+requirements only. Each finding below is a case that the plan failed, worked
+through step by step. The plan and the specification carry the fixes. The last
+column names what covers each case. Results are kept in the README and in
+``runs/``, not here.
+
+The bench runs are named by their ``test`` argument. The bank port-0 assertion
+sits in the energy unit's RTL and is checked in every bench run. The A1
+equivalence run is not yet built.
+
+First reading
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The symbol moves east one lane per cycle. A sum chain that also moved
+       one stage per cycle delivered all lane sums to the energy unit in the
+       same cycle, so eight read-add-writes met on four single-port banks.
+     - serious
+     - Each lane parks its sums in its own chain stage. The chain drains east
+       one sum per cycle once the last lane has loaded, highest bin first.
+     - test=workload; bank port-0 assertion
+   * - DR-2
+     - A pass spans 74 samples, 37 pairs, and each pass restarted from an
+       empty tap window. A block took 64 x 37 = 2,368 cycles against 2,304.
+     - serious
+     - The interpolator holds the window's first four pairs, so a pass reads
+       at most 35 new pairs and passes run back to back.
+     - test=workload (block-cycle figure, limit 2,304)
+   * - DR-3
+     - With a separate pin register after the adder, the energy write was
+       sampled at R+4, the same edge as the bank's next read.
+     - serious
+     - Capture at R+1, the adder loads the bank's write register at R+2 and
+       the write is sampled at R+3. The write latency is never a multiple of
+       four.
+     - bank port-0 assertion; test=workload
+   * - DR-4
+     - At 6 lanes, bin 32 mapped to bank 0 word bin/4 = 8, which a 3-bit
+       field truncated onto bin 0. Bin +16's energy was added to bin -16 in
+       every block.
+     - serious
+     - Bins of 32 and up are masked from the write enables and the running
+       maximum. Block lengths at 6 and 7 lanes are stated.
+     - test=workload with LANES set to 6 and to 7
+   * - DR-5
+     - A single toggle across the crossing shows no edge when it sits at 0.
+       After a core reset alone the core ran on defaults while the ring read
+       enabled. After a ring reset alone the core kept its old values and went
+       on sending words.
+     - serious
+     - The ring side resends the full set after a commit, after its own reset
+       and while the core asks for one. The ring reset reaches the core as a
+       level that holds it disabled. Values apply at a frame start.
+     - test=core_reset; test=ring_reset; test=config
+   * - DR-6
+     - Sets were cleared only after a peak search. A ring reset in mid-frame,
+       a frame start after ten windows, or a thirteenth window (words 480 to
+       519, wrapping onto window 0) left energy that the next frame in that
+       set accumulated onto.
+     - serious
+     - A set is cleared whenever its frame ends for any reason, windows after
+       the twelfth are dropped, and every unexpected mark has a stated
+       outcome.
+     - test=ring_reset; test=marks
+   * - DR-7
+     - An all-zero frame gave a zero denominator, which a restoring divider
+       turns into full scale. A peak at d = +7 took its neighbour from
+       d = -8. A wrapping add broke the premise that energies only grow. An
+       all-erased frame under change A left the maximum unloaded.
+     - serious
+     - Neighbours outside the delay and bin ranges are not used. No write, a
+       zero maximum or a zero denominator gives a word with no estimate. The
+       add saturates.
+     - test=edges
+   * - DR-8
+     - Change B had no tap point. The energy add's carry out was spread over
+       registers a cycle apart and over nets that synthesis may remove.
+     - serious
+     - The carry out is one named net, ``sat_select``, in the energy unit.
+     - A1 equivalence run (not yet built)
+   * - DR-9
+     - Sign-off's utilisation figure counts the macros. The planned layout
+       reads (0.43 + 1.90) / 2.83 = 82% there, and 46% on that figure would
+       need a 5.07 mm2 core.
+     - serious
+     - Utilization is defined on standard cells over the core less the
+       macros and measured by the project's own script.
+     - floorplan check (``runs/``); each routed run's figure once routing
+       exists
+   * - DR-10
+     - Seven of the nine port 1 address pins of the 512 x 32 macro face away
+       from the channel, and port 0 faces the margin, which has no rows. No
+       met4 strap can cross a macro, since the macros obstruct met1 to met4.
+     - serious
+     - Those registers sit in the 60 um gaps, far pins are listed as macro
+       pins with the maximum transition, and only met5 crosses the macros.
+     - placed-timing run; floorplan check; the grid and drop checks once
+       routing exists
+   * - DR-11
+     - A full-adder carry takes 0.37 to 0.88 ns at ss, so ripple adders miss
+       the 11.02 ns cycle in the accumulate loop and the energy add.
+     - serious
+     - Log-depth adders are the baseline. Carry-free signed-digit addition is
+       the fallback for the lane accumulate.
+     - placed-timing run (slow corner)
+   * - DR-12
+     - The window mark's position against the pilots was not defined, and 80
+       samples cover every delay and tap only for an offset of 3 to 6.
+     - minor
+     - The first pilot's on-time sample is sample 4 of the window, which
+       defines delay 0. The taps use samples 1 to 77.
+     - test=workload; test=marks
+   * - DR-13
+     - The channel widths were miscomputed.
+     - minor
+     - At a 0.97 mm core height the channels are 137 um and 175 um wide.
+     - floorplan check
+   * - DR-14
+     - Both macro heights cannot sit flush with the south rows and on the
+       6.9 um grid, since they differ by 19.04 um.
+     - minor
+     - Positions follow the grid, and slivers under 14 um are blocked.
+     - floorplan check
+   * - DR-15
+     - The correction word's stage count contradicted itself (one register
+       per 400 um against three in the latency).
+     - minor
+     - Three stages, since buffered wire costs about 1.2 ns/mm at ss.
+     - placed-timing run; test=workload (latency figure, limit 2,600)
+   * - DR-16
+     - The spare mix had no antenna diodes, and a metal-only change that adds
+       long wires may need one.
+     - minor
+     - Diodes join the spare mix, and ECO edits are made at registers rather
+       than at macro pins.
+     - floorplan check; A1 equivalence run (not yet built)
+
+Second reading
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - After a new Gold code index or an early frame start, the scrambler
+       could not have the first block's values ready, because the x register
+       had to be stepped up to 200,000 times.
+     - serious
+     - A seed register holds the x state at the first pilot symbol, and the y
+       state there is a constant. Both are reloaded for every frame, and a
+       block waits until its 36 values are held.
+     - test=config; test=marks
+   * - SR-2
+     - Clearing an abandoned frame's set raced with read-add-writes still in
+       flight.
+     - serious
+     - The block in progress runs to its end, and every read-add-write lands
+       before the clear. The running maximum restarts only at the next
+       frame's first block.
+     - test=marks; test=ring_reset
+   * - SR-3
+     - A core reset shorter than a ring clock period was missed by the ring
+       side, which left the estimator disabled.
+     - serious
+     - The core holds ``cfg_needed`` from its reset until it has a full set,
+       and the ring side resends while it is high.
+     - test=core_reset
+   * - SR-4
+     - A frame could start with a multi-byte seed half written.
+     - serious
+     - Register writes reach the core only through ``COMMIT`` and the held
+       set.
+     - test=config
+   * - SR-5
+     - The outcome was not defined when a correction word waited at the port
+       while later frames finished.
+     - serious
+     - The word at the port holds, one newer word may wait and is replaced
+       by any newer one, and the peak search never waits.
+     - test=backpressure
+   * - SR-6
+     - After a ring reset the core could start a frame with the old
+       configuration in the few cycles before the defaults arrived.
+     - serious
+     - While the synchronized ring-reset level is high, the enable is forced
+       off in the waiting set and in both frame records.
+     - test=ring_reset
