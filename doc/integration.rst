@@ -1,0 +1,158 @@
+=================
+Integration notes
+=================
+
+Didcot-PTE is delivered as one flat hard block, ``pte``, for the strip between
+the equalizer and the LDPC decoder. It takes the front end's samples and
+returns a correction word at its west edge, and it hangs on the chip's
+register ring at its east edge. Port timing, packets and registers are given
+in the interface specification, and the design in the specification.
+
+Outline and pins
+================
+
+The core is planned at about 2.92 x 0.97 mm with a routing margin of about
+20 um on every side, which gives a die of about 2.96 x 1.01 mm. The first
+synthesis sets these figures again, and they are fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Count
+   * - west
+     - ``clk``, ``rst_n``, ``s_axis_*``, ``corr_*``
+     - 74
+   * - east
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``,
+       ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 40
+   * - north, south
+     - none
+     - 0
+
+The pins sit near the middle of each short edge, where the channel between
+the macro rows meets the edge. Every signal inside the block stays on met1 to
+met4 and met5 carries the block's grid, so the chip routes nothing over the
+block.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Supply
+   * - ``clk``
+     - 88 MHz (11.36 ns) in function and capture, 25 MHz in scan shift
+   * - ``ring_clk``
+     - 25 MHz, the ring's clock, asynchronous to ``clk``
+   * - ``rst_n``
+     - active low, any source, asserted asynchronously
+   * - ``ring_rst_n``
+     - active low, any source, asserted asynchronously
+
+Both resets are released through a synchronizer inside the block, so they
+need no timing at the chip level in functional mode. Each resets only its own
+domain, and the interface specification gives what each reset alone does at
+the ports. Port budgets count from the mean clock arrival at the block's port
+registers. The chip's clock tree should therefore balance each clock pin with
+the insertion delay given in the block's Liberty.
+
+Register ring
+=============
+
+``ring_in_data`` and ``ring_in_valid`` connect to the previous node's outputs
+and ``ring_out_data`` and ``ring_out_valid`` to the next node's inputs. The
+node address is 3 and the node adds one ``ring_clk`` cycle to the ring. While
+the block's ring reset is asserted its ring outputs are 0 and the ring is
+broken at this node, so the ring is best reset as a whole.
+
+After either reset the estimator is disabled. To start it, software writes
+SHIFT, STEP and SEED0 to SEED2 as needed, writes 1 to CTRL and then writes
+COMMIT. The ID register reads 0xD7, and STATUS bit 0 shows that the core is
+out of reset.
+
+Scan
+====
+
+The block has nine scan chains, shifted at 25 MHz on the functional clock
+pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Ports
+     - Clock
+   * - 0 to 7 (core)
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``clk``
+   * - 8 (ring)
+     - ``scan_in[8]``, ``scan_out[8]``
+     - ``ring_clk``
+
+``test_mode`` is held at 1 in capture and shift and at 0 in function.
+``scan_en`` is 1 during shift only, and it also opens every clock gate. With
+``test_mode`` at 1 the reset pins drive the flops directly, so the tester
+controls both resets. Capture runs at speed on ``clk``. A core chain is
+estimated at about 590 flops.
+
+Power
+=====
+
+The block's supply pins are its horizontal met5 straps, which run the full
+length of the block. The chip grid must join them at both ends, on the west
+and east edges. The static IR limit of 3% per rail (54 mV at 1.8 V) is the
+block's own, measured from those strap ends, and the chip's drop up to them
+is not part of it. Each rail carries up to about 50 mA, with 5 mW assumed per
+SRAM macro. This current is an estimate.
+
+Hand-off views
+==============
+
+The Makefile builds these views from the routed database of each revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+   * - GDS
+     - the merged layout
+   * - LEF
+     - outline, pins and obstructions
+   * - Liberty
+     - one per corner: ``ss_100C_1v60``, ``tt_025C_1v80``, ``ff_n40C_1v95``
+   * - netlist
+     - the final gate-level netlist with the macros as instances
+   * - SPEF
+     - extracted parasitics, one per corner
+   * - SDC
+     - one per mode: ``func``, ``capture``, ``shift``
+
+The SRAM macros have typical views only, so every Liberty arc through a macro
+is an estimate at the slow and fast corners.
+
+Revisions
+=========
+
+Two revisions ship, with the same outline, pins and LEF.
+
+* A0 (``pte``) is the base revision.
+* A1 (``pte_a1``) is a metal-only respin of A0. Every placement and every
+  layer through li1 is the same, and only mcon, met1 to met5 and the vias
+  change. It adds change A, which skips the energy of windows that the front
+  end marks as erased (TUSER bit 2), and change B, a sticky overflow flag in
+  STATUS bit 2. A0 ignores the erased mark and reads 0 in that bit.
+
+Both revisions are signed off under the same limits.
+
+Not yet built
+=============
+
+The flow currently reaches placement. Routing, extraction, the hand-off views
+and revision A1 are future work, so every view above and every figure in
+these notes is planned rather than measured.
