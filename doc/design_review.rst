@@ -163,7 +163,8 @@ Second reading
    * - SR-1
      - After a new Gold code index or an early frame start, the scrambler
        could not have the first block's values ready, because the x register
-       had to be stepped up to 200,000 times.
+       had to be stepped n + 1,440 times for Gold code index n, which is over
+       200,000 steps for much of the index range.
      - serious
      - A seed register holds the x state at the first pilot symbol, and the y
        state there is a constant. Both are reloaded for every frame, and a
