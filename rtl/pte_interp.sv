@@ -64,9 +64,11 @@ module pte_interp (
   logic [2:0]            window_group;
   logic                  window_set;
   logic [1:0]            window_rotation;
-  logic [5:0][23:0]      window;
+  logic [2:0][23:0]      window;  // samples 3 to 5 of the tap window
+  logic [5:1][23:0]      window_next;
+  logic [3:0][23:0]      taps;
   logic [1:0][3:0][47:0] held;  // first four pairs of a window, two banks
-  logic [47:0]           pair_a;
+  logic [23:0]           sample_a;
   logic [47:0]           pair_b;
   logic [47:0]           pair_c;
   logic                  window_offset;
@@ -173,20 +175,32 @@ module pte_interp (
 
   // TAP WINDOW
   // A pass at delay index di holds pairs k + di[3] to k + di[3] + 2 for symbol k. It starts on three
-  // held pairs and shifts in one pair per symbol, the held pair 3 first when di[3] is 0.
+  // held pairs and shifts in one pair per symbol, the held pair 3 first when di[3] is 0. Sample 0 of
+  // the window is never a tap, so it is not kept.
   assign window_offset = capture_delay[3];
-  assign pair_a = window_offset ? held[capture_bank][1] : held[capture_bank][0];
+  assign sample_a = window_offset ? held[capture_bank][1][47:24] : held[capture_bank][0][47:24];
   assign pair_b = window_offset ? held[capture_bank][2] : held[capture_bank][1];
   assign pair_c = window_offset ? held[capture_bank][3] : held[capture_bank][2];
 
+  always_comb begin
+    if (capture_symbol == 6'd0) begin
+      window_next = {pair_c, pair_b, sample_a};
+    end else if ((capture_symbol == 6'd1) && !window_offset) begin
+      window_next = {held[capture_bank][3], window};
+    end else begin
+      window_next = {capture_odd, capture_even, window};
+    end
+  end
+
+  // Taps start at window sample 1 for an even floor(d/4) and at sample 2 for an odd one. They are
+  // registered here so that the product stage holds no tap selection.
   always_ff @(posedge gated_clk) begin
     if (capture_valid) begin
-      if (capture_symbol == 6'd0) begin
-        window <= {pair_c, pair_b, pair_a};
-      end else if ((capture_symbol == 6'd1) && !window_offset) begin
-        window <= {held[capture_bank][3], window[5:2]};
+      window <= window_next[5:3];
+      if (capture_delay[2]) begin
+        taps <= window_next[5:2];
       end else begin
-        window <= {capture_odd, capture_even, window[5:2]};
+        taps <= window_next[4:1];
       end
     end
     if (capture_held_valid) begin
@@ -215,16 +229,10 @@ module pte_interp (
   end
 
   // TAP PRODUCTS
-  // Taps start at window sample 1 for an even floor(d/4) and at sample 2 for an odd one.
   always_comb begin
     for (int tap = 0; tap < 4; tap++) begin
-      if (window_delay[2]) begin
-        tap_i[tap] = window[tap + 2][11:0];
-        tap_q[tap] = window[tap + 2][23:12];
-      end else begin
-        tap_i[tap] = window[tap + 1][11:0];
-        tap_q[tap] = window[tap + 1][23:12];
-      end
+      tap_i[tap] = taps[tap][11:0];
+      tap_q[tap] = taps[tap][23:12];
     end
   end
 

@@ -27,6 +27,7 @@ module pte_plscrambler (
   logic [17:0] y;
   logic [71:0] next_values;
   logic [71:0] current_values;
+  logic [127:0] lookup_values;
   logic        z_i;
   logic        z_q;
 
@@ -88,6 +89,8 @@ module pte_plscrambler (
   end
 
   // CURRENT BLOCK
+  assign lookup_values = {56'd0, current_values};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       current_values <= 72'd0;
@@ -96,7 +99,7 @@ module pte_plscrambler (
       if (take) begin
         current_values <= next_values;
       end
-      rotation <= current_values[{symbol_index, 1'b0} +: 2];
+      rotation <= lookup_values[{symbol_index, 1'b0} +: 2];
     end
   end
 

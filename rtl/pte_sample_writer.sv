@@ -44,6 +44,7 @@ module pte_sample_writer (
   logic [6:0] sample_index;
   logic [3:0] windows_done;
   logic [8:0] window_base;
+  logic [8:0] sample_address;  // word of the next sample inside the window
   logic       open_new;
   logic       last_sample;
 
@@ -77,7 +78,7 @@ module pte_sample_writer (
       end else begin
         write_valid = in_window && !ring_in_reset;
         write_odd = sample_index[0];
-        write_address = window_base + 9'(sample_index[6:1]);
+        write_address = sample_address;
       end
     end
   end
@@ -92,6 +93,7 @@ module pte_sample_writer (
       sample_index <= 7'd0;
       windows_done <= 4'd0;
       window_base <= 9'd0;
+      sample_address <= 9'd0;
       frame_opened <= 1'b0;
       frame_opened_buffer <= 1'b0;
     end else begin
@@ -105,6 +107,7 @@ module pte_sample_writer (
           frame_open <= open_new;
           in_window <= open_new;
           sample_index <= 7'd1;
+          sample_address <= 9'd0;
           if (open_new) begin
             frame_buffer <= !frame_buffer;
             windows_done <= 4'd0;
@@ -115,6 +118,7 @@ module pte_sample_writer (
         end else if (window_mark) begin
           in_window <= frame_open;
           sample_index <= 7'd1;
+          sample_address <= window_base;
         end else if (in_window) begin
           if (last_sample) begin
             in_window <= 1'b0;
@@ -125,6 +129,7 @@ module pte_sample_writer (
             end
           end else begin
             sample_index <= sample_index + 7'd1;
+            sample_address <= sample_address + 9'(sample_index[0]);
           end
         end
       end
