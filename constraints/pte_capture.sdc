@@ -1,0 +1,2 @@
+set pte_mode capture
+source [file join [file dirname [info script]] pte.sdc]
