@@ -1,0 +1,126 @@
+include flow/settings.mk
+include tools/tools.mk
+
+BUILD ?= build
+export TMPDIR := /tmp
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan place-global place ci-flow check-floorplan check-floorplan-case picture FORCE
+all: place
+
+# CONTENT STAMPS
+# A stage reruns when the hash of its input files and settings changes, whatever the file dates say.
+# stamp: files, variable names
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(foreach v,$(2),$(v)=$($(v)))'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp: $@ changed"; fi
+endef
+
+KIT_VARS := TECH_LEF CELL_LEF SLOW_LIB MACRO_LEFS MACRO_LIBS DESIGN_TOP
+export DESIGN_TOP TECH_LEF CELL_LEF SLOW_LIB FAST_LIB MACRO_LEFS MACRO_LIBS THREADS SIGNOFF_SDC_DIR
+
+# SYNTHESIS
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
+SYNTH_VARS := $(KIT_VARS) SYNTH_EFFORT SYNTH_DONT_USE RTL_FILES
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl,$(SYNTH_VARS))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
+	@test -n "$(RTL_FILES)" || { echo "synth: no RTL in rtl/"; exit 1; }
+	rm -rf $(SYNTH_DIR)/stages
+	SYNTH_DIR=$(SYNTH_DIR) RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(SDC_FUNC) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" $(call run_synth,$(SYNTH_DIR)/synth.log)
+
+# RUN-TIME MACRO VIEWS
+# The router gets copies of the SRAM views without their 0.04 ns slew limit on address and mask pins,
+# which no cell meets. The SDC holds those pins to its own limit instead.
+LIB_DIR := $(BUILD)/lib
+LAYOUT_MACRO_LIBS := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
+export LAYOUT_MACRO_LIBS
+
+$(LIB_DIR)/%.lib: $(KIT_REF)/sky130_sram_macros/lib/%_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed -e '/max_transition *: *0.04 *;/d' $< > $@
+
+# LAYOUT
+LAYOUT_ENV = STAGE_DIR=$(@D) SYNTH_NETLIST=$(SYNTH_NETLIST) LAYOUT_SDC=$(SDC_FUNC)
+FLOORPLAN_DIR := $(BUILD)/floorplan
+PLACE_DIR := $(BUILD)/place
+FLOORPLAN_VARS := $(KIT_VARS) CORE_UTILIZATION AREA_GROWTH CORE_ASPECT CORE_MARGIN MACRO_SPACING MACRO_HALO_X \
+	MACRO_HALO_Y MACRO_ROW_PITCH MACRO_ROW_OFFSET SLIVER_LIMIT MOUTH_DEPTH TAP_CELL TAP_DISTANCE TIE_CELL \
+	MIN_ROUTING_LAYER MAX_ROUTING_LAYER RAIL_WIDTH STRAP4_WIDTH STRAP4_PITCH STRAP4_OFFSET STRAP5_WIDTH \
+	STRAP5_PITCH STRAP5_OFFSET WEST_PORTS EAST_PORTS PIN_LAYER_H PIN_LAYER_V
+PLACE_VARS := PLACE_DENSITY SCAN_CHAINS SPARE_SHARE SPARE_REACH SPARE_PITCH
+export CORE_UTILIZATION AREA_GROWTH CORE_ASPECT CORE_MARGIN MACRO_SPACING MACRO_HALO_X MACRO_HALO_Y \
+	MACRO_ROW_PITCH MACRO_ROW_OFFSET SLIVER_LIMIT MOUTH_DEPTH TAP_CELL TAP_DISTANCE TIE_CELL MIN_ROUTING_LAYER \
+	MAX_ROUTING_LAYER RAIL_WIDTH STRAP4_WIDTH STRAP4_PITCH STRAP4_OFFSET STRAP5_WIDTH STRAP5_PITCH STRAP5_OFFSET \
+	WEST_PORTS EAST_PORTS PIN_LAYER_H PIN_LAYER_V $(PLACE_VARS)
+
+floorplan: $(FLOORPLAN_DIR)/$(DESIGN_TOP).odb
+
+$(FLOORPLAN_DIR)/inputs.sha: $(SYNTH_NETLIST) $(LAYOUT_MACRO_LIBS) FORCE
+	$(call stamp,$(SYNTH_NETLIST) $(LAYOUT_MACRO_LIBS) $(SDC_FILES) flow/setup.tcl flow/geometry.tcl \
+		flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/pins.tcl,$(FLOORPLAN_VARS))
+
+$(FLOORPLAN_DIR)/$(DESIGN_TOP).odb: $(FLOORPLAN_DIR)/inputs.sha
+	$(LAYOUT_ENV) $(call run_layout,flow/floorplan.tcl,$(FLOORPLAN_DIR)/floorplan.log)
+
+place-global: $(PLACE_DIR)/$(DESIGN_TOP)_global.odb
+
+$(PLACE_DIR)/global.sha: $(FLOORPLAN_DIR)/$(DESIGN_TOP).odb FORCE
+	$(call stamp,$(FLOORPLAN_DIR)/$(DESIGN_TOP).odb flow/setup.tcl flow/geometry.tcl flow/place_global.tcl \
+		flow/spares.tcl flow/scan_stitch.tcl flow/checks.tcl,$(PLACE_VARS))
+
+$(PLACE_DIR)/$(DESIGN_TOP)_global.odb: $(PLACE_DIR)/global.sha
+	$(LAYOUT_ENV) FLOORPLAN_DB=$(FLOORPLAN_DIR)/$(DESIGN_TOP).odb \
+	$(call run_layout,flow/place_global.tcl,$(PLACE_DIR)/place_global.log)
+
+place: $(PLACE_DIR)/$(DESIGN_TOP)_placed.odb $(PLACE_DIR)/timing_func.rpt $(PLACE_DIR)/timing_capture.rpt \
+	$(PLACE_DIR)/timing_shift.rpt
+
+$(PLACE_DIR)/detail.sha: $(PLACE_DIR)/$(DESIGN_TOP)_global.odb FORCE
+	$(call stamp,$(PLACE_DIR)/$(DESIGN_TOP)_global.odb flow/setup.tcl flow/place_detail.tcl,$(PLACE_VARS))
+
+$(PLACE_DIR)/$(DESIGN_TOP)_placed.odb: $(PLACE_DIR)/detail.sha
+	$(LAYOUT_ENV) GLOBAL_DB=$(PLACE_DIR)/$(DESIGN_TOP)_global.odb \
+	$(call run_layout,flow/place_detail.tcl,$(PLACE_DIR)/place_detail.log)
+
+$(PLACE_DIR)/timing_%.rpt: $(PLACE_DIR)/$(DESIGN_TOP)_placed.odb flow/report_timing.tcl $(SDC_FILES)
+	STAGE_DIR=$(@D) LAYOUT_SDC=constraints/$(DESIGN_TOP)_$*.sdc TIMING_MODE=$* PLACED_DB=$< \
+	$(call run_layout,flow/report_timing.tcl,$(PLACE_DIR)/timing_$*.log)
+
+ci-flow: place-global
+
+# FLOORPLAN CHECK
+# Before the clock tree the check allows for the tree and hold buffers still to come. The case in
+# tests/cases breaks the floorplan on purpose, and the check must find every fault that it plants.
+CHECK_ENV = STAGE_DIR=$(PLACE_DIR) PLACED_DB=$< LAYOUT_SDC=$(SDC_FUNC) CHECK_GROWTH=$(TREE_GROWTH)
+
+check-floorplan: $(PLACE_DIR)/$(DESIGN_TOP)_global.odb
+	$(CHECK_ENV) $(call run_layout,scripts/check_floorplan.tcl,$(PLACE_DIR)/check_floorplan.log) || \
+		{ grep "^check_floorplan" $(PLACE_DIR)/check_floorplan.log; exit 1; }
+	@grep "^check_floorplan" $(PLACE_DIR)/check_floorplan.log
+
+check-floorplan-case: $(PLACE_DIR)/$(DESIGN_TOP)_global.odb
+	-$(CHECK_ENV) CHECK_CASE=tests/cases/floorplan_faults.tcl \
+		$(call run_layout,scripts/check_floorplan.tcl,$(PLACE_DIR)/check_floorplan_case.log)
+	@grep "^check_floorplan" $(PLACE_DIR)/check_floorplan_case.log
+	@for fault in "not met1 to met4" "oriented R0, not MX" "is on the north or south edge" "does not reach scan_out" "soft blockages"; do \
+		grep -q "FAIL.*$$fault" $(PLACE_DIR)/check_floorplan_case.log || { echo "check-floorplan-case: missed '$$fault'"; exit 1; }; \
+	done
+	@! grep -q "^check_floorplan: pass" $(PLACE_DIR)/check_floorplan_case.log
+	@echo "check-floorplan-case: every planted fault was found"
+
+# PICTURE
+picture: runs/$(DESIGN_TOP)_place.png
+
+runs/$(DESIGN_TOP)_place.png: $(PLACE_DIR)/$(DESIGN_TOP)_placed.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACE_DIR)/$(DESIGN_TOP)_placed.def PICTURE=$@ \
+		openroad -exit -no_init flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1
+
+FORCE:

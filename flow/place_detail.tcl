@@ -1,0 +1,18 @@
+set design_start $env(GLOBAL_DB)
+source [file join [file dirname [info script]] setup.tcl]
+
+# ELECTRICAL REPAIR
+# Scan enable and the test mode pin are under case analysis, so their nets are buffered explicitly.
+estimate_parasitics -placement
+repair_design -case_ports
+
+# LEGALIZATION
+set_placement_padding -masters $env(TIE_CELL) -left 1 -right 1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $env(STAGE_DIR)/$env(DESIGN_TOP)_placed.odb
+write_def $env(STAGE_DIR)/$env(DESIGN_TOP)_placed.def
+report_design_area
+source [file join [file dirname [info script]] checks.tcl]

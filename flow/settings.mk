@@ -1,0 +1,68 @@
+# DESIGN
+DESIGN_TOP := pte
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+SDC_FUNC := constraints/pte_func.sdc
+SDC_CAPTURE := constraints/pte_capture.sdc
+SDC_SHIFT := constraints/pte_shift.sdc
+SDC_FILES := $(SDC_FUNC) $(SDC_CAPTURE) $(SDC_SHIFT) constraints/pte.sdc
+SIGNOFF_SDC_DIR := /opt/signoff
+
+# KIT
+PDK_ROOT ?= /opt/pdk
+KIT_REF := $(PDK_ROOT)/sky130A/libs.ref
+TECH_LEF := $(KIT_REF)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+CELL_LEF := $(KIT_REF)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+SLOW_LIB := $(KIT_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+FAST_LIB := $(KIT_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+MACROS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+MACRO_LEFS := $(foreach m,$(MACROS),$(KIT_REF)/sky130_sram_macros/lef/$(m).lef)
+MACRO_LIBS := $(foreach m,$(MACROS),$(KIT_REF)/sky130_sram_macros/lib/$(m)_TT_1p8V_25C.lib)
+THREADS := 8
+
+# SYNTHESIS
+SYNTH_EFFORT := medium
+SYNTH_DONT_USE := *lpflow* *probe* *__sdf* *__sedf* *__edf* *__dlx* *__dlrt* *__dlrb* *__einv* *__ebuf*
+
+# FLOORPLAN
+# Standard-cell area over the core less the macros, at the end of the flow.
+CORE_UTILIZATION := 46
+# Repair buffers, spares, clock tree and hold buffers still to come on top of the scan netlist and taps.
+AREA_GROWTH := 1.14
+# The share of that growth still to come after placement: clock tree and hold buffers.
+TREE_GROWTH := 1.03
+CORE_ASPECT := 3.0
+CORE_MARGIN := 20
+MACRO_SPACING := 60
+MACRO_HALO_X := 6
+MACRO_HALO_Y := 4
+MACRO_ROW_PITCH := 6.9
+MACRO_ROW_OFFSET := 0.8
+SLIVER_LIMIT := 14
+MOUTH_DEPTH := 20
+TAP_CELL := sky130_fd_sc_hd__tapvpwrvgnd_1
+TAP_DISTANCE := 14
+TIE_CELL := sky130_fd_sc_hd__conb_1
+MIN_ROUTING_LAYER := met1
+MAX_ROUTING_LAYER := met4
+
+# POWER GRID
+RAIL_WIDTH := 0.48
+STRAP4_WIDTH := 1.6
+STRAP4_PITCH := 27.14
+STRAP4_OFFSET := 13.57
+STRAP5_WIDTH := 1.6
+STRAP5_PITCH := 27.2
+STRAP5_OFFSET := 13.6
+
+# PINS
+WEST_PORTS := clk rst_n s_axis_* corr_*
+EAST_PORTS := ring_* test_mode scan_en scan_in* scan_out*
+PIN_LAYER_H := met3
+PIN_LAYER_V := met2
+
+# PLACEMENT
+PLACE_DENSITY := 0.60
+SCAN_CHAINS := 8
+SPARE_SHARE := 2
+SPARE_REACH := 80
+SPARE_PITCH := 100

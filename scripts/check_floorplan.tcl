@@ -1,0 +1,250 @@
+set design_start $env(PLACED_DB)
+source [file join [file dirname [info script]] .. flow setup.tcl]
+source [file join [file dirname [info script]] .. flow geometry.tcl]
+source [file join [file dirname [info script]] .. flow netlist.tcl]
+if {[info exists env(CHECK_CASE)] && $env(CHECK_CASE) ne ""} {
+    source $env(CHECK_CASE)
+}
+
+set faults 0
+proc fault {message} {
+    puts "check_floorplan: FAIL $message"
+    incr ::faults
+}
+
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set core_box [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+
+# ROUTING LAYERS
+if {$env(MIN_ROUTING_LAYER) ne "met1" || $env(MAX_ROUTING_LAYER) ne "met4"} {
+    fault "signal layers are $env(MIN_ROUTING_LAYER) to $env(MAX_ROUTING_LAYER), not met1 to met4"
+}
+foreach port [$block getBTerms] {
+    if {[$port getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach pin [$port getBPins] {
+        foreach box [$pin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            if {$layer ni {met1 met2 met3 met4}} {
+                fault "port [$port getName] has a pin on $layer"
+            }
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+    }
+    foreach port [$net getBTerms] {
+        foreach pin [$port getBPins] {
+            foreach box [$pin getBoxes] {
+                if {[[$box getTechLayer] getName] ne "met5"} {
+                    fault "supply pin of [$net getName] is on [[$box getTechLayer] getName], not met5"
+                }
+            }
+        }
+    }
+}
+
+# UTILIZATION
+# Standard cells (logic, buffers, taps, spares) over the core less the macro footprints. Before the
+# clock tree the area is scaled by the growth that the floorplan allowed for.
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        lappend macros $inst
+    } elseif {![$master isFiller]} {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set free_area [expr {[um [$core dx]] * [um [$core dy]] - $macro_area}]
+set utilization [expr {100.0 * $cell_area / $free_area}]
+set growth $env(CHECK_GROWTH)
+set projected [expr {$utilization * $growth}]
+puts [format "check_floorplan: utilization %.1f%% now, %.1f%% with growth %.2f, target %s%% +-3" \
+    $utilization $projected $growth $env(CORE_UTILIZATION)]
+if {abs($projected - 46.0) > 3.0 || abs($env(CORE_UTILIZATION) - 46.0) > 0.01} {
+    fault [format "utilization %.1f%% is not 46%% +-3" $projected]
+}
+set aspect [expr {double([$core dx]) / [$core dy]}]
+if {$aspect < 2.7 || $aspect > 3.3} {
+    fault [format "core aspect %.2f is not about 3:1" $aspect]
+}
+
+# MACROS
+# Sample RAMs face port 1 (dout1) and energy RAMs port 0 (dout0) to the channel between the rows.
+set middle [expr {([um [$core yMin]] + [um [$core yMax]]) / 2.0}]
+array set expected {
+    u_sample_ram_e0 {north MX dout1} u_sample_ram_e1 {north MX dout1}
+    u_sample_ram_o0 {south R0 dout1} u_sample_ram_o1 {south R0 dout1}
+    u_energy_ram_0 {north R0 dout0} u_energy_ram_1 {north R0 dout0}
+    u_energy_ram_2 {south MX dout0} u_energy_ram_3 {south MX dout0}
+}
+set found {}
+foreach inst $macros {
+    if {![regexp {^(u_(sample|energy)_ram_\w+?)\W} [$inst getName] -> unit]} {
+        fault "macro [$inst getName] is not one of the RAMs"
+        continue
+    }
+    lappend found $unit
+    lassign $expected($unit) row orient port
+    set box [$inst getBBox]
+    set lx [um [$box xMin]]
+    set ly [um [$box yMin]]
+    set ux [um [$box xMax]]
+    set uy [um [$box yMax]]
+    set side [expr {($ly + $uy) / 2.0 > $middle ? "north" : "south"}]
+    if {$side ne $row} {
+        fault "$unit is in the $side row, not the $row row"
+    }
+    if {[$inst getOrient] ne $orient} {
+        fault "$unit is oriented [$inst getOrient], not $orient"
+    }
+    set pin_y {}
+    foreach iterm [$inst getITerms] {
+        if {[string match "$port*" [[$iterm getMTerm] getName]]} {
+            lappend pin_y [um [lindex [$iterm getAvgXY] 2]]
+        }
+    }
+    set toward_channel [expr {$row eq "north" ? [tcl::mathfunc::max {*}$pin_y] < $ly + 5 : [tcl::mathfunc::min {*}$pin_y] > $uy - 5}]
+    if {!$toward_channel} {
+        fault "$unit does not face $port to the channel"
+    }
+    if {abs([rule_error $uy]) > 0.3} {
+        fault [format "$unit top edge %.3f is off the %s um rule" $uy $env(MACRO_ROW_PITCH)]
+    }
+    set gap [expr {$row eq "north" ? [um [$core yMax]] - $uy : $ly - [um [$core yMin]]}]
+    if {$gap > $env(SLIVER_LIMIT)} {
+        fault [format "$unit is %.2f um from the core edge" $gap]
+    }
+    if {$gap > 0.01} {
+        set covered 0
+        foreach blockage [$block getBlockages] {
+            set area [$blockage getBBox]
+            if {![$blockage isSoft] && [um [$area xMin]] <= $lx && [um [$area xMax]] >= $ux &&
+                [um [$area yMin]] <= ($row eq "north" ? $uy : [um [$core yMin]]) + 0.01 &&
+                [um [$area yMax]] >= ($row eq "north" ? [um [$core yMax]] : $ly) - 0.01} {
+                set covered 1
+            }
+        }
+        if {!$covered} {
+            fault [format "the %.2f um sliver beside $unit is not blocked" $gap]
+        }
+    }
+
+    # Keep-out: no placement row within the halo
+    foreach placement_row [$block getRows] {
+        set row_box [$placement_row getBBox]
+        if {[um [$row_box xMax]] > $lx - $env(MACRO_HALO_X) + 0.01 && [um [$row_box xMin]] < $ux + $env(MACRO_HALO_X) - 0.01 &&
+            [um [$row_box yMax]] > $ly - $env(MACRO_HALO_Y) + 0.01 && [um [$row_box yMin]] < $uy + $env(MACRO_HALO_Y) - 0.01} {
+            fault "row [$placement_row getName] enters the halo of $unit"
+            break
+        }
+    }
+}
+if {[llength $found] != 8} {
+    fault "[llength $found] RAMs found, not 8"
+}
+set soft 0
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+        incr soft
+    }
+}
+if {$soft < 6} {
+    fault "$soft soft blockages at the channel mouths, fewer than 6"
+}
+
+# PIN SIDES
+set die_lx [$die xMin]
+set die_ux [$die xMax]
+foreach {side patterns} [list west $env(WEST_PORTS) east $env(EAST_PORTS)] {
+    foreach pattern $patterns {
+        foreach port [$block getBTerms] {
+            if {![string match $pattern [$port getName]]} {
+                continue
+            }
+            set box [$port getBBox]
+            set edge [expr {[$box xMin] == $die_lx ? "west" : ([$box xMax] == $die_ux ? "east" : "north or south")}]
+            if {$edge ne $side} {
+                fault "port [$port getName] is on the $edge edge, not the $side edge"
+            }
+        }
+    }
+}
+
+# SCAN CHAINS
+set chained 0
+for {set index 0} {$index <= $env(SCAN_CHAINS)} {incr index} {
+    set port [$block findBTerm "scan_in\[$index\]"]
+    set net [$port getNet]
+    set clocks {}
+    set length 0
+    set last ""
+    while {$net ne "NULL" && $length < 100000} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SCD"} {
+                set next [$iterm getInst]
+                break
+            }
+        }
+        if {$next eq ""} {
+            break
+        }
+        lappend clocks [clock_root $next]
+        set last $next
+        incr length
+        set net [[$next findITerm Q] getNet]
+    }
+    set clocks [lsort -unique $clocks]
+    set expected_clock [expr {$index < $env(SCAN_CHAINS) ? "clk" : "ring_clk"}]
+    if {$length == 0} {
+        fault "chain $index is empty"
+    } elseif {$clocks ne [list $expected_clock]} {
+        fault "chain $index is clocked by {$clocks}, not $expected_clock alone"
+    }
+    if {$last ne "" && [regexp {(^|\W)(u_sync_\w+|u_\w*reset_sync)\W} [$last getName]]} {
+        fault "chain $index ends on [$last getName]"
+    }
+    set reaches_port 0
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            set driven [[$iterm getInst] findITerm X]
+            if {[$iterm isInputSignal] && $driven ne "NULL" && [$driven getNet] ne "NULL"} {
+                foreach out_port [[$driven getNet] getBTerms] {
+                    if {[$out_port getName] eq "scan_out\[$index\]"} {
+                        set reaches_port 1
+                    }
+                }
+            }
+        }
+    }
+    if {!$reaches_port} {
+        fault "chain $index does not reach scan_out\[$index\]"
+    }
+    incr chained $length
+    puts "check_floorplan: chain $index, $length flops on {$clocks}"
+}
+set flops 0
+foreach inst [$block getInsts] {
+    if {[is_scan_flop $inst]} {
+        incr flops
+    }
+}
+if {$chained != $flops} {
+    fault "$chained of $flops scan flops are on the chains"
+}
+
+if {$faults > 0} {
+    puts "check_floorplan: $faults faults"
+    exit 1
+}
+puts "check_floorplan: pass"
