@@ -22,8 +22,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # MODE
-# Test mode bypasses both reset synchronizers and scan enable selects the chains, so each mode
-# fixes the two pins to the values that the tester holds in that mode.
 if {$pte_mode eq "func"} {
     set test_mode_value 0
     set scan_en_value 0
@@ -34,6 +32,8 @@ if {$pte_mode eq "func"} {
     set test_mode_value 1
     set scan_en_value 1
 }
+# Test mode bypasses both reset synchronizers and scan enable selects the chains, so each mode holds
+# the two pins at the values that the tester applies in it. Test mode has no timed path as a result.
 set_case_analysis $test_mode_value [get_ports test_mode]
 set_case_analysis $scan_en_value [get_ports scan_en]
 
@@ -65,10 +65,12 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 set core_inputs [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tvalid corr_ready}]
 set core_outputs [get_ports {s_axis_tready corr_data[*] corr_valid}]
-set_input_delay {*}$core_outside -max 4.5 $core_inputs
-set_input_delay {*}$core_outside -min 0.0 $core_inputs
-set_output_delay {*}$core_outside -max 5.0 $core_outputs
-set_output_delay {*}$core_outside -min 0.0 $core_outputs
+if {$pte_mode ne "shift"} {
+    set_input_delay {*}$core_outside -max 4.5 $core_inputs
+    set_input_delay {*}$core_outside -min 0.0 $core_inputs
+    set_output_delay {*}$core_outside -max 5.0 $core_outputs
+    set_output_delay {*}$core_outside -min 0.0 $core_outputs
+}
 
 # REGISTER RING
 set ring_outside [at_mean_arrival ring_clk]
@@ -85,10 +87,6 @@ set_output_delay {*}$ring_outside -min 0.0 $ring_outputs
 set_max_delay 11.36 -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
-# The tester holds test mode for the whole test, so it is bounded like a reset and has no hold check.
-set_max_delay 11.36 -from [get_ports test_mode]
-set_false_path -hold -from [get_ports test_mode]
-
 # CROSSINGS
 # The two clocks are asynchronous. Register values cross as held data behind a request and acknowledge
 # handshake, and status through two-flop synchronizers, so every crossing is bounded by one core period.
@@ -98,22 +96,31 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # SCAN
-# Chains 0 to 7 shift on clk and chain 8 on ring_clk. Outside shift the ports keep the core budgets,
-# so that the chain ends stay timed in every mode.
+# Chains 0 to 7 shift on clk and chain 8 on ring_clk.
 if {$pte_mode eq "shift"} {
-    set scan_input_budget 20.0
-    set scan_output_budget 20.0
-} else {
-    set scan_input_budget 4.5
-    set scan_output_budget 5.0
+    set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+    set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+    set_input_delay {*}$core_outside -max 20.0 $core_scan_inputs
+    set_input_delay {*}$core_outside -min 0.0 $core_scan_inputs
+    set_output_delay {*}$core_outside -max 20.0 $core_scan_outputs
+    set_output_delay {*}$core_outside -min 0.0 $core_scan_outputs
+    set_input_delay {*}$ring_outside -max 20.0 [get_ports {scan_in[8]}]
+    set_input_delay {*}$ring_outside -min 0.0 [get_ports {scan_in[8]}]
+    set_output_delay {*}$ring_outside -max 20.0 [get_ports {scan_out[8]}]
+    set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[8]}]
 }
-set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay {*}$core_outside -max $scan_input_budget $core_scan_inputs
-set_input_delay {*}$core_outside -min 0.0 $core_scan_inputs
-set_output_delay {*}$core_outside -max $scan_output_budget $core_scan_outputs
-set_output_delay {*}$core_outside -min 0.0 $core_scan_outputs
-set_input_delay {*}$ring_outside -max 20.0 [get_ports {scan_in[8]}]
-set_input_delay {*}$ring_outside -min 0.0 [get_ports {scan_in[8]}]
-set_output_delay {*}$ring_outside -max 20.0 [get_ports {scan_out[8]}]
-set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[8]}]
+
+# IDLE PORTS
+if {$pte_mode eq "shift"} {
+    set idle_inputs $core_inputs
+    set idle_outputs $core_outputs
+} else {
+    set idle_inputs [get_ports {scan_in[*]}]
+    set idle_outputs [get_ports {scan_out[*]}]
+}
+# The sample and correction word ports carry no traffic in shift, and the scan ports none outside it.
+# Their paths are still bounded by one core period, with no hold check, as for the asynchronous inputs.
+set_max_delay 11.36 -from $idle_inputs
+set_false_path -hold -from $idle_inputs
+set_max_delay 11.36 -to $idle_outputs
+set_false_path -hold -to $idle_outputs
