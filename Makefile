@@ -73,7 +73,7 @@ $(FLOORPLAN_DIR)/$(DESIGN_TOP).odb: $(FLOORPLAN_DIR)/inputs.sha
 place-global: $(PLACE_DIR)/$(DESIGN_TOP)_global.odb
 
 $(PLACE_DIR)/global.sha: $(FLOORPLAN_DIR)/$(DESIGN_TOP).odb FORCE
-	$(call stamp,$(FLOORPLAN_DIR)/$(DESIGN_TOP).odb flow/setup.tcl flow/geometry.tcl flow/place_global.tcl \
+	$(call stamp,$(FLOORPLAN_DIR)/$(DESIGN_TOP).odb $(SDC_FILES) flow/setup.tcl flow/geometry.tcl flow/place_global.tcl \
 		flow/spares.tcl flow/scan_stitch.tcl flow/checks.tcl,$(PLACE_VARS))
 
 $(PLACE_DIR)/$(DESIGN_TOP)_global.odb: $(PLACE_DIR)/global.sha
@@ -84,7 +84,7 @@ place: $(PLACE_DIR)/$(DESIGN_TOP)_placed.odb $(PLACE_DIR)/timing_func.rpt $(PLAC
 	$(PLACE_DIR)/timing_shift.rpt
 
 $(PLACE_DIR)/detail.sha: $(PLACE_DIR)/$(DESIGN_TOP)_global.odb FORCE
-	$(call stamp,$(PLACE_DIR)/$(DESIGN_TOP)_global.odb flow/setup.tcl flow/place_detail.tcl,$(PLACE_VARS))
+	$(call stamp,$(PLACE_DIR)/$(DESIGN_TOP)_global.odb $(SDC_FILES) flow/setup.tcl flow/place_detail.tcl,$(PLACE_VARS))
 
 $(PLACE_DIR)/$(DESIGN_TOP)_placed.odb: $(PLACE_DIR)/detail.sha
 	$(LAYOUT_ENV) GLOBAL_DB=$(PLACE_DIR)/$(DESIGN_TOP)_global.odb \
