@@ -96,31 +96,32 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # SCAN
-# Chains 0 to 7 shift on clk and chain 8 on ring_clk.
+# Chains 0 to 7 shift on clk and chain 8 on ring_clk. Outside shift the core chain ports keep the
+# budgets of the sample interface, so that the chain ends stay timed in every mode.
 if {$pte_mode eq "shift"} {
-    set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-    set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-    set_input_delay {*}$core_outside -max 20.0 $core_scan_inputs
-    set_input_delay {*}$core_outside -min 0.0 $core_scan_inputs
-    set_output_delay {*}$core_outside -max 20.0 $core_scan_outputs
-    set_output_delay {*}$core_outside -min 0.0 $core_scan_outputs
-    set_input_delay {*}$ring_outside -max 20.0 [get_ports {scan_in[8]}]
-    set_input_delay {*}$ring_outside -min 0.0 [get_ports {scan_in[8]}]
-    set_output_delay {*}$ring_outside -max 20.0 [get_ports {scan_out[8]}]
-    set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[8]}]
+    set scan_input_budget 20.0
+    set scan_output_budget 20.0
+} else {
+    set scan_input_budget 4.5
+    set scan_output_budget 5.0
 }
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$core_outside -max $scan_input_budget $core_scan_inputs
+set_input_delay {*}$core_outside -min 0.0 $core_scan_inputs
+set_output_delay {*}$core_outside -max $scan_output_budget $core_scan_outputs
+set_output_delay {*}$core_outside -min 0.0 $core_scan_outputs
+set_input_delay {*}$ring_outside -max 20.0 [get_ports {scan_in[8]}]
+set_input_delay {*}$ring_outside -min 0.0 [get_ports {scan_in[8]}]
+set_output_delay {*}$ring_outside -max 20.0 [get_ports {scan_out[8]}]
+set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[8]}]
 
 # IDLE PORTS
+# The sample and correction word ports carry no traffic in shift. Their paths are still bounded by one
+# core period, with no hold check, as for the asynchronous inputs.
 if {$pte_mode eq "shift"} {
-    set idle_inputs $core_inputs
-    set idle_outputs $core_outputs
-} else {
-    set idle_inputs [get_ports {scan_in[*]}]
-    set idle_outputs [get_ports {scan_out[*]}]
+    set_max_delay 11.36 -from $core_inputs
+    set_false_path -hold -from $core_inputs
+    set_max_delay 11.36 -to $core_outputs
+    set_false_path -hold -to $core_outputs
 }
-# The sample and correction word ports carry no traffic in shift, and the scan ports none outside it.
-# Their paths are still bounded by one core period, with no hold check, as for the asynchronous inputs.
-set_max_delay 11.36 -from $idle_inputs
-set_false_path -hold -from $idle_inputs
-set_max_delay 11.36 -to $idle_outputs
-set_false_path -hold -to $idle_outputs
