@@ -6,6 +6,11 @@ source [file join [file dirname [info script]] setup.tcl]
 estimate_parasitics -placement
 repair_design -case_ports
 
+# SETUP REPAIR
+# Wires at global routing cost about 0.15 ns against the placement estimate, so the repair keeps that
+# much in hand before the clock tree.
+repair_timing -setup -setup_margin $env(PLACE_SETUP_MARGIN)
+
 # LEGALIZATION
 set_placement_padding -masters $env(TIE_CELL) -left 1 -right 1
 detailed_placement

@@ -14,7 +14,7 @@ puts $report "hold_tns_ns [format %.3f [total_negative_slack -min]]"
 
 # WORST PATHS BY UNIT
 # Each endpoint is charged to the top-level unit that holds it, lanes counted together.
-set ends [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 1.0]
+set ends [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1]
 array set unit_worst {}
 array set unit_failing {}
 foreach end $ends {
