@@ -5,7 +5,7 @@ BUILD ?= build
 export TMPDIR := /tmp
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place-global place ci-flow check-floorplan check-floorplan-case picture FORCE
+.PHONY: all synth floorplan place-global place ci-flow ci-equivalence check-floorplan check-floorplan-case picture FORCE
 all: place
 
 # CONTENT STAMPS
@@ -95,6 +95,14 @@ $(PLACE_DIR)/timing_%.rpt: $(PLACE_DIR)/$(DESIGN_TOP)_placed.odb flow/report_tim
 	$(call run_layout,flow/report_timing.tcl,$(PLACE_DIR)/timing_$*.log)
 
 ci-flow: place-global
+
+# EQUIVALENCE
+# The last netlist of the CI flow, placed and stitched, against the RTL.
+comma := ,
+EQUIV_DIR = $(realpath $(BUILD))/equiv
+
+ci-equivalence: $(PLACE_DIR)/$(DESIGN_TOP)_global.odb
+	$(call run_equivalence,$(realpath $<),$(realpath $(SYNTH_DIR)),$(EQUIV_DIR))
 
 # FLOORPLAN CHECK
 # Before the clock tree the check allows for the tree and hold buffers still to come. The case in
