@@ -5,8 +5,11 @@ BUILD ?= build
 export TMPDIR := /tmp
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place-global place ci-flow ci-equivalence check-floorplan check-floorplan-case picture FORCE
+.PHONY: all ci synth floorplan place-global place ci-flow ci-equivalence check-floorplan check-floorplan-case picture FORCE
 all: place
+
+ci:
+	scripts/ci.sh
 
 # CONTENT STAMPS
 # A stage reruns when the hash of its input files and settings changes, whatever the file dates say.
