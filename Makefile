@@ -5,7 +5,7 @@ BUILD ?= build
 export TMPDIR := /tmp
 
 .DELETE_ON_ERROR:
-.PHONY: all ci synth floorplan place-global place ci-flow ci-equivalence check-floorplan check-floorplan-case picture FORCE
+.PHONY: all ci synth floorplan place-global place ci-flow ci-equivalence check-floorplan check-placed check-floorplan-case picture FORCE
 all: place
 
 ci:
@@ -116,6 +116,11 @@ check-floorplan: $(PLACE_DIR)/$(DESIGN_TOP)_global.odb
 	$(CHECK_ENV) $(call run_layout,scripts/check_floorplan.tcl,$(PLACE_DIR)/check_floorplan.log) || \
 		{ grep "^check_floorplan" $(PLACE_DIR)/check_floorplan.log; exit 1; }
 	@grep "^check_floorplan" $(PLACE_DIR)/check_floorplan.log
+
+check-placed: $(PLACE_DIR)/$(DESIGN_TOP)_placed.odb
+	$(CHECK_ENV) $(call run_layout,scripts/check_floorplan.tcl,$(PLACE_DIR)/check_placed.log) || \
+		{ grep "^check_floorplan" $(PLACE_DIR)/check_placed.log; exit 1; }
+	@grep "^check_floorplan" $(PLACE_DIR)/check_placed.log
 
 check-floorplan-case: $(PLACE_DIR)/$(DESIGN_TOP)_global.odb
 	-$(CHECK_ENV) CHECK_CASE=tests/cases/floorplan_faults.tcl \

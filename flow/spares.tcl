@@ -68,7 +68,7 @@ foreach cell $cells {
             }
             foreach site $site_buckets($key) {
                 lassign $site sx sy
-                if {hypot($sx - $x, $sy - $y) < $reach - 10} {
+                if {hypot($sx - $x, $sy - $y) < $reach - 15} {
                     set covered 1
                     break
                 }
@@ -120,8 +120,12 @@ proc nearest_distance {x y points} {
     return $best
 }
 
-proc place_spare {inst x y} {
-    $inst setLocation [dbu [expr {$x - [um [[$inst getMaster] getWidth]] / 2.0}]] [dbu $y]
+# Cluster members stack in two columns beside the site, so a cluster spans about 20 um.
+proc place_spare {inst x y slot} {
+    set column [expr {$slot % 2 ? 1 : -1}]
+    set x [expr {$x + $column * 6.0 - [um [[$inst getMaster] getWidth]] / 2.0}]
+    set y [expr {$y + ($slot / 2) * 2.72}]
+    $inst setLocation [dbu $x] [dbu $y]
     $inst setPlacementStatus PLACED
 }
 
@@ -137,26 +141,26 @@ set index 0
 foreach site $sites {
     lassign $site x y
     set tie [odb::dbInst_create $block [[ord::get_db] findMaster $env(TIE_CELL)] spare_${index}_tie]
-    place_spare $tie $x $y
+    place_spare $tie $x $y 0
     lappend spare_logic $tie
     set low [odb::dbNet_create $block spare_${index}_low]
     set high [odb::dbNet_create $block spare_${index}_high]
     [$tie findITerm LO] connect $low
     [$tie findITerm HI] connect $high
-    set offset 0
+    set slot 1
     set kinds [concat $spare_gates $spare_diode]
     for {set extra 0} {$extra < $extra_gates / [llength $sites] + ($index < $extra_gates % [llength $sites])} {incr extra} {
         lappend kinds [lindex $spare_gates [expr {($index + $extra) % [llength $spare_gates]}]]
     }
     foreach kind $kinds {
-        set gate [odb::dbInst_create $block [[ord::get_db] findMaster $kind] spare_${index}_[regsub {^sky130_fd_sc_hd__} $kind {}]_$offset]
+        set gate [odb::dbInst_create $block [[ord::get_db] findMaster $kind] spare_${index}_[regsub {^sky130_fd_sc_hd__} $kind {}]_$slot]
         foreach iterm [$gate getITerms] {
             if {[$iterm isInputSignal]} {
                 $iterm connect $low
             }
         }
-        set offset [expr {$offset + 4}]
-        place_spare $gate [expr {$x + $offset}] $y
+        place_spare $gate $x $y $slot
+        incr slot
         lappend spare_logic $gate
         incr spare_count
     }
@@ -170,7 +174,7 @@ foreach site $sites {
     [$flop findITerm D] connect $low
     [$flop findITerm RESET_B] connect $high
     [$flop findITerm SCE] connect $scan_enable
-    place_spare $flop [expr {$x + $offset + 12}] $y
+    place_spare $flop $x $y $slot
     incr spare_count
     incr spare_flops
     incr index

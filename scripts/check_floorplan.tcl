@@ -181,28 +181,56 @@ foreach {side patterns} [list west $env(WEST_PORTS) east $env(EAST_PORTS)] {
 }
 
 # SCAN CHAINS
+# Chains are followed from scan_in to scan_out through the buffers that repair puts on the links.
+proc scan_sinks {net} {
+    set sinks {}
+    set ports {}
+    set nets [list $net]
+    for {set depth 0} {$depth < 64 && [llength $nets] > 0} {incr depth} {
+        set next_nets {}
+        foreach each $nets {
+            foreach port [$each getBTerms] {
+                lappend ports [$port getName]
+            }
+            foreach iterm [$each getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {[[$iterm getMTerm] getName] eq "SCD"} {
+                    lappend sinks $inst
+                } elseif {[regexp {__(buf|clkbuf|dlygate|dlymetal)} [[$inst getMaster] getName]]} {
+                    set output [$inst findITerm X]
+                    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                        lappend next_nets [$output getNet]
+                    }
+                }
+            }
+        }
+        set nets $next_nets
+    }
+    list $sinks $ports
+}
+
 set chained 0
 for {set index 0} {$index <= $env(SCAN_CHAINS)} {incr index} {
-    set port [$block findBTerm "scan_in\[$index\]"]
-    set net [$port getNet]
+    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
     set clocks {}
     set length 0
     set last ""
+    set ports {}
     while {$net ne "NULL" && $length < 100000} {
-        set next ""
-        foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getName] eq "SCD"} {
-                set next [$iterm getInst]
-                break
+        lassign [scan_sinks $net] sinks ports
+        if {[llength $sinks] != 1} {
+            if {[llength $sinks] > 1} {
+                fault "chain $index forks after $length flops"
             }
-        }
-        if {$next eq ""} {
             break
         }
-        lappend clocks [clock_root $next]
-        set last $next
+        set last [lindex $sinks 0]
+        lappend clocks [clock_root $last]
         incr length
-        set net [[$next findITerm Q] getNet]
+        set net [[$last findITerm Q] getNet]
     }
     set clocks [lsort -unique $clocks]
     set expected_clock [expr {$index < $env(SCAN_CHAINS) ? "clk" : "ring_clk"}]
@@ -214,20 +242,7 @@ for {set index 0} {$index <= $env(SCAN_CHAINS)} {incr index} {
     if {$last ne "" && [regexp {(^|\W)(u_sync_\w+|u_\w*reset_sync)\W} [$last getName]]} {
         fault "chain $index ends on [$last getName]"
     }
-    set reaches_port 0
-    if {$net ne "NULL"} {
-        foreach iterm [$net getITerms] {
-            set driven [[$iterm getInst] findITerm X]
-            if {[$iterm isInputSignal] && $driven ne "NULL" && [$driven getNet] ne "NULL"} {
-                foreach out_port [[$driven getNet] getBTerms] {
-                    if {[$out_port getName] eq "scan_out\[$index\]"} {
-                        set reaches_port 1
-                    }
-                }
-            }
-        }
-    }
-    if {!$reaches_port} {
+    if {"scan_out\[$index\]" ni $ports} {
         fault "chain $index does not reach scan_out\[$index\]"
     }
     incr chained $length
@@ -241,6 +256,66 @@ foreach inst [$block getInsts] {
 }
 if {$chained != $flops} {
     fault "$chained of $flops scan flops are on the chains"
+}
+
+# SPARES
+# At least SPARE_SHARE percent of the instances, and every standard cell within SPARE_REACH of a
+# spare gate and of a spare flop.
+set spare_gates {}
+set spare_flops {}
+set others {}
+foreach inst [$block getInsts] {
+    if {![is_standard_cell $inst]} {
+        continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+        if {[is_scan_flop $inst]} {
+            lappend spare_flops [inst_center $inst]
+        } elseif {[regexp {nand|nor|inv|mux} [[$inst getMaster] getName]]} {
+            lappend spare_gates [inst_center $inst]
+        }
+    } else {
+        lappend others [inst_center $inst]
+    }
+}
+set spare_count [expr {[llength $spare_gates] + [llength $spare_flops]}]
+set spare_share [expr {100.0 * $spare_count / [llength [$block getInsts]]}]
+proc farthest {cells spares size} {
+    array set buckets {}
+    foreach spare $spares {
+        lassign $spare x y
+        lappend buckets([expr {int(floor($x / $size))}],[expr {int(floor($y / $size))}]) $spare
+    }
+    set worst 0.0
+    foreach cell $cells {
+        lassign $cell x y
+        set bx [expr {int(floor($x / $size))}]
+        set by [expr {int(floor($y / $size))}]
+        set best 1e9
+        foreach dx {-1 0 1} {
+            foreach dy {-1 0 1} {
+                if {![info exists buckets([expr {$bx + $dx}],[expr {$by + $dy}])]} {
+                    continue
+                }
+                foreach spare $buckets([expr {$bx + $dx}],[expr {$by + $dy}]) {
+                    lassign $spare sx sy
+                    set best [expr {min($best, hypot($sx - $x, $sy - $y))}]
+                }
+            }
+        }
+        set worst [expr {max($worst, $best)}]
+    }
+    return $worst
+}
+set gate_reach [farthest $others $spare_gates $env(SPARE_REACH)]
+set flop_reach [farthest $others $spare_flops $env(SPARE_REACH)]
+puts [format "check_floorplan: %d spares (%.2f%% of instances), farthest cell %.1f um from a spare gate, %.1f um from a spare flop" \
+    $spare_count $spare_share [expr {min($gate_reach, 1e9)}] [expr {min($flop_reach, 1e9)}]]
+if {$spare_share < $env(SPARE_SHARE)} {
+    fault [format "spares are %.2f%% of the instances" $spare_share]
+}
+if {$gate_reach > $env(SPARE_REACH) || $flop_reach > $env(SPARE_REACH)} {
+    fault "a cell lies over $env(SPARE_REACH) um from a spare gate or flop"
 }
 
 if {$faults > 0} {
