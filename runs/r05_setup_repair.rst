@@ -33,3 +33,22 @@ stable for a whole frame.
 Not checked here: clock tree, hold with real skew, routing, and the fast corner. Clocks are ideal and
 the parasitics are estimates from placement, so the figures rest on the typical-only SRAM views and
 are estimates.
+
+Spare clusters (r06)
+--------------------
+
+The spare script placed the members of a cluster in a row up to 40 um from its site, so the reach of
+80 um was not held by construction. Members now stack in two columns beside the site, and sites are
+added wherever a cell lies more than 65 um from one. The floorplan check measures the result on the
+placed design: 1,075 spare gates and flops (2.09% of the instances), every cell within 62.2 um of a
+spare gate and 71.1 um of a spare flop. Timing moved with the placement:
+
+=====================  ==========  ==========
+                       r05         r06
+=====================  ==========  ==========
+func setup WNS         +0.756 ns   +0.791 ns
+shift setup WNS        +1.335 ns   +1.357 ns
+trial global route     +0.55 ns    +0.67 ns
+overflow (adjusted)    9,240       9,076
+utilization, placed    46.0%       46.3%
+=====================  ==========  ==========
