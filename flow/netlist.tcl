@@ -24,7 +24,7 @@ proc clock_root {inst} {
         }
         set master [[$driver getInst] getMaster]
         set master_name [$master getName]
-        if {[regexp {clkinv|__inv_} $master_name]} {
+        if {[regexp {clkinv|__inv_|__bufinv_} $master_name]} {
             incr inversions
         }
         if {[regexp {lclkp} $master_name]} {

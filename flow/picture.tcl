@@ -4,4 +4,4 @@ foreach macro_lef $env(MACRO_LEFS) {
     read_lef $macro_lef
 }
 read_def $env(PICTURE_DEF)
-save_image -width 900 $env(PICTURE)
+save_image -width 1200 $env(PICTURE)

@@ -181,28 +181,36 @@ foreach {side patterns} [list west $env(WEST_PORTS) east $env(EAST_PORTS)] {
 }
 
 # SCAN CHAINS
-# Chains are followed from scan_in to scan_out through the buffers that repair puts on the links.
+# Chains are followed from scan_in to scan_out through the buffers and inverter pairs that repair
+# puts on the links. A link with an odd number of inverters would invert the shifted data.
 proc scan_sinks {net} {
     set sinks {}
     set ports {}
-    set nets [list $net]
+    set nets [list [list $net 0]]
     for {set depth 0} {$depth < 64 && [llength $nets] > 0} {incr depth} {
         set next_nets {}
-        foreach each $nets {
+        foreach entry $nets {
+            lassign $entry each inversions
             foreach port [$each getBTerms] {
-                lappend ports [$port getName]
+                lappend ports [$port getName] $inversions
             }
             foreach iterm [$each getITerms] {
                 if {![$iterm isInputSignal]} {
                     continue
                 }
                 set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
                 if {[[$iterm getMTerm] getName] eq "SCD"} {
-                    lappend sinks $inst
-                } elseif {[regexp {__(buf|clkbuf|dlygate|dlymetal)} [[$inst getMaster] getName]]} {
+                    lappend sinks $inst $inversions
+                } elseif {[regexp {__(buf_|clkbuf_|clkdlybuf|dlygate|dlymetal)} $master]} {
                     set output [$inst findITerm X]
                     if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-                        lappend next_nets [$output getNet]
+                        lappend next_nets [list [$output getNet] $inversions]
+                    }
+                } elseif {[regexp {__(inv_|clkinv_|clkinvlp_|bufinv_)} $master]} {
+                    set output [$inst findITerm Y]
+                    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                        lappend next_nets [list [$output getNet] [expr {$inversions + 1}]]
                     }
                 }
             }
@@ -221,13 +229,16 @@ for {set index 0} {$index <= $env(SCAN_CHAINS)} {incr index} {
     set ports {}
     while {$net ne "NULL" && $length < 100000} {
         lassign [scan_sinks $net] sinks ports
-        if {[llength $sinks] != 1} {
-            if {[llength $sinks] > 1} {
+        if {[llength $sinks] != 2} {
+            if {[llength $sinks] > 2} {
                 fault "chain $index forks after $length flops"
             }
             break
         }
-        set last [lindex $sinks 0]
+        lassign $sinks last inversions
+        if {$inversions % 2} {
+            fault "chain $index inverts ahead of [$last getName]"
+        }
         lappend clocks [clock_root $last]
         incr length
         set net [[$last findITerm Q] getNet]
@@ -242,8 +253,11 @@ for {set index 0} {$index <= $env(SCAN_CHAINS)} {incr index} {
     if {$last ne "" && [regexp {(^|\W)(u_sync_\w+|u_\w*reset_sync)\W} [$last getName]]} {
         fault "chain $index ends on [$last getName]"
     }
-    if {"scan_out\[$index\]" ni $ports} {
+    set out_inversions [dict get [dict merge [list "scan_out\[$index\]" -1] $ports] "scan_out\[$index\]"]
+    if {$out_inversions < 0} {
         fault "chain $index does not reach scan_out\[$index\]"
+    } elseif {$out_inversions % 2} {
+        fault "chain $index inverts ahead of scan_out\[$index\]"
     }
     incr chained $length
     puts "check_floorplan: chain $index, $length flops on {$clocks}"
