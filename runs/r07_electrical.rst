@@ -28,7 +28,7 @@ violation of slew, load or fan-out.
 =====================  ==========  ==========
                        r06         r07
 =====================  ==========  ==========
-slew violations        17          0
+slew violations        19          0
 func setup WNS         +0.791 ns   +0.743 ns
 shift setup WNS        +1.357 ns   +3.261 ns
 trial global route     +0.67 ns    +0.63 ns
