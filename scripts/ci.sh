@@ -1,0 +1,55 @@
+#!/usr/bin/env bash
+# Runs the landing checks in order and prints one closing count.
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=""
+
+step() {
+    local name="$1"
+    shift
+    echo "=== ci: $name"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== ci: $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "=== ci: $name FAILED in $((SECONDS - start)) s"
+    fi
+}
+
+# A signoff run passes here only with a verdict line that is not FAIL or ERROR.
+signoff_step() {
+    local log="$1"
+    shift
+    signoff run "$@" 2>&1 | tee "$log"
+    local status=${PIPESTATUS[0]}
+    local verdict
+    verdict=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$log" | tail -1)
+    echo "verdict: ${verdict:-none}"
+    [ "$status" -eq 0 ] || return 1
+    case "$verdict" in
+        "SIGNOFF PASS"*|"SIGNOFF OPEN"*|"SIGNOFF PARTIAL"*) return 0 ;;
+        *) return 1 ;;
+    esac
+}
+
+mkdir -p build/ci
+
+# FUNCTION
+step function signoff_step build/ci/function.log signoff/pte.toml --only lock,design,bench,mutants
+
+# FLOW TO GLOBAL PLACEMENT
+step flow make ci-flow
+step equivalence make ci-equivalence
+step early signoff_step build/ci/early.log signoff/pte.toml --early build/place/pte_global.def
+step floorplan make check-floorplan
+step floorplan-case make check-floorplan-case
+
+echo "ci: failed steps:${failures:- none}"
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
