@@ -142,3 +142,55 @@ runs/$(DESIGN_TOP)_place.png: $(PLACE_DIR)/$(DESIGN_TOP)_placed.odb flow/picture
 		openroad -exit -no_init flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1
 
 FORCE:
+
+# ---------------------------------------------------------------------------------------------------
+# SCAN AND RESET CHECKS
+# Both run on the placed netlist by default. CHECK_DEF names the layout that the netlist is written
+# from, or CHECK_NETLIST a netlist that the flow has written already.
+.PHONY: check-scan check-scan-case check-xprop check-xprop-case
+CHECKS_DIR := $(BUILD)/checks
+CHECK_DEF ?= $(PLACE_DIR)/$(DESIGN_TOP)_placed.def
+CHECK_NETLIST ?= $(CHECKS_DIR)/$(DESIGN_TOP).v
+export SIM_THREADS := 4
+
+$(CHECKS_DIR)/netlist.sha: FORCE
+	$(call stamp,$(CHECK_DEF) tests/scan/layout_netlist.tcl,CHECK_DEF)
+
+$(CHECKS_DIR)/$(DESIGN_TOP).v: $(CHECKS_DIR)/netlist.sha
+	CHECK_DEF=$(CHECK_DEF) CHECK_NETLIST=$@ $(call run_layout,tests/scan/layout_netlist.tcl,$(CHECKS_DIR)/netlist.log)
+
+check-scan: $(CHECK_NETLIST)
+	@scripts/scan_shift.py $(CHECK_NETLIST) $(CHECKS_DIR)/scan && echo "check-scan: PASS" || \
+		{ echo "check-scan: FAIL"; exit 1; }
+
+# Five faults are planted in a copy of the netlist. The case passes only when the check fails and
+# names each of them.
+check-scan-case: $(CHECK_NETLIST)
+	@mkdir -p $(CHECKS_DIR)/scan_case
+	@tests/cases/scan_faults.py plant $(CHECK_NETLIST) $(CHECKS_DIR)/scan_case/faulty.v
+	@! scripts/scan_shift.py $(CHECKS_DIR)/scan_case/faulty.v $(CHECKS_DIR)/scan_case > $(CHECKS_DIR)/scan_case/check.log
+	@cat $(CHECKS_DIR)/scan_case/check.log
+	@tests/cases/scan_faults.py judge $(CHECKS_DIR)/scan_case/check.log && echo "check-scan-case: PASS" || \
+		{ echo "check-scan-case: FAIL"; exit 1; }
+
+check-xprop: $(CHECK_NETLIST)
+	@scripts/four_state.py $(CHECKS_DIR)/xprop_rtl $(RTL_FILES) && \
+		scripts/four_state.py $(CHECKS_DIR)/xprop_netlist $(CHECK_NETLIST) && echo "check-xprop: PASS" || \
+		{ echo "check-xprop: FAIL"; exit 1; }
+
+# The case never asserts the core reset. It passes only when a core output is found unknown and the
+# ring, whose reset is applied, stays known.
+XPROP_CASE = --top xprop_no_core_reset --bench tests/cases/xprop_no_core_reset.sv
+
+check-xprop-case: $(CHECK_NETLIST)
+	@for run in "rtl $(RTL_FILES)" "netlist $(CHECK_NETLIST)"; do \
+		set -- $$run; name=$$1; shift; log=$(CHECKS_DIR)/xprop_$${name}_case.log; \
+		! scripts/four_state.py $(CHECKS_DIR)/xprop_$${name}_case $(XPROP_CASE) "$$@" > $$log; \
+		sed "s/^/$$name: /" $$log; \
+		grep -qE "^four_state: FAIL (s_axis_tready|corr_valid|corr_data) unknown" $$log || \
+			{ echo "check-xprop-case: FAIL, $$name: no core output was found unknown"; exit 1; }; \
+		if grep -qE "^four_state: FAIL (ring_out|scan_out|the ring|s_axis_tready never)" $$log; then \
+			echo "check-xprop-case: FAIL, $$name: the check failed for another reason too"; exit 1; \
+		fi; \
+	done; \
+	echo "check-xprop-case: PASS"
