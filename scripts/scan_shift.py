@@ -16,6 +16,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
 CONNECTION = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^(){},\s]+(?:\s*\[\d+\])?|\{[^}]*\})?\s*\)")
+ASSIGN = re.compile(r"^\s*assign\s+(\\\S+\s|[^=\s]+)\s*=\s*(\\\S+\s|[^;\s]+)\s*;", re.M)
 
 
 def clean(net):
@@ -40,6 +41,11 @@ def read_netlist(path):
             if net and not net.startswith("{"):
                 pins[pin] = clean(net)
         cells[clean(name)] = (cell, pins)
+
+    # A net joined to another by an assignment acts as a buffer.
+    for number, (target, value) in enumerate(ASSIGN.findall(body)):
+        cells[f"assign {number}"] = ("sky130_fd_sc_hd__buf_1", {"A": clean(value), "X": clean(target)})
+
     drivers = {}
     loads = {}
     for name, (cell, pins) in cells.items():
@@ -170,7 +176,7 @@ def trace(netlist):
 
 # SHIFT SIMULATION
 def simulate(netlist, lengths, work, seed):
-    kit = os.path.join(os.environ["PDK_ROOT"], "sky130A", "libs.ref")
+    kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A", "libs.ref")
     with open(os.path.join(work, "chains.svh"), "w") as handle:
         handle.write("localparam int TRACED_LENGTH [9] = '{%s};\n" % ", ".join(str(n) for n in lengths))
     files = [
