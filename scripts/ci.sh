@@ -50,6 +50,12 @@ step early signoff_step build/ci/early.log signoff/pte.toml --early build/place/
 step floorplan make check-floorplan
 step floorplan-case make check-floorplan-case
 
+# SCAN AND RESET
+step scan make check-scan
+step scan-case make check-scan-case
+step four-state make check-xprop
+step four-state-case make check-xprop-case
+
 echo "ci: failed steps:${failures:- none}"
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
