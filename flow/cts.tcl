@@ -1,0 +1,224 @@
+set design_start $env(PLACED_DB)
+source [file join [file dirname [info script]] setup_corners.tcl]
+source [file join [file dirname [info script]] geometry.tcl]
+
+proc is_buffer {inst} {
+    regexp {__(clk)?buf(buf)?_} [[$inst getMaster] getName]
+}
+
+# A point in the core beside a port's pin, in microns.
+proc beside_pin {port} {
+    set core [[ord::get_db_block] getCoreArea]
+    set pin_box [$port getBBox]
+    set x [expr {min(max([$pin_box xMin], [$core xMin] + 5000), [$core xMax] - 5000) / 1000.0}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2000.0}]
+    list $x $y
+}
+
+# CORE RESET
+# In test mode the core reset port drives every core register through the bypass mux of the reset
+# synchronizer, within one core period. Placement put the synchronizer near the test pins at the
+# east end, so the reset crossed the die twice. The synchronizer and its mux move beside the reset
+# port, and the buffers of the reset nets are built again from there.
+proc buffered_loads {net} {
+    set buffers {}
+    set loads {}
+    set nets [list $net]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[is_buffer $inst]} {
+                lappend buffers $inst
+                lappend nets [[$inst findITerm X] getNet]
+            } else {
+                lappend loads $iterm
+            }
+        }
+    }
+    list $buffers $loads
+}
+
+set reset_port [$block findBTerm $env(CORE_RESET_PORT)]
+lassign [buffered_loads [$reset_port getNet]] reset_buffers reset_loads
+set reset_cells {}
+foreach iterm $reset_loads {
+    set inst [$iterm getInst]
+    if {[lsearch -exact $reset_cells $inst] < 0} {
+        lappend reset_cells $inst
+    }
+    if {[regexp {__mux2} [[$inst getMaster] getName]]} {
+        lassign [buffered_loads [[$inst findITerm X] getNet]] tree_buffers tree_loads
+        set reset_buffers [concat $reset_buffers $tree_buffers]
+    }
+}
+if {[llength $reset_buffers] > 0} {
+    remove_buffers [get_cells [lmap inst $reset_buffers {$inst getName}]]
+}
+lassign [beside_pin $reset_port] reset_x reset_y
+foreach inst $reset_cells {
+    $inst setLocation [dbu $reset_x] [dbu $reset_y]
+    $inst setPlacementStatus PLACED
+    puts "cts: [$inst getName] moved beside $env(CORE_RESET_PORT)"
+}
+puts "cts: [llength $reset_buffers] buffers taken off the core reset nets"
+set_placement_padding -masters $env(TIE_CELL) -left 1 -right 1
+detailed_placement
+
+# PORT BUFFERS
+# Every data port gets a buffer of its own beside its pin, so the outside load and drive meet a known
+# cell and no logic hangs straight on a port.
+set clock_ports {clk ring_clk}
+set port_buffers 0
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$port getSigType] in {POWER GROUND} || [$port getName] in $clock_ports} {
+        continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {![is_buffer [$iterm getInst]]} {
+            set bare 1
+        }
+    }
+    if {!$bare || [llength [$net getITerms]] == 0} {
+        continue
+    }
+    insert_buffer -buffer_cell $env(PORT_BUFFER) -net [get_nets [$net getName]] -location [beside_pin $port] \
+        -buffer_name port_buffer -net_name port
+    incr port_buffers
+}
+puts "cts: $port_buffers port buffers"
+detailed_placement
+
+# SRAM CLOCK PINS
+# The tree builder would give the SRAM clock pins a tree of their own, balanced to the macros'
+# internal clock delay, which clocks them well ahead of their registers. They are taken off the
+# clock net here and joined to the register tree once it stands.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach pin_name {clk0 clk1} {
+        set iterm [$inst findITerm $pin_name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        lappend sram_clock_pins [list $iterm [[$iterm getNet] getName]]
+        $iterm disconnect
+    }
+}
+
+# CLOCK TREES
+clock_tree_synthesis -buf_list $env(CTS_BUFFERS) -root_buf $env(CTS_ROOT_BUFFER) -max_skew $env(CTS_MAX_SKEW) \
+    -max_slew $env(CTS_MAX_SLEW) -apply_ndr none
+
+# The clock ports drive their roots over a long wire, so each gets a buffer beside its pin.
+foreach port_name $clock_ports {
+    insert_buffer -buffer_cell $env(CTS_ROOT_BUFFER) -net [get_nets $port_name] \
+        -location [beside_pin [$block findBTerm $port_name]] \
+        -buffer_name ${port_name}_port_buffer -net_name ${port_name}_port
+}
+
+# Each SRAM clock pin joins the leaf of the register tree whose buffer stands nearest, so the macro is
+# clocked with the registers beside its pins. Only leaves that the same clock reaches through buffers
+# alone count.
+proc ungated_leaf {net root} {
+    for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+        if {[$net getName] eq $root} {
+            return 1
+        }
+        set driver ""
+        foreach net_iterm [$net getITerms] {
+            if {[$net_iterm isOutputSignal]} {
+                set driver [$net_iterm getInst]
+                break
+            }
+        }
+        if {$driver eq "" || ![is_buffer $driver]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
+array set leaves {}
+foreach net [$block getNets] {
+    if {![string match clknet_leaf_* [$net getName]]} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+            break
+        }
+    }
+    foreach root $clock_ports {
+        if {[ungated_leaf $net $root]} {
+            lappend leaves($root) [list {*}[$driver getAvgXY] $net]
+        }
+    }
+}
+foreach entry $sram_clock_pins {
+    lassign $entry iterm root
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_distance 1e18
+    foreach leaf $leaves($root) {
+        lassign $leaf leaf_found leaf_x leaf_y net
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $leaf
+        }
+    }
+    lassign $best leaf_found leaf_x leaf_y net
+    $iterm connect $net
+    set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    puts [format "cts: %s on %s, %.1f um from its buffer" $pin_name [$net getName] [expr {$best_distance / 1000.0}]]
+
+    # Pins on the die side of a macro lie far from every leaf, which would then drive a long wire over
+    # the slew limit. Such a pin gets a buffer of its own halfway along.
+    if {$best_distance > 1000 * $env(SRAM_CLOCK_REACH)} {
+        insert_buffer -buffer_cell $env(CTS_ROOT_BUFFER) -load_pins [get_pins $pin_name] \
+            -location [list [expr {($x + $leaf_x) / 2000.0}] [expr {($y + $leaf_y) / 2000.0}]] \
+            -buffer_name sram_clock_buffer -net_name sram_clock
+    }
+}
+
+# POST-TREE CONSTRAINTS
+# The SDC is read again with the tree built, so port budgets count from the mean clock arrival. Scan
+# enable and test mode are then left free, so that hold repair also covers the shift paths between
+# chain links and electrical repair sees the test nets, which case analysis would hold constant.
+set ::clock_tree_built 1
+read_sdc $env(LAYOUT_SDC)
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# REPAIR
+estimate_parasitics -placement
+repair_design -case_ports
+repair_timing -setup -setup_margin $env(CTS_SETUP_MARGIN)
+repair_timing -hold -hold_margin $env(HOLD_MARGIN)
+
+# LEGALIZATION
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $env(STAGE_DIR)/$env(DESIGN_TOP)_cts.odb
+write_def $env(STAGE_DIR)/$env(DESIGN_TOP)_cts.def
+
+# REPORTS
+estimate_parasitics -placement
+report_clock_skew
+report_clock_skew -hold
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $env(STAGE_DIR)/electrical.rpt
