@@ -5,7 +5,7 @@ BUILD ?= build
 export TMPDIR := /tmp
 
 .DELETE_ON_ERROR:
-.PHONY: all ci synth floorplan place-global place ci-flow ci-equivalence check-floorplan check-placed check-floorplan-case picture FORCE
+.PHONY: all ci synth floorplan place-global place cts check-clocks global-route route final final-timing gds picture-route ci-flow ci-equivalence check-floorplan check-placed check-floorplan-case picture FORCE
 all: place
 
 ci:
@@ -49,6 +49,14 @@ export LAYOUT_MACRO_LIBS
 $(LIB_DIR)/%.lib: $(KIT_REF)/sky130_sram_macros/lib/%_TT_1p8V_25C.lib
 	@mkdir -p $(@D)
 	sed -e '/max_transition *: *0.04 *;/d' $< > $@
+
+# The SRAM LEFs give their input pins no gate area, so the antenna rule would not see the nets into
+# them. The copies that sign-off reads carry the gate area that the router gives the same pins.
+LAYOUT_MACRO_LEFS := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lef)
+
+$(LIB_DIR)/%.lef: $(KIT_REF)/sky130_sram_macros/lef/%.lef flow/settings.mk
+	@mkdir -p $(@D)
+	awk '{ print } /^ *DIRECTION INPUT *;/ { print "      ANTENNAGATEAREA $(SRAM_GATE_AREA) ;" }' $< > $@
 
 # LAYOUT
 LAYOUT_ENV = STAGE_DIR=$(@D) SYNTH_NETLIST=$(SYNTH_NETLIST) LAYOUT_SDC=$(SDC_FUNC)
@@ -96,6 +104,90 @@ $(PLACE_DIR)/$(DESIGN_TOP)_placed.odb: $(PLACE_DIR)/detail.sha
 $(PLACE_DIR)/timing_%.rpt: $(PLACE_DIR)/$(DESIGN_TOP)_placed.odb flow/report_timing.tcl $(SDC_FILES)
 	STAGE_DIR=$(@D) LAYOUT_SDC=constraints/$(DESIGN_TOP)_$*.sdc TIMING_MODE=$* PLACED_DB=$< \
 	$(call run_layout,flow/report_timing.tcl,$(PLACE_DIR)/timing_$*.log)
+
+# CLOCK TREE
+CTS_DIR := $(BUILD)/cts
+CTS_VARS := CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW CTS_SETUP_MARGIN HOLD_MARGIN SRAM_CLOCK_REACH CORE_RESET_PORT PORT_BUFFER RC_RULES_SLOW
+export FAST_LIB $(CTS_VARS)
+
+cts: $(CTS_DIR)/$(DESIGN_TOP)_cts.odb
+
+$(CTS_DIR)/inputs.sha: $(PLACE_DIR)/$(DESIGN_TOP)_placed.odb FORCE
+	$(call stamp,$(PLACE_DIR)/$(DESIGN_TOP)_placed.odb $(LAYOUT_MACRO_LIBS) $(SDC_FILES) flow/setup_corners.tcl flow/geometry.tcl \
+		flow/cts.tcl,$(KIT_VARS) FAST_LIB $(CTS_VARS))
+
+$(CTS_DIR)/$(DESIGN_TOP)_cts.odb: $(CTS_DIR)/inputs.sha
+	$(LAYOUT_ENV) PLACED_DB=$(PLACE_DIR)/$(DESIGN_TOP)_placed.odb \
+	$(call run_layout,flow/cts.tcl,$(CTS_DIR)/cts.log)
+
+check-clocks: $(CTS_DIR)/$(DESIGN_TOP)_cts.odb
+	STAGE_DIR=$(CTS_DIR) CLOCK_DB=$< LAYOUT_SDC=$(SDC_FUNC) \
+	$(call run_layout,flow/clock_report.tcl,$(CTS_DIR)/clock_report.log) || { grep "^clock_report" $(CTS_DIR)/clock_report.log; exit 1; }
+	@grep "^clock_report" $(CTS_DIR)/clock_report.log
+
+# ROUTING
+ROUTE_DIR := $(BUILD)/route
+ROUTE_VARS := ROUTE_ADJUST_MET1 ROUTE_ADJUST_MET2 ROUTE_ADJUST_MET3 ROUTE_ADJUST_MET4 ROUTE_SETUP_MARGIN HOLD_MARGIN \
+	SRAM_GATE_AREA DIODE_CELL ANTENNA_MARGIN
+export MACROS $(ROUTE_VARS) ROUTE_TIME_LIMIT ROUTED_SETUP_MARGIN
+
+global-route: $(ROUTE_DIR)/$(DESIGN_TOP)_global_route.odb
+
+$(ROUTE_DIR)/global.sha: $(CTS_DIR)/$(DESIGN_TOP)_cts.odb FORCE
+	$(call stamp,$(CTS_DIR)/$(DESIGN_TOP)_cts.odb $(SDC_FILES) flow/setup_corners.tcl flow/antenna_views.tcl \
+		flow/route_global.tcl,$(ROUTE_VARS))
+
+$(ROUTE_DIR)/$(DESIGN_TOP)_global_route.odb: $(ROUTE_DIR)/global.sha
+	$(LAYOUT_ENV) CTS_DB=$(CTS_DIR)/$(DESIGN_TOP)_cts.odb \
+	$(call run_layout,flow/route_global.tcl,$(ROUTE_DIR)/route_global.log)
+
+route: $(ROUTE_DIR)/$(DESIGN_TOP)_routed.odb
+
+$(ROUTE_DIR)/detail.sha: $(ROUTE_DIR)/$(DESIGN_TOP)_global_route.odb FORCE
+	$(call stamp,$(ROUTE_DIR)/$(DESIGN_TOP)_global_route.odb $(SDC_FILES) flow/setup_corners.tcl flow/route_detail.tcl,\
+		MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_TIME_LIMIT ROUTED_SETUP_MARGIN HOLD_MARGIN RC_RULES_SLOW)
+
+$(ROUTE_DIR)/$(DESIGN_TOP)_routed.odb: $(ROUTE_DIR)/detail.sha
+	$(LAYOUT_ENV) GLOBAL_ROUTE_DB=$(ROUTE_DIR)/$(DESIGN_TOP)_global_route.odb \
+	$(call run_layout,flow/route_detail.tcl,$(ROUTE_DIR)/route_detail.log)
+
+# FILL AND FINISH
+FINAL_DIR := $(BUILD)/final
+FINAL_VARS := FILL_CELLS RC_RULES_SLOW RC_RULES_FAST
+export $(FINAL_VARS)
+
+final: $(FINAL_DIR)/$(DESIGN_TOP).odb $(LAYOUT_MACRO_LEFS)
+
+$(FINAL_DIR)/inputs.sha: $(ROUTE_DIR)/$(DESIGN_TOP)_routed.odb FORCE
+	$(call stamp,$(ROUTE_DIR)/$(DESIGN_TOP)_routed.odb $(SDC_FILES) flow/setup_corners.tcl flow/finish.tcl,$(FINAL_VARS))
+
+$(FINAL_DIR)/$(DESIGN_TOP).odb: $(FINAL_DIR)/inputs.sha
+	$(LAYOUT_ENV) ROUTED_DB=$(ROUTE_DIR)/$(DESIGN_TOP)_routed.odb \
+	$(call run_layout,flow/finish.tcl,$(FINAL_DIR)/finish.log)
+
+final-timing: $(FINAL_DIR)/timing_func.rpt $(FINAL_DIR)/timing_capture.rpt $(FINAL_DIR)/timing_shift.rpt
+
+$(FINAL_DIR)/timing_%.rpt: $(FINAL_DIR)/$(DESIGN_TOP).odb flow/setup_corners.tcl flow/report_final.tcl $(SDC_FILES)
+	STAGE_DIR=$(@D) FINAL_DB=$< SPEF_DIR=$(FINAL_DIR) LAYOUT_SDC=constraints/$(DESIGN_TOP)_$*.sdc TIMING_MODE=$* \
+	$(call run_layout,flow/report_final.tcl,$(FINAL_DIR)/timing_$*.log)
+
+# GDS
+gds: $(FINAL_DIR)/$(DESIGN_TOP).gds
+
+$(FINAL_DIR)/$(DESIGN_TOP).gds: $(FINAL_DIR)/$(DESIGN_TOP).odb flow/gds.tcl flow/gds_pins.py
+	FINAL_DB=$< GDS_TECH=$(GDS_TECH) GDS_CELLS="$(GDS_CELLS)" GDS_RAW=$(FINAL_DIR)/$(DESIGN_TOP)_raw.gds \
+	$(call run_layout,flow/gds.tcl,$(FINAL_DIR)/gds.log)
+	klayout -b -r flow/gds_pins.py -rd input=$(FINAL_DIR)/$(DESIGN_TOP)_raw.gds -rd output=$@ > $(FINAL_DIR)/gds_pins.log 2>&1 \
+		|| { tail -20 $(FINAL_DIR)/gds_pins.log; exit 1; }
+	@tail -1 $(FINAL_DIR)/gds_pins.log
+
+# The routed picture leaves out the supply nets and fill, which would cover the cells and wires.
+picture-route: runs/$(DESIGN_TOP)_route.png
+
+runs/$(DESIGN_TOP)_route.png: $(FINAL_DIR)/$(DESIGN_TOP).odb flow/picture.tcl
+	sed -e '/^SPECIALNETS/,/^END SPECIALNETS/d' -e '/FILLER_/d' $(FINAL_DIR)/$(DESIGN_TOP).def > $(FINAL_DIR)/picture.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/picture.def PICTURE=$@ \
+		openroad -exit -no_init flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
 
 ci-flow: place-global
 

@@ -9,6 +9,7 @@ SIGNOFF_SDC_DIR := /opt/signoff
 
 # KIT
 PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
 KIT_REF := $(PDK_ROOT)/sky130A/libs.ref
 TECH_LEF := $(KIT_REF)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 CELL_LEF := $(KIT_REF)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
@@ -18,6 +19,8 @@ MACROS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 MACRO_LEFS := $(foreach m,$(MACROS),$(KIT_REF)/sky130_sram_macros/lef/$(m).lef)
 MACRO_LIBS := $(foreach m,$(MACROS),$(KIT_REF)/sky130_sram_macros/lib/$(m)_TT_1p8V_25C.lib)
 THREADS := 8
+RC_RULES_SLOW := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+RC_RULES_FAST := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 
 # SYNTHESIS
 SYNTH_EFFORT := medium
@@ -67,3 +70,33 @@ SCAN_CHAINS := 8
 SPARE_SHARE := 2
 SPARE_REACH := 80
 SPARE_PITCH := 100
+
+# CLOCK TREE
+CTS_BUFFERS := sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+CTS_ROOT_BUFFER := sky130_fd_sc_hd__clkbuf_16
+CTS_MAX_SKEW := 0.15
+CTS_MAX_SLEW := 0.15
+CTS_SETUP_MARGIN := 0.1
+HOLD_MARGIN := 0.1
+SRAM_CLOCK_REACH := 40
+CORE_RESET_PORT := rst_n
+PORT_BUFFER := sky130_fd_sc_hd__buf_4
+
+# ROUTING
+ROUTE_ADJUST_MET1 := 0.35
+ROUTE_ADJUST_MET2 := 0.30
+ROUTE_ADJUST_MET3 := 0.15
+ROUTE_ADJUST_MET4 := 0.10
+ROUTE_SETUP_MARGIN := 0.05
+SRAM_GATE_AREA := 0.06
+DIODE_CELL := sky130_fd_sc_hd__diode_2
+ANTENNA_MARGIN := 30
+ROUTE_TIME_LIMIT := 3600
+ROUTED_SETUP_MARGIN := 0.03
+
+# FINISH
+FILL_CELLS := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
+
+# GDS
+GDS_TECH := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+GDS_CELLS := $(KIT_REF)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(foreach m,$(MACROS),$(KIT_REF)/sky130_sram_macros/gds/$(m).gds)

@@ -1,0 +1,10 @@
+read_lef $env(TECH_LEF)
+read_lef $env(CELL_LEF)
+foreach macro_lef $env(MACRO_LEFS) {
+    read_lef $macro_lef
+}
+read_db $env(FINAL_DB)
+
+# STREAM OUT
+# The standard cells and the SRAMs are copied from the PDK's own layouts.
+write_gds -tech $env(GDS_TECH) -cells $env(GDS_CELLS) $env(GDS_RAW)
