@@ -38,6 +38,10 @@ load_ff = 20
 name = ["u_sample_ram_*.u_sram/addr0*", "u_sample_ram_*.u_sram/addr1*", "u_energy_ram_*.u_sram/addr0*"]
 reason = "the SRAM views limit address slew to 0.04 ns, which no cell of the library meets at the slow corner; the pins are held to the SDC's 0.5 ns"
 
+[[timing.macro_pin]]
+name = ["u_sample_ram_*.u_sram/wmask0*", "u_energy_ram_*.u_sram/wmask0*", "u_energy_ram_*.u_sram/addr1*"]
+reason = "write masks and the unused read port's address are tied, and the views' 0.04 ns limit on them is met by no tie or buffer; the pins are held to the SDC's 0.5 ns"
+
 # POWER
 # The chip grid joins the met5 straps at the west and east ends of the block.
 [power]
