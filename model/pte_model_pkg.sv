@@ -34,6 +34,14 @@ package pte_model_pkg;
     510, 511, 511
   };
 
+  // Loop bounds are read from variables so that the simulator keeps the model's nested loops rolled
+  int symbol_count = PILOTS;
+  int delay_count = DELAYS;
+  int window_count = WINDOWS;
+  int bin_count = BINS;
+  int sample_count = WINDOW_SAMPLES;
+  int tap_count = 4;
+
   typedef struct packed {
     logic        enable;
     logic [3:0]  shift;
@@ -90,7 +98,7 @@ package pte_model_pkg;
       x = x_step(x);
       y = y_step(y);
     end
-    for (int k = 0; k < PILOTS; k++) begin
+    for (int k = 0; k < symbol_count; k++) begin
       values[2*k +: 2] = scramble_value(x, y);
       x = x_step(x);
       y = y_step(y);
@@ -130,7 +138,7 @@ package pte_model_pkg;
     mu = d & 3;
     acc_i = 0;
     acc_q = 0;
-    for (int t = 0; t < 4; t++) begin
+    for (int t = 0; t < tap_count; t++) begin
       acc_i += COEFF[mu][t] * wi[m - 1 + t];
       acc_q += COEFF[mu][t] * wq[m - 1 + t];
     end
@@ -177,7 +185,7 @@ package pte_model_pkg;
     increment = bin_step(b, step);
     sum_i = 0;
     sum_q = 0;
-    for (int k = 0; k < PILOTS; k++) begin
+    for (int k = 0; k < symbol_count; k++) begin
       rotate(sym_i[k], sym_q[k], (k * increment) & 4095, yi, yq);
       sum_i += yi;
       sum_q += yq;
@@ -256,8 +264,8 @@ package pte_model_pkg;
     longint maximum;
     result_t result;
 
-    for (int di = 0; di < DELAYS; di++)
-      for (int bin = 0; bin < BINS; bin++)
+    for (int di = 0; di < delay_count; di++)
+      for (int bin = 0; bin < bin_count; bin++)
         energies[di][bin] = 0;
     maximum = 0;
     result.found = 1'b0;
@@ -265,19 +273,19 @@ package pte_model_pkg;
     result.peak_bin = 0;
     groups = (BINS + lanes - 1) / lanes;
 
-    for (int j = 0; j < WINDOWS; j++) begin
-      for (int n = 0; n < WINDOW_SAMPLES; n++) begin
+    for (int j = 0; j < window_count; j++) begin
+      for (int n = 0; n < sample_count; n++) begin
         wi[n] = fi[j][n];
         wq[n] = fq[j][n];
       end
       r = scramble_block(cfg.seed, j);
-      for (int di = 0; di < DELAYS; di++)
-        for (int k = 0; k < PILOTS; k++)
+      for (int di = 0; di < delay_count; di++)
+        for (int k = 0; k < symbol_count; k++)
           pilot_symbol(wi, wq, k, di, r[2*k +: 2], sym_i[di][k], sym_q[di][k]);
 
       for (int g = 0; g < groups; g++)
-        for (int di = 0; di < DELAYS; di++) begin
-          for (int k = 0; k < PILOTS; k++) begin
+        for (int di = 0; di < delay_count; di++) begin
+          for (int k = 0; k < symbol_count; k++) begin
             row_i[k] = sym_i[di][k];
             row_q[k] = sym_q[di][k];
           end
@@ -358,7 +366,7 @@ package pte_model_pkg;
     pi = 3.14159265358979;
     level = amplitude / $sqrt(2.0);
     phase0 = 2.0 * pi * uniform();
-    for (int j = 0; j < WINDOWS; j++) begin
+    for (int j = 0; j < window_count; j++) begin
       r = scramble_block(seed, j);
       for (int s = FIRST; s <= LAST; s++) begin
         if (s >= 0 && s < PILOTS) begin
@@ -375,7 +383,7 @@ package pte_model_pkg;
         end
       end
 
-      for (int n = 0; n < WINDOW_SAMPLES; n++) begin
+      for (int n = 0; n < sample_count; n++) begin
         t = (n - 4) / 2.0;
         v_i = 0.0;
         v_q = 0.0;
