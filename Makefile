@@ -5,7 +5,7 @@ BUILD ?= build
 export TMPDIR := /tmp
 
 .DELETE_ON_ERROR:
-.PHONY: all ci synth floorplan place-global place cts check-clocks global-route route final final-timing gds picture-route ci-flow ci-equivalence check-floorplan check-placed check-floorplan-case picture FORCE
+.PHONY: all ci synth floorplan place-global place cts check-clocks global-route route final final-timing gds picture-route views ci-flow ci-equivalence check-floorplan check-placed check-floorplan-case picture FORCE
 all: place
 
 ci:
@@ -188,6 +188,40 @@ runs/$(DESIGN_TOP)_route.png: $(FINAL_DIR)/$(DESIGN_TOP).odb flow/picture.tcl
 	sed -e '/^SPECIALNETS/,/^END SPECIALNETS/d' -e '/FILLER_/d' $(FINAL_DIR)/$(DESIGN_TOP).def > $(FINAL_DIR)/picture.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/picture.def PICTURE=$@ \
 		openroad -exit -no_init flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
+
+# HAND-OFF VIEWS
+# Timing views are written from constraints without the driving cells, which would name the slow
+# library in every corner's view.
+VIEW_DIR := $(BUILD)/views
+VIEW_CORNERS := slow typical fast
+VIEW_MODES := func capture shift
+lib_slow := $(SLOW_LIB)
+lib_typical := $(TYPICAL_LIB)
+lib_fast := $(FAST_LIB)
+rules_slow := $(RC_RULES_SLOW)
+rules_typical := $(RC_RULES_TYPICAL)
+rules_fast := $(RC_RULES_FAST)
+VIEW_ENV = FINAL_DB=$(FINAL_DIR)/$(DESIGN_TOP).odb VIEW_DIR=$(VIEW_DIR)
+
+views: $(VIEW_DIR)/$(DESIGN_TOP).gds $(foreach c,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_TOP)_$(c).lib) \
+	$(foreach m,$(VIEW_MODES),$(VIEW_DIR)/$(DESIGN_TOP)_$(m).sdc)
+
+$(VIEW_DIR)/$(DESIGN_TOP).gds: $(FINAL_DIR)/$(DESIGN_TOP).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_DIR)/sdc/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	sed '/set_driving_cell/d' $< > $@
+
+$(VIEW_DIR)/$(DESIGN_TOP)_%.lib: $(FINAL_DIR)/$(DESIGN_TOP).odb flow/views_corner.tcl $(VIEW_DIR)/sdc/$(DESIGN_TOP).sdc \
+		$(VIEW_DIR)/sdc/$(DESIGN_TOP)_func.sdc
+	$(VIEW_ENV) VIEW_CORNER=$* VIEW_LIB=$(lib_$*) VIEW_RULES=$(rules_$*) VIEW_SDC=$(VIEW_DIR)/sdc/$(DESIGN_TOP)_func.sdc \
+	$(call run_layout,flow/views_corner.tcl,$(VIEW_DIR)/views_$*.log)
+
+$(VIEW_DIR)/$(DESIGN_TOP)_%.sdc: $(VIEW_DIR)/$(DESIGN_TOP)_slow.lib flow/views_mode.tcl $(SDC_FILES)
+	$(VIEW_ENV) VIEW_MODE=$* VIEW_SDC=constraints/$(DESIGN_TOP)_$*.sdc \
+	$(call run_layout,flow/views_mode.tcl,$(VIEW_DIR)/views_$*.log)
 
 ci-flow: place-global
 
