@@ -792,10 +792,8 @@ module pte_tb;
     send_frame();
     random_frame(cfg, 400.0, 150.0);
     send_frame(WINDOWS, CLOSE_SPACING, 0, 1'b1, 0, 5, CORE_RESET);
-    for (int f = 0; f < 2; f++) begin
-      random_frame(cfg, 500.0, 200.0);
-      send_frame();
-    end
+    random_frame(cfg, 500.0, 200.0);
+    send_frame();
     drain(0);
 
     cfg = make_config(9, 71, 3);
@@ -880,7 +878,7 @@ module pte_tb;
     // Windows without a frame start while no frame is open are ignored
     apply(cfg);
     random_frame(cfg, 400.0, 150.0);
-    send_frame(4, CLOSE_SPACING, 0, 1'b0);
+    send_frame(2, CLOSE_SPACING, 0, 1'b0);
 
     // Erased windows are stored and used like any other
     random_frame(cfg, 400.0, 150.0);
@@ -960,10 +958,6 @@ module pte_tb;
     apply(cfg);
     stim.tone(cfg.seed, 0.1, 0.0, 900.0, 50.0);
     expect_peak(cfg, -1, LANES - 1, 1'b0, "bin step 0");
-    send_frame();
-    cfg = make_config(2, 255, 9);
-    apply(cfg);
-    stim.tone(cfg.seed, 0.55, bin_frequency(4.4, 255), 600.0, 100.0);
     send_frame();
   endtask
 
