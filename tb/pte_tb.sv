@@ -556,6 +556,7 @@ module pte_tb;
   typedef enum int {
     NO_ACTION,
     CORE_RESET,
+    CORE_RESET_IN_BLOCK,
     RING_RESET,
     ABORT,
     RESTART_WINDOW,
@@ -646,7 +647,7 @@ module pte_tb;
   task automatic send_frame(input int windows = WINDOWS,
                             input int spacing = CLOSE_SPACING, input int last_spacing = 0,
                             input bit frame_mark = 1'b1, input int erased = 0,
-                            input int action_window = -1, input action_t action = NO_ACTION);
+                            input int action_window = -1, input action_t action = NO_ACTION, input int tail = 0);
     logic [3:0] user;
     int gap;
     bit acted;
@@ -687,7 +688,17 @@ module pte_tb;
         end
         put_sample(stim.i[j % WINDOWS][n], stim.q[j % WINDOWS][n], user);
       end
-      filler((gap - WINDOW_CYCLES) / 2);
+      if (j == windows - 1 && tail > 0)
+        gap = tail;
+
+      // A reset 600 cycles after a window is stored meets the block of that window in progress
+      if (j == action_window && action == CORE_RESET_IN_BLOCK) begin
+        filler(300);
+        do_core_reset(0, 0);
+        filler((gap - WINDOW_CYCLES) / 2 - 301);
+      end else begin
+        filler((gap - WINDOW_CYCLES) / 2);
+      end
     end
     stream_window = -1;
   endtask
@@ -804,7 +815,7 @@ module pte_tb;
     random_frame(cfg, 400.0, 150.0);
     send_frame();
     random_frame(cfg, 400.0, 150.0);
-    send_frame(WINDOWS, CLOSE_SPACING, 0, 1'b1, 0, 3, CORE_RESET);
+    send_frame(WINDOWS, CLOSE_SPACING, 0, 1'b1, 0, 3, CORE_RESET_IN_BLOCK);
     random_frame(cfg, 400.0, 150.0);
     send_frame();
     drain(0);
@@ -951,6 +962,17 @@ module pte_tb;
     stim.tone(cfg.seed, -0.3, bin_frequency(22.7, 57), 700.0, 20.0);
     expect_peak(cfg, -1, -1, 1'b1, "accumulation carry at shift 0");
     send_frame();
+
+    // Weak signals at small shifts, where the low bits of every energy reach the estimate
+    stim.tone(cfg.seed, 0.45, bin_frequency(13.2, 57), 5.0, 0.0);
+    expect_peak(cfg, -1, -1, 1'b0, "weak signal at shift 0");
+    send_frame();
+    drain(0);
+    cfg = make_config(2, 57, 2);
+    apply(cfg);
+    stim.tone(cfg.seed, -0.6, bin_frequency(20.3, 57), 12.0, 3.0);
+    expect_peak(cfg, -1, -1, 1'b0, "weak signal at shift 2");
+    send_frame();
     drain(0);
 
     // Every bin alike: ties keep the first write and the flat bin axis gives no estimate
@@ -1019,11 +1041,12 @@ module pte_tb;
     reg_read(0, value);
 
     // Writes of every register, read back through the masks, then restored
+    // Each register is read twice, so a read packet that disturbs a register shows on the second read
     for (int r = 0; r < 16; r++)
       if (r != 6)
         reg_write(r, 8'hFF);
-    for (int r = 0; r < 16; r++)
-      reg_read(r, value);
+    for (int r = 0; r < 32; r++)
+      reg_read(r / 2, value);
     for (int r = 0; r < 16; r++)
       if (r != 6)
         reg_write(r, 8'h00);
@@ -1124,7 +1147,9 @@ module pte_tb;
       apply(cfg);
       ready_mode = $urandom_range(1);
       random_frame(cfg, 100.0 + 600.0 * uniform(), 400.0 * uniform());
-      send_frame(WINDOWS, CLOSE_SPACING + 2 * $urandom_range(800), 0, 1'b1, $urandom_range(4095));
+      // The next frame may start while this one's last block still runs
+      send_frame(WINDOWS, CLOSE_SPACING + 2 * $urandom_range(800), 0, 1'b1, $urandom_range(4095), -1, NO_ACTION,
+                 WINDOW_CYCLES + 2 * $urandom_range(1000));
     end
   endtask
 
