@@ -5,7 +5,7 @@ BUILD ?= build
 export TMPDIR := /tmp
 
 .DELETE_ON_ERROR:
-.PHONY: all ci synth floorplan place-global place cts check-clocks global-route route final final-timing gds picture-route views ci-flow ci-equivalence check-floorplan check-placed check-floorplan-case picture FORCE
+.PHONY: all ci synth floorplan place-global place cts check-clocks global-route route final final-timing gds picture-route views check-routed check-clocks-routed signoff ci-flow ci-equivalence check-floorplan check-placed check-floorplan-case picture FORCE
 all: place
 
 ci:
@@ -53,6 +53,7 @@ $(LIB_DIR)/%.lib: $(KIT_REF)/sky130_sram_macros/lib/%_TT_1p8V_25C.lib
 # The SRAM LEFs give their input pins no gate area, so the antenna rule would not see the nets into
 # them. The copies that sign-off reads carry the gate area that the router gives the same pins.
 LAYOUT_MACRO_LEFS := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lef)
+ANTENNA_MACRO_LEFS = $(LAYOUT_MACRO_LEFS)
 
 $(LIB_DIR)/%.lef: $(KIT_REF)/sky130_sram_macros/lef/%.lef flow/settings.mk
 	@mkdir -p $(@D)
@@ -129,7 +130,8 @@ check-clocks: $(CTS_DIR)/$(DESIGN_TOP)_cts.odb
 ROUTE_DIR := $(BUILD)/route
 ROUTE_VARS := ROUTE_ADJUST_MET1 ROUTE_ADJUST_MET2 ROUTE_ADJUST_MET3 ROUTE_ADJUST_MET4 ROUTE_SETUP_MARGIN HOLD_MARGIN \
 	SRAM_GATE_AREA DIODE_CELL ANTENNA_MARGIN
-export MACROS $(ROUTE_VARS) ROUTE_TIME_LIMIT ROUTED_SETUP_MARGIN
+export MACROS $(ROUTE_VARS) ROUTE_TIME_LIMIT ROUTED_SETUP_MARGIN ANTENNA_ROUNDS ANTENNA_TECH_LEF ANTENNA_CELL_LEF \
+	ANTENNA_MACRO_LEFS
 
 global-route: $(ROUTE_DIR)/$(DESIGN_TOP)_global_route.odb
 
@@ -143,9 +145,10 @@ $(ROUTE_DIR)/$(DESIGN_TOP)_global_route.odb: $(ROUTE_DIR)/global.sha
 
 route: $(ROUTE_DIR)/$(DESIGN_TOP)_routed.odb
 
-$(ROUTE_DIR)/detail.sha: $(ROUTE_DIR)/$(DESIGN_TOP)_global_route.odb FORCE
-	$(call stamp,$(ROUTE_DIR)/$(DESIGN_TOP)_global_route.odb $(SDC_FILES) flow/setup_corners.tcl flow/route_detail.tcl,\
-		MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_TIME_LIMIT ROUTED_SETUP_MARGIN HOLD_MARGIN RC_RULES_SLOW)
+$(ROUTE_DIR)/detail.sha: $(ROUTE_DIR)/$(DESIGN_TOP)_global_route.odb $(LAYOUT_MACRO_LEFS) FORCE
+	$(call stamp,$(ROUTE_DIR)/$(DESIGN_TOP)_global_route.odb $(SDC_FILES) $(LAYOUT_MACRO_LEFS) flow/setup_corners.tcl \
+		flow/antenna_views.tcl flow/antenna_check.tcl flow/route_detail.tcl,MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+		ROUTE_TIME_LIMIT ROUTED_SETUP_MARGIN HOLD_MARGIN RC_RULES_SLOW ANTENNA_ROUNDS ANTENNA_TECH_LEF ANTENNA_CELL_LEF)
 
 $(ROUTE_DIR)/$(DESIGN_TOP)_routed.odb: $(ROUTE_DIR)/detail.sha
 	$(LAYOUT_ENV) GLOBAL_ROUTE_DB=$(ROUTE_DIR)/$(DESIGN_TOP)_global_route.odb \
@@ -158,8 +161,9 @@ export $(FINAL_VARS)
 
 final: $(FINAL_DIR)/$(DESIGN_TOP).odb $(LAYOUT_MACRO_LEFS)
 
-$(FINAL_DIR)/inputs.sha: $(ROUTE_DIR)/$(DESIGN_TOP)_routed.odb FORCE
-	$(call stamp,$(ROUTE_DIR)/$(DESIGN_TOP)_routed.odb $(SDC_FILES) flow/setup_corners.tcl flow/finish.tcl,$(FINAL_VARS))
+$(FINAL_DIR)/inputs.sha: $(ROUTE_DIR)/$(DESIGN_TOP)_routed.odb $(LAYOUT_MACRO_LEFS) FORCE
+	$(call stamp,$(ROUTE_DIR)/$(DESIGN_TOP)_routed.odb $(SDC_FILES) $(LAYOUT_MACRO_LEFS) flow/setup_corners.tcl \
+		flow/antenna_views.tcl flow/antenna_check.tcl flow/finish.tcl,$(FINAL_VARS) ANTENNA_TECH_LEF ANTENNA_CELL_LEF)
 
 $(FINAL_DIR)/$(DESIGN_TOP).odb: $(FINAL_DIR)/inputs.sha
 	$(LAYOUT_ENV) ROUTED_DB=$(ROUTE_DIR)/$(DESIGN_TOP)_routed.odb \
@@ -223,6 +227,27 @@ $(VIEW_DIR)/$(DESIGN_TOP)_%.sdc: $(VIEW_DIR)/$(DESIGN_TOP)_slow.lib flow/views_m
 	$(VIEW_ENV) VIEW_MODE=$* VIEW_SDC=constraints/$(DESIGN_TOP)_$*.sdc \
 	$(call run_layout,flow/views_mode.tcl,$(VIEW_DIR)/views_$*.log)
 
+# ROUTED CHECKS
+# The floorplan check on the routed block, with nothing left to grow, and the clock report on
+# extracted wires.
+check-routed: $(FINAL_DIR)/$(DESIGN_TOP).odb
+	STAGE_DIR=$(FINAL_DIR) PLACED_DB=$< LAYOUT_SDC=$(SDC_FUNC) CHECK_GROWTH=1.0 \
+	$(call run_layout,scripts/check_floorplan.tcl,$(FINAL_DIR)/check_routed.log) || \
+		{ grep "^check_floorplan" $(FINAL_DIR)/check_routed.log; exit 1; }
+	@grep "^check_floorplan" $(FINAL_DIR)/check_routed.log
+
+check-clocks-routed: $(FINAL_DIR)/$(DESIGN_TOP).odb
+	STAGE_DIR=$(FINAL_DIR) CLOCK_DB=$< LAYOUT_SDC=$(SDC_FUNC) CLOCK_SPEF_SLOW=$(FINAL_DIR)/$(DESIGN_TOP)_slow.spef \
+	CLOCK_SPEF_FAST=$(FINAL_DIR)/$(DESIGN_TOP)_fast.spef \
+	$(call run_layout,flow/clock_report.tcl,$(FINAL_DIR)/clock_report.log) || { grep "^clock_report" $(FINAL_DIR)/clock_report.log; exit 1; }
+	@grep "^clock_report" $(FINAL_DIR)/clock_report.log
+
+# SIGN-OFF
+# Rebuilds the block from synthesis to GDS and the views where their inputs changed, runs the
+# project's own checks of the routed block, then the sign-off command.
+signoff: gds views check-routed check-clocks-routed
+	signoff run signoff/$(DESIGN_TOP).toml
+
 ci-flow: place-global
 
 # EQUIVALENCE
@@ -279,7 +304,9 @@ CHECK_DEF ?= $(PLACE_DIR)/$(DESIGN_TOP)_placed.def
 CHECK_NETLIST ?= $(CHECKS_DIR)/$(DESIGN_TOP).v
 export SIM_THREADS := 4
 
-$(CHECKS_DIR)/netlist.sha: FORCE
+$(PLACE_DIR)/$(DESIGN_TOP)_placed.def: $(PLACE_DIR)/$(DESIGN_TOP)_placed.odb ;
+
+$(CHECKS_DIR)/netlist.sha: $(CHECK_DEF) FORCE
 	$(call stamp,$(CHECK_DEF) tests/scan/layout_netlist.tcl,CHECK_DEF)
 
 $(CHECKS_DIR)/$(DESIGN_TOP).v: $(CHECKS_DIR)/netlist.sha
