@@ -441,7 +441,9 @@ Resets
      - ``ring_out_valid`` and ``ring_out_data`` are 0 and incoming bytes are
        dropped, so the ring is broken at this node. The registers and the
        held set return to their reset values, which are sent to the core when
-       the reset ends.
+       the reset ends. The node leaves reset through its own synchronizer,
+       two ``ring_clk`` edges after ``ring_rst_n`` rises, and a packet whose
+       header arrives before then is dropped whole.
 
 A ring reset reaches the core as a synchronized level. While it is high, the
 enable in the waiting set and in both frame records is cleared, so only a set
