@@ -863,11 +863,14 @@ module pte_tb;
     send_frame();
     drain(0);
 
-    reg_write(12, 8'h21);
+    // The last write before this reset goes to SHIFT, so a stale write after the reset would show
+    reg_write(1, 8'h0B);
     $display("ring reset after %0d register writes", register_writes);
     random_frame(cfg, 400.0, 150.0);
     send_frame(WINDOWS, CLOSE_SPACING, 0, 1'b1, 0, 8, RING_RESET);
     idle(500);
+    for (int r = 0; r < 9; r++)
+      reg_read(r, value);
 
     // The defaults leave the estimator off until software enables it again
     random_frame(cfg, 400.0, 150.0);
@@ -964,7 +967,7 @@ module pte_tb;
     send_frame();
 
     // Weak signals at small shifts, where the low bits of every energy reach the estimate
-    stim.tone(cfg.seed, 0.45, bin_frequency(13.2, 57), 5.0, 0.0);
+    stim.tone(cfg.seed, 0.45, bin_frequency(13.2, 57), 2.0, 0.7);
     expect_peak(cfg, -1, -1, 1'b0, "weak signal at shift 0");
     send_frame();
     drain(0);
