@@ -313,8 +313,10 @@ Valid and ready
   transferred. A testbench must not assume a fixed number of cycles between
   the two.
 * The peak search never waits for the port. Words are never reordered.
-* ``corr_valid`` is 0 during a core reset. ``corr_data`` is not specified
-  while ``corr_valid`` is 0.
+* ``corr_valid`` is 0 during a core reset, and ``corr_data`` is 0 from a
+  core reset until the first word is presented.
+* ``corr_data`` changes only at an edge that presents a word. While
+  ``corr_valid`` is 0 it holds the last word presented.
 
 Register ring
 =============
