@@ -65,7 +65,6 @@ foreach inst $reset_cells {
     puts "cts: [$inst getName] moved beside $env(CORE_RESET_PORT)"
 }
 puts "cts: [llength $reset_buffers] buffers taken off the core reset nets"
-set_placement_padding -masters $env(TIE_CELL) -left 1 -right 1
 detailed_placement
 
 # PORT BUFFERS
@@ -116,6 +115,61 @@ foreach inst [$block getInsts] {
 # CLOCK TREES
 clock_tree_synthesis -buf_list $env(CTS_BUFFERS) -root_buf $env(CTS_ROOT_BUFFER) -max_skew $env(CTS_MAX_SKEW) \
     -max_slew $env(CTS_MAX_SLEW) -apply_ndr none
+
+# Every cell must stay within reach of a spare gate and a spare flop. The tree builder puts a leaf
+# buffer at the middle of its registers, which in the long gaps between macros can lie beyond that
+# reach, so such a buffer moves to the nearest of its registers that has spares within reach.
+proc spare_distance {x y spares} {
+    set best 1e12
+    foreach spare $spares {
+        lassign $spare spare_x spare_y
+        set best [expr {min($best, hypot($spare_x - $x, $spare_y - $y))}]
+    }
+    return $best
+}
+
+set spare_gates {}
+set spare_flops {}
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} {
+        continue
+    }
+    if {[$inst findITerm SCD] ne "NULL"} {
+        lappend spare_flops [$inst getLocation]
+    } elseif {[regexp {nand|nor|inv|mux} [[$inst getMaster] getName]]} {
+        lappend spare_gates [$inst getLocation]
+    }
+}
+set reach [expr {1000 * ($env(SPARE_REACH) - 10)}]
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    if {[spare_distance $x $y $spare_gates] < $reach && [spare_distance $x $y $spare_flops] < $reach} {
+        continue
+    }
+    set best ""
+    set best_distance 1e12
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] sink_x sink_y
+        if {[spare_distance $sink_x $sink_y $spare_gates] < $reach && [spare_distance $sink_x $sink_y $spare_flops] < $reach} {
+            set distance [expr {hypot($sink_x - $x, $sink_y - $y)}]
+            if {$distance < $best_distance} {
+                set best_distance $distance
+                set best [list $sink_x $sink_y]
+            }
+        }
+    }
+    if {$best ne ""} {
+        $inst setLocation {*}$best
+        puts [format "cts: %s moved %.1f um to be within reach of spares" [$inst getName] [expr {$best_distance / 1000.0}]]
+    }
+}
+detailed_placement
 
 # The clock ports drive their roots over a long wire, so each gets a buffer beside its pin.
 foreach port_name $clock_ports {
@@ -183,10 +237,19 @@ foreach entry $sram_clock_pins {
     puts [format "cts: %s on %s, %.1f um from its buffer" $pin_name [$net getName] [expr {$best_distance / 1000.0}]]
 
     # Pins on the die side of a macro lie far from every leaf, which would then drive a long wire over
-    # the slew limit. Such a pin gets a buffer of its own halfway along.
+    # the slew limit. Such a pin gets a buffer of its own halfway along, or nearer the leaf where the
+    # halfway point is beyond the reach of spares.
     if {$best_distance > 1000 * $env(SRAM_CLOCK_REACH)} {
+        foreach share {0.5 0.375 0.25 0.125 0.0} {
+            set buffer_x [expr {$leaf_x + $share * ($x - $leaf_x)}]
+            set buffer_y [expr {$leaf_y + $share * ($y - $leaf_y)}]
+            if {[spare_distance $buffer_x $buffer_y $spare_gates] < $reach &&
+                [spare_distance $buffer_x $buffer_y $spare_flops] < $reach} {
+                break
+            }
+        }
         insert_buffer -buffer_cell $env(CTS_ROOT_BUFFER) -load_pins [get_pins $pin_name] \
-            -location [list [expr {($x + $leaf_x) / 2000.0}] [expr {($y + $leaf_y) / 2000.0}]] \
+            -location [list [expr {$buffer_x / 1000.0}] [expr {$buffer_y / 1000.0}]] \
             -buffer_name sram_clock_buffer -net_name sram_clock
     }
 }
@@ -202,7 +265,9 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # REPAIR
 estimate_parasitics -placement
 repair_design -case_ports
-repair_timing -setup -setup_margin $env(CTS_SETUP_MARGIN)
+# Setup repair changes only the cells of failing paths. By default it sizes every cell together,
+# mostly on paths that meet, which took the block 5 points over its utilization.
+repair_timing -setup -setup_margin $env(CTS_SETUP_MARGIN) -few_cells
 repair_timing -hold -hold_margin $env(HOLD_MARGIN)
 
 # LEGALIZATION

@@ -9,9 +9,9 @@ global_connect
 check_placement -verbose
 
 # WIRING AND RULES
-set faults {}
 set wiring_faults [check_wiring]
-set antenna_faults [check_antennas -report_file $env(STAGE_DIR)/antenna.rpt]
+check_antennas -report_file $env(STAGE_DIR)/antenna.rpt
+set antenna_faults [llength [platform_antenna_nets final]]
 drt::check_drc -output_file $env(STAGE_DIR)/drc.rpt
 set report [open $env(STAGE_DIR)/drc.rpt]
 set router_markers [regexp -all -line {^\s*violation type:} [read $report]]

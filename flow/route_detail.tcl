@@ -16,5 +16,27 @@ repair_routed_timing -setup_margin $env(ROUTED_SETUP_MARGIN) -hold_margin $env(H
     -extract_args [list -ext_model_file $env(RC_RULES_SLOW)] \
     -route_args [list -bottom_routing_layer $env(MIN_ROUTING_LAYER) -top_routing_layer $env(MAX_ROUTING_LAYER)]
 
+# ANTENNAS
+# Nets that break a rule by the platform's check keep to met1 to met3, whose thinner metal has less
+# side area, and are routed again.
+for {set round 1} {$round <= $env(ANTENNA_ROUNDS)} {incr round} {
+    set nets [platform_antenna_nets round$round]
+    puts "route: antenna round $round, [llength $nets] nets break a rule"
+    if {[llength $nets] == 0} {
+        break
+    }
+    set_net_routing -layers $env(MIN_ROUTING_LAYER)-met3 [get_nets $nets]
+    global_route -start_incremental
+    foreach name $nets {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $env(MIN_ROUTING_LAYER) -top_routing_layer $env(MAX_ROUTING_LAYER) \
+        -output_drc $env(STAGE_DIR)/route_drc.rpt -verbose 1
+}
+
 write_db $env(STAGE_DIR)/$env(DESIGN_TOP)_routed.odb
 check_antennas -report_file $env(STAGE_DIR)/antenna_routed.rpt

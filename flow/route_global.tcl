@@ -4,6 +4,24 @@ source [file join [file dirname [info script]] setup_corners.tcl]
 source [file join [file dirname [info script]] antenna_views.tcl]
 unset_case_analysis [get_ports {scan_en test_mode}]
 
+# SRAM INPUT NETS
+# The SRAM pins are on met4 and have a small gate area, so all the met4 of a net into one counts
+# against that pin alone. Such nets keep to met1 to met3 and reach the pin through a via.
+set sram_nets {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [[$iterm getMTerm] getIoType] eq "INPUT" && [$net getSigType] in {SIGNAL CLOCK}} {
+            dict set sram_nets [$net getName] 1
+        }
+    }
+}
+set_net_routing -layers $env(MIN_ROUTING_LAYER)-met3 [get_nets [dict keys $sram_nets]]
+puts "route: [dict size $sram_nets] nets into SRAM inputs kept to met3 and below"
+
 # GLOBAL ROUTE
 # The horizontal layers run short of tracks along the SRAM edges that face the channels, where the
 # macro pins and halos take capacity, so met1 and met3 keep less in reserve than the stock setting.
@@ -17,9 +35,8 @@ global_route -congestion_report_file $env(STAGE_DIR)/congestion.rpt -verbose
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -case_ports
-repair_timing -setup -setup_margin $env(ROUTE_SETUP_MARGIN)
+repair_timing -setup -setup_margin $env(ROUTE_SETUP_MARGIN) -few_cells
 repair_timing -hold -hold_margin $env(HOLD_MARGIN)
-set_placement_padding -masters $env(TIE_CELL) -left 1 -right 1
 detailed_placement
 global_route -end_incremental
 

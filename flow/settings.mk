@@ -74,12 +74,13 @@ SPARE_REACH := 80
 SPARE_PITCH := 100
 
 # CLOCK TREE
+PADDED_CELLS := sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0
 CTS_BUFFERS := sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 CTS_ROOT_BUFFER := sky130_fd_sc_hd__clkbuf_16
 CTS_MAX_SKEW := 0.15
 CTS_MAX_SLEW := 0.15
 CTS_SETUP_MARGIN := 0.1
-HOLD_MARGIN := 0.1
+HOLD_MARGIN := 0.03
 SRAM_CLOCK_REACH := 40
 CORE_RESET_PORT := rst_n
 PORT_BUFFER := sky130_fd_sc_hd__buf_4
@@ -89,12 +90,15 @@ ROUTE_ADJUST_MET1 := 0.35
 ROUTE_ADJUST_MET2 := 0.30
 ROUTE_ADJUST_MET3 := 0.15
 ROUTE_ADJUST_MET4 := 0.10
-ROUTE_SETUP_MARGIN := 0.05
+ROUTE_SETUP_MARGIN := 0.02
 SRAM_GATE_AREA := 0.06
 DIODE_CELL := sky130_fd_sc_hd__diode_2
 ANTENNA_MARGIN := 30
+ANTENNA_ROUNDS := 3
+ANTENNA_TECH_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+ANTENNA_CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 ROUTE_TIME_LIMIT := 3600
-ROUTED_SETUP_MARGIN := 0.03
+ROUTED_SETUP_MARGIN := 0.0
 
 # FINISH
 FILL_CELLS := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8

@@ -29,5 +29,9 @@ set_extraction_rules_file $env(RC_RULES_SLOW)
 set_dont_use {*lpflow* *probe* *__einv* *__ebuf* *__dlx* *__dlrt* *__dlrb* *__edf* *__sedf*}
 set_routing_layers -signal $env(MIN_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER) -clock $env(MIN_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER)
 
+# The tie cell and and2_0 break the nitride poly cut spacing (npc.2) beside some cells, so every
+# legalization keeps a site free on each side of them.
+set_placement_padding -masters $env(PADDED_CELLS) -left 1 -right 1
+
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
