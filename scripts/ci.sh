@@ -41,7 +41,7 @@ signoff_step() {
 mkdir -p build/ci
 
 # FUNCTION
-step function signoff_step build/ci/function.log signoff/pte.toml --only lock,design,bench,mutants
+step function signoff_step build/ci/function.log signoff/pte.toml --only lock,design,bench,coverage,mutants
 
 # FLOW TO GLOBAL PLACEMENT
 step flow make ci-flow
