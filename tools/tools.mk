@@ -1,5 +1,7 @@
 SYNTH_TOOL ?= gatesyn
 LAYOUT_TOOL ?= laypnr
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+export LAYOUT_HOOKS
 
 # run_synth: log file
 define run_synth
