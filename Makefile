@@ -114,7 +114,7 @@ export FAST_LIB $(CTS_VARS)
 cts: $(CTS_DIR)/$(DESIGN_TOP)_cts.odb
 
 $(CTS_DIR)/inputs.sha: $(PLACE_DIR)/$(DESIGN_TOP)_placed.odb FORCE
-	$(call stamp,$(PLACE_DIR)/$(DESIGN_TOP)_placed.odb $(LAYOUT_MACRO_LIBS) $(SDC_FILES) flow/setup_corners.tcl flow/geometry.tcl \
+	$(call stamp,$(PLACE_DIR)/$(DESIGN_TOP)_placed.odb $(LAYOUT_MACRO_LIBS) $(SDC_FILES) $(LAYOUT_HOOKS) flow/setup_corners.tcl flow/geometry.tcl \
 		flow/cts.tcl,$(KIT_VARS) FAST_LIB $(CTS_VARS))
 
 $(CTS_DIR)/$(DESIGN_TOP)_cts.odb: $(CTS_DIR)/inputs.sha
@@ -130,13 +130,13 @@ check-clocks: $(CTS_DIR)/$(DESIGN_TOP)_cts.odb
 ROUTE_DIR := $(BUILD)/route
 ROUTE_VARS := ROUTE_ADJUST_MET1 ROUTE_ADJUST_MET2 ROUTE_ADJUST_MET3 ROUTE_ADJUST_MET4 ROUTE_SETUP_MARGIN HOLD_MARGIN \
 	SRAM_GATE_AREA DIODE_CELL ANTENNA_MARGIN
-export MACROS $(ROUTE_VARS) ROUTE_TIME_LIMIT ROUTED_SETUP_MARGIN ANTENNA_ROUNDS ANTENNA_TECH_LEF ANTENNA_CELL_LEF \
+export MACROS $(ROUTE_VARS) ROUTED_SETUP_MARGIN ANTENNA_ROUNDS ANTENNA_TECH_LEF ANTENNA_CELL_LEF \
 	ANTENNA_MACRO_LEFS
 
 global-route: $(ROUTE_DIR)/$(DESIGN_TOP)_global_route.odb
 
 $(ROUTE_DIR)/global.sha: $(CTS_DIR)/$(DESIGN_TOP)_cts.odb FORCE
-	$(call stamp,$(CTS_DIR)/$(DESIGN_TOP)_cts.odb $(SDC_FILES) flow/setup_corners.tcl flow/antenna_views.tcl \
+	$(call stamp,$(CTS_DIR)/$(DESIGN_TOP)_cts.odb $(SDC_FILES) $(LAYOUT_HOOKS) flow/setup_corners.tcl flow/antenna_views.tcl \
 		flow/route_global.tcl,$(ROUTE_VARS))
 
 $(ROUTE_DIR)/$(DESIGN_TOP)_global_route.odb: $(ROUTE_DIR)/global.sha
@@ -146,9 +146,9 @@ $(ROUTE_DIR)/$(DESIGN_TOP)_global_route.odb: $(ROUTE_DIR)/global.sha
 route: $(ROUTE_DIR)/$(DESIGN_TOP)_routed.odb
 
 $(ROUTE_DIR)/detail.sha: $(ROUTE_DIR)/$(DESIGN_TOP)_global_route.odb $(LAYOUT_MACRO_LEFS) FORCE
-	$(call stamp,$(ROUTE_DIR)/$(DESIGN_TOP)_global_route.odb $(SDC_FILES) $(LAYOUT_MACRO_LEFS) flow/setup_corners.tcl \
+	$(call stamp,$(ROUTE_DIR)/$(DESIGN_TOP)_global_route.odb $(SDC_FILES) $(LAYOUT_MACRO_LEFS) $(LAYOUT_HOOKS) flow/setup_corners.tcl \
 		flow/antenna_views.tcl flow/antenna_check.tcl flow/route_detail.tcl,MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
-		ROUTE_TIME_LIMIT ROUTED_SETUP_MARGIN HOLD_MARGIN RC_RULES_SLOW ANTENNA_ROUNDS ANTENNA_TECH_LEF ANTENNA_CELL_LEF)
+		ROUTED_SETUP_MARGIN HOLD_MARGIN RC_RULES_SLOW ANTENNA_ROUNDS ANTENNA_TECH_LEF ANTENNA_CELL_LEF)
 
 $(ROUTE_DIR)/$(DESIGN_TOP)_routed.odb: $(ROUTE_DIR)/detail.sha
 	$(LAYOUT_ENV) GLOBAL_ROUTE_DB=$(ROUTE_DIR)/$(DESIGN_TOP)_global_route.odb \
@@ -162,7 +162,7 @@ export $(FINAL_VARS)
 final: $(FINAL_DIR)/$(DESIGN_TOP).odb $(LAYOUT_MACRO_LEFS)
 
 $(FINAL_DIR)/inputs.sha: $(ROUTE_DIR)/$(DESIGN_TOP)_routed.odb $(LAYOUT_MACRO_LEFS) FORCE
-	$(call stamp,$(ROUTE_DIR)/$(DESIGN_TOP)_routed.odb $(SDC_FILES) $(LAYOUT_MACRO_LEFS) flow/setup_corners.tcl \
+	$(call stamp,$(ROUTE_DIR)/$(DESIGN_TOP)_routed.odb $(SDC_FILES) $(LAYOUT_MACRO_LEFS) $(LAYOUT_HOOKS) flow/setup_corners.tcl \
 		flow/antenna_views.tcl flow/antenna_check.tcl flow/finish.tcl,$(FINAL_VARS) ANTENNA_TECH_LEF ANTENNA_CELL_LEF)
 
 $(FINAL_DIR)/$(DESIGN_TOP).odb: $(FINAL_DIR)/inputs.sha
@@ -178,7 +178,7 @@ $(FINAL_DIR)/timing_%.rpt: $(FINAL_DIR)/$(DESIGN_TOP).odb flow/setup_corners.tcl
 # GDS
 gds: $(FINAL_DIR)/$(DESIGN_TOP).gds
 
-$(FINAL_DIR)/$(DESIGN_TOP).gds: $(FINAL_DIR)/$(DESIGN_TOP).odb flow/gds.tcl flow/gds_pins.py
+$(FINAL_DIR)/$(DESIGN_TOP).gds: $(FINAL_DIR)/$(DESIGN_TOP).odb $(LAYOUT_HOOKS) flow/gds.tcl flow/gds_pins.py
 	FINAL_DB=$< GDS_TECH=$(GDS_TECH) GDS_CELLS="$(GDS_CELLS)" GDS_RAW=$(FINAL_DIR)/$(DESIGN_TOP)_raw.gds \
 	$(call run_layout,flow/gds.tcl,$(FINAL_DIR)/gds.log)
 	klayout -b -r flow/gds_pins.py -rd input=$(FINAL_DIR)/$(DESIGN_TOP)_raw.gds -rd output=$@ > $(FINAL_DIR)/gds_pins.log 2>&1 \

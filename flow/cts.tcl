@@ -113,8 +113,7 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK TREES
-clock_tree_synthesis -buf_list $env(CTS_BUFFERS) -root_buf $env(CTS_ROOT_BUFFER) -max_skew $env(CTS_MAX_SKEW) \
-    -max_slew $env(CTS_MAX_SLEW) -apply_ndr none
+build_clock_trees $env(CTS_BUFFERS) $env(CTS_ROOT_BUFFER) $env(CTS_MAX_SKEW) $env(CTS_MAX_SLEW)
 
 # Every cell must stay within reach of a spare gate and a spare flop. The tree builder puts a leaf
 # buffer at the middle of its registers, which in the long gaps between macros can lie beyond that
@@ -267,7 +266,7 @@ estimate_parasitics -placement
 repair_design -case_ports
 # Setup repair changes only the cells of failing paths. By default it sizes every cell together,
 # mostly on paths that meet, which took the block 5 points over its utilization.
-repair_timing -setup -setup_margin $env(CTS_SETUP_MARGIN) -few_cells
+repair_failing_setup $env(CTS_SETUP_MARGIN)
 repair_timing -hold -hold_margin $env(HOLD_MARGIN)
 
 # LEGALIZATION

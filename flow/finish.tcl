@@ -9,13 +9,10 @@ global_connect
 check_placement -verbose
 
 # WIRING AND RULES
-set wiring_faults [check_wiring]
+set wiring_faults [wiring_faults]
 check_antennas -report_file $env(STAGE_DIR)/antenna.rpt
 set antenna_faults [llength [platform_antenna_nets final]]
-drt::check_drc -output_file $env(STAGE_DIR)/drc.rpt
-set report [open $env(STAGE_DIR)/drc.rpt]
-set router_markers [regexp -all -line {^\s*violation type:} [read $report]]
-close $report
+set router_markers [router_markers $env(STAGE_DIR)/drc.rpt]
 puts "finish: wiring faults $wiring_faults, antenna faults $antenna_faults, router markers $router_markers"
 
 write_db $env(STAGE_DIR)/$env(DESIGN_TOP).odb

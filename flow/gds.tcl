@@ -1,3 +1,4 @@
+source $env(LAYOUT_HOOKS)
 read_lef $env(TECH_LEF)
 read_lef $env(CELL_LEF)
 foreach macro_lef $env(MACRO_LEFS) {
@@ -7,4 +8,4 @@ read_db $env(FINAL_DB)
 
 # STREAM OUT
 # The standard cells and the SRAMs are copied from the PDK's own layouts.
-write_gds -tech $env(GDS_TECH) -cells $env(GDS_CELLS) $env(GDS_RAW)
+stream_gds $env(GDS_TECH) $env(GDS_CELLS) $env(GDS_RAW)

@@ -6,15 +6,13 @@ source [file join [file dirname [info script]] antenna_views.tcl]
 # DETAILED ROUTE
 # Signals and clocks stay on met1 to met4. Met5 carries only the supply grid.
 detailed_route -bottom_routing_layer $env(MIN_ROUTING_LAYER) -top_routing_layer $env(MAX_ROUTING_LAYER) \
-    -output_drc $env(STAGE_DIR)/route_drc.rpt -droute_time_limit $env(ROUTE_TIME_LIMIT) -verbose 1
+    -output_drc $env(STAGE_DIR)/route_drc.rpt -verbose 1
 
 # REPAIR ON EXTRACTED WIRES
 # The tree and the long lane nets come out slower on extracted wires than on the estimates, so setup
 # and hold are repaired again and the touched nets routed once more.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_routed_timing -setup_margin $env(ROUTED_SETUP_MARGIN) -hold_margin $env(HOLD_MARGIN) \
-    -extract_args [list -ext_model_file $env(RC_RULES_SLOW)] \
-    -route_args [list -bottom_routing_layer $env(MIN_ROUTING_LAYER) -top_routing_layer $env(MAX_ROUTING_LAYER)]
+repair_extracted $env(ROUTED_SETUP_MARGIN) $env(HOLD_MARGIN) $env(RC_RULES_SLOW)
 
 # ANTENNAS
 # Nets that break a rule by the platform's check keep to met1 to met3, whose thinner metal has less
@@ -25,7 +23,7 @@ for {set round 1} {$round <= $env(ANTENNA_ROUNDS)} {incr round} {
     if {[llength $nets] == 0} {
         break
     }
-    set_net_routing -layers $env(MIN_ROUTING_LAYER)-met3 [get_nets $nets]
+    keep_nets_below $nets met3
     global_route -start_incremental
     foreach name $nets {
         set net [$block findNet $name]

@@ -19,7 +19,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set_net_routing -layers $env(MIN_ROUTING_LAYER)-met3 [get_nets [dict keys $sram_nets]]
+keep_nets_below [dict keys $sram_nets] met3
 puts "route: [dict size $sram_nets] nets into SRAM inputs kept to met3 and below"
 
 # GLOBAL ROUTE
@@ -35,7 +35,7 @@ global_route -congestion_report_file $env(STAGE_DIR)/congestion.rpt -verbose
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -case_ports
-repair_timing -setup -setup_margin $env(ROUTE_SETUP_MARGIN) -few_cells
+repair_failing_setup $env(ROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental

@@ -97,7 +97,6 @@ ANTENNA_MARGIN := 30
 ANTENNA_ROUNDS := 3
 ANTENNA_TECH_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 ANTENNA_CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
-ROUTE_TIME_LIMIT := 3600
 ROUTED_SETUP_MARGIN := 0.0
 
 # FINISH

@@ -1,4 +1,5 @@
 set_thread_count $env(THREADS)
+source $env(LAYOUT_HOOKS)
 
 # LIBRARIES
 read_lef $env(TECH_LEF)
@@ -25,7 +26,7 @@ read_sdc $env(LAYOUT_SDC)
 
 # WIRES
 # Estimates follow the maximum-RC extraction rules, which the slow corner is signed off with.
-set_extraction_rules_file $env(RC_RULES_SLOW)
+estimate_by_rules $env(RC_RULES_SLOW)
 set_dont_use {*lpflow* *probe* *__einv* *__ebuf* *__dlx* *__dlrt* *__dlrb* *__edf* *__sedf*}
 set_routing_layers -signal $env(MIN_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER) -clock $env(MIN_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER)
 
