@@ -312,17 +312,33 @@ module pte_tb;
   longint word_since = 0;
   longint last_latency = -1;
   bit checks_on = 1'b0;
+  logic [31:0] presented = '0;                        // last word presented, zero after a core reset
+
+  // A core reset shorter than a clock period may fall between two edges
+  always @(negedge rst_n) begin
+    presented = '0;
+    stalled = 1'b0;
+    valid_before = 1'b0;
+  end
 
   always @(posedge clk) begin
     expected_t entry;
     if (!rst_n) begin
-      if (checks_on && (corr_valid !== 1'b0 || s_axis_tready !== 1'b0))
-        fail($sformatf("core reset: corr_valid %b s_axis_tready %b", corr_valid, s_axis_tready));
+      if (checks_on && (corr_valid !== 1'b0 || s_axis_tready !== 1'b0 || corr_data !== 32'd0))
+        fail($sformatf("core reset: corr_valid %b s_axis_tready %b corr_data %h", corr_valid, s_axis_tready,
+                       corr_data));
       stalled = 1'b0;
       valid_before = 1'b0;
+      presented = '0;
     end else if (checks_on) begin
-      if ($isunknown(corr_valid) || $isunknown(s_axis_tready) || (corr_valid && $isunknown(corr_data)))
+      if ($isunknown(corr_valid) || $isunknown(s_axis_tready) || $isunknown(corr_data))
         fail($sformatf("unknown output: corr_valid %b s_axis_tready %b corr_data %h", corr_valid, s_axis_tready, corr_data));
+
+      // corr_data holds the last word presented in every cycle without a valid word
+      if (corr_valid === 1'b1)
+        presented = corr_data;
+      else if (corr_data !== presented)
+        fail($sformatf("corr_data %08h while corr_valid is low, last word presented %08h", corr_data, presented));
       if (stalled && (corr_valid !== 1'b1 || corr_data !== stalled_word))
         fail($sformatf("word changed while corr_ready was low: held %08h, now valid %b data %08h", stalled_word,
                        corr_valid, corr_data));
@@ -476,6 +492,26 @@ module pte_tb;
     ring_packet({1'b0, 3'd3, 4'(address)}, 8'($urandom));
     repeat (2) @(posedge ring_clk);
     value = last_read;
+  endtask
+
+  // A write packet followed at once by a read packet of the same register
+  task automatic write_then_read(input int address, input logic [7:0] value);
+    while (ring_busy)
+      @(posedge ring_clk);
+    ring_busy = 1'b1;
+    @(negedge ring_clk);
+    ring_in_valid = 1'b1;
+    ring_in_data = {1'b1, 3'd3, 4'(address)};
+    @(negedge ring_clk);
+    ring_in_data = value;
+    @(negedge ring_clk);
+    ring_in_data = {1'b0, 3'd3, 4'(address)};
+    @(negedge ring_clk);
+    ring_in_data = 8'($urandom);
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data = 8'h00;
+    ring_busy = 1'b0;
   endtask
 
   task automatic configure(input config_t cfg);
@@ -970,6 +1006,14 @@ module pte_tb;
     stim.tone(cfg.seed, 0.45, bin_frequency(13.2, 57), 2.0, 0.7);
     expect_peak(cfg, -1, -1, 1'b0, "weak signal at shift 0");
     send_frame();
+
+    // Pilots of about one LSB, where the energies are a few thousand and their low bits move the estimate
+    stim.tone(cfg.seed, -0.15, bin_frequency(17.8, 57), 0.7, 0.6);
+    expect_peak(cfg, -1, -1, 1'b0, "pilots of 0.7 LSB at shift 0");
+    send_frame();
+    stim.tone(cfg.seed, 0.65, bin_frequency(6.4, 57), 1.0, 0.6);
+    expect_peak(cfg, -1, -1, 1'b0, "pilots of 1 LSB at shift 0");
+    send_frame();
     drain(0);
     cfg = make_config(2, 57, 2);
     apply(cfg);
@@ -1075,6 +1119,13 @@ module pte_tb;
     ring_in_valid = 1'b0;
     ring_busy = 1'b0;
     status_expect = -1;
+
+    // Each value and then its complement, so a write that lands late shows in one of the reads
+    for (int r = 0; r < 6; r++) begin
+      value = 8'($urandom);
+      write_then_read(r, value);
+      write_then_read(r, ~value);
+    end
 
     cfg = make_config(4, 57, 4);
     apply(cfg);
