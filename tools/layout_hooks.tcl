@@ -45,3 +45,8 @@ proc router_markers {report_file} {
 proc stream_gds {technology cells gds} {
     write_gds -tech $technology -cells $cells $gds
 }
+
+# Ports under case analysis (scan enable, test mode) keep all their loads unless -case_ports is given.
+proc repair_electrical {slew_margin} {
+    repair_design -case_ports -slew_margin $slew_margin
+}
