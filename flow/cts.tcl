@@ -50,6 +50,21 @@ foreach iterm $reset_loads {
     if {[lsearch -exact $reset_cells $inst] < 0} {
         lappend reset_cells $inst
     }
+
+    # The tie cell of the first stage moves with it.
+    foreach input [$inst getITerms] {
+        set net [$input getNet]
+        if {![$input isInputSignal] || $net eq "NULL"} {
+            continue
+        }
+        foreach driver [$net getITerms] {
+            set tie [$driver getInst]
+            if {[$driver isOutputSignal] && [[$tie getMaster] getName] eq $env(TIE_CELL) &&
+                [lsearch -exact $reset_cells $tie] < 0} {
+                lappend reset_cells $tie
+            }
+        }
+    }
     if {[regexp {__mux2} [[$inst getMaster] getName]]} {
         lassign [buffered_loads [[$inst findITerm X] getNet]] tree_buffers tree_loads
         set reset_buffers [concat $reset_buffers $tree_buffers]
@@ -263,7 +278,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 
 # REPAIR
 estimate_parasitics -placement
-repair_design -case_ports
+repair_electrical $env(SLEW_MARGIN)
 # Setup repair changes only the cells of failing paths. By default it sizes every cell together,
 # mostly on paths that meet, which took the block 5 points over its utilization.
 repair_failing_setup $env(CTS_SETUP_MARGIN)

@@ -34,7 +34,7 @@ global_route -congestion_report_file $env(STAGE_DIR)/congestion.rpt -verbose
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -case_ports
+repair_electrical $env(SLEW_MARGIN)
 repair_failing_setup $env(ROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $env(HOLD_MARGIN)
 detailed_placement

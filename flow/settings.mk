@@ -81,6 +81,8 @@ CTS_MAX_SKEW := 0.15
 CTS_MAX_SLEW := 0.15
 CTS_SETUP_MARGIN := 0.1
 HOLD_MARGIN := 0.03
+# Percent of each slew limit kept in hand, since extraction at sign-off reads some long nets slower.
+SLEW_MARGIN := 20
 SRAM_CLOCK_REACH := 40
 CORE_RESET_PORT := rst_n
 PORT_BUFFER := sky130_fd_sc_hd__buf_4
