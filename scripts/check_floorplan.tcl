@@ -273,15 +273,17 @@ if {$chained != $flops} {
 }
 
 # SPARES
-# At least SPARE_SHARE percent of the instances, and every standard cell within SPARE_REACH of a
+# At least SPARE_SHARE percent of the standard-cell instances, and every standard cell within SPARE_REACH of a
 # spare gate and of a spare flop.
 set spare_gates {}
 set spare_flops {}
 set others {}
+set cell_count 0
 foreach inst [$block getInsts] {
     if {![is_standard_cell $inst]} {
         continue
     }
+    incr cell_count
     if {[string match spare_* [$inst getName]]} {
         if {[is_scan_flop $inst]} {
             lappend spare_flops [inst_center $inst]
@@ -293,7 +295,9 @@ foreach inst [$block getInsts] {
     }
 }
 set spare_count [expr {[llength $spare_gates] + [llength $spare_flops]}]
-set spare_share [expr {100.0 * $spare_count / [llength [$block getInsts]]}]
+# Instances are the standard cells: taps, fill and the macros are left out, so the share is the
+# same before and after the filler cells go in.
+set spare_share [expr {100.0 * $spare_count / $cell_count}]
 proc farthest {cells spares size} {
     array set buckets {}
     foreach spare $spares {
