@@ -243,10 +243,15 @@ check-clocks-routed: $(FINAL_DIR)/$(DESIGN_TOP).odb
 	@grep "^clock_report" $(FINAL_DIR)/clock_report.log
 
 # SIGN-OFF
-# Rebuilds the block from synthesis to GDS and the views where their inputs changed, runs the
-# project's own checks of the routed block, then the sign-off command.
-signoff: gds views check-routed check-clocks-routed
-	signoff run signoff/$(DESIGN_TOP).toml
+# Rebuilds the block from synthesis to GDS and the views where their inputs changed, then runs the
+# project's own checks of the routed block and the sign-off command. Every check runs even when an
+# earlier one fails, and the target fails if any did.
+signoff: gds views
+	status=0; \
+	$(MAKE) --no-print-directory check-routed || status=1; \
+	$(MAKE) --no-print-directory check-clocks-routed || status=1; \
+	signoff run signoff/$(DESIGN_TOP).toml || status=1; \
+	exit $$status
 
 ci-flow: place-global
 
