@@ -208,6 +208,7 @@ module pte_tb;
   int frames_refused = 0;
   int words_checked = 0;
   bit quiet = 1'b0;
+  bit other_buffer_live = 1'b0;                      // the next frame start finds both buffers taken
 
   function automatic void complete_frame();
     result_t result;
@@ -250,6 +251,9 @@ module pte_tb;
         frames_abandoned++;
       frame_starts++;
       frame_cfg = set_at_frame_start();
+      if (other_buffer_live)
+        frame_cfg.enable = 1'b0;
+      other_buffer_live = 1'b0;
       frame_open = frame_cfg.enable;
       stored = 0;
       in_window = frame_cfg.enable;
@@ -967,6 +971,22 @@ module pte_tb;
     random_frame(cfg, 400.0, 150.0);
     send_frame(WINDOWS, CLOSE_SPACING + 300, 0, 1'b1, 12'hFFF);
     junk_marks = 1'b0;
+    drain(0);
+
+    // Two frames of windows with no gap between them fill both buffers while the first frame's
+    // blocks run back to back, so a third frame start is refused. Nothing frees a buffer before
+    // the peak search of the first frame, some 27,000 cycles after its start. The pilots lie
+    // near delay -6, where the first pair of each window carries a tap.
+    for (int f = 0; f < 3; f++) begin
+      stim.tone(cfg.seed, -0.78 + 0.07 * f, bin_frequency(4.0 + 9.3 * f, 57), 400.0, 150.0);
+      expect_peak(cfg, -1, -1, 1'b0, $sformatf("burst frame %0d", f));
+      if (f == 2)
+        other_buffer_live = 1'b1;
+      send_frame(WINDOWS, WINDOW_CYCLES + 40);
+    end
+    for (int waited = 0; expected.size() != 0 && waited < 2 * WINDOWS * 2400; waited++)
+      @(posedge clk);
+    drain(0);
   endtask
 
   task automatic test_edges();
