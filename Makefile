@@ -352,3 +352,19 @@ check-xprop-case: $(CHECK_NETLIST)
 		fi; \
 	done; \
 	echo "check-xprop-case: PASS"
+
+# ---------------------------------------------------------------------------------------------------
+# LANE COUNTS
+# The workload run against the model with 6 and 7 lanes. The case removes the mask of bins 32 and up
+# from a copy of the lane, and must fail.
+.PHONY: check-lanes check-lanes-case
+check-lanes:
+	scripts/lanes.sh 6
+	scripts/lanes.sh 7
+
+check-lanes-case:
+	@! scripts/lanes.sh 7 tests/cases/lanes_unmasked.sed > $(BUILD)/lanes_case.log 2>&1 || \
+		{ cat $(BUILD)/lanes_case.log; echo "check-lanes-case: FAIL, the unmasked lanes passed"; exit 1; }
+	@cat $(BUILD)/lanes_case.log
+	@grep -q "correction word" $(BUILD)/lanes_case.log && echo "check-lanes-case: PASS" || \
+		{ echo "check-lanes-case: FAIL, the run did not fail on a correction word"; exit 1; }
