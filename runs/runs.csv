@@ -6,3 +6,10 @@ r04,9467e08,detailed placement,0.104,0.000,0.376,8788,,402990,39849,45.4,floorpl
 r05,e65ec0f,detailed placement,0.756,0.000,0.376,9240,,408567,39838,46.0,setup repair with 0.15 ns margin; trial global route +0.55 ns
 r06,4677920,detailed placement,0.791,0.000,0.376,9076,,411599,40233,46.3,compact spare clusters (1290 spares at global placement); trial global route +0.67 ns
 r07,a70200f,detailed placement,0.743,0.000,0.269,7325,,406546,39990,45.8,spares legalized before repair and a second repair after setup repair; no slew or load violation; trial global route +0.63 ns
+r08,,routed,-0.514,-9.911,0.048,859,0,,,,working copy before b2e36b8; first route; repair on one-layer wire estimates; extracted clock latency 3.7 ns against 2.4 estimated
+r09,,sign-off slack,-1.776,-92.350,0.084,,,,,,working copy before b2e36b8; test-mode reset recovery from rst_n fails in capture and shift; clock slew 254 ps at typical; 9 ports without buffers
+r10,,sign-off slack,0.869,0.000,0.104,,,,,,working copy before b2e36b8; reset synchronizer beside rst_n and port buffers; SRAM clock buffer on a far leaf 341 ps; test mode net 1.1 ns slew
+r11,,sign-off slack,0.456,0.000,0.141,1469,0,468188,44518,52.7,working copy of b2e36b8; slack clocks and electrical pass
+r12,,sign-off,0.456,0.000,0.141,1469,0,468188,44518,52.7,layout of r11; complete run fails antenna (14 nets) and drc npc.2 (6); own check fails utilization
+r13,f0d46bd,sign-off,0.138,0.000,0.109,3295,0,434226,42789,48.9,complete run fails electrical only (4 slews on a tie net left behind by the reset synchronizer move)
+r14,2620d2e,sign-off,0.221,0.000,0.064,3106,0,434764,42928,49.0,SIGNOFF PASS (29 checks); tie cell moves with the synchronizer; 20% slew margin at repair; own floorplan check fails only the spare share, which counts fill and taps
