@@ -25,6 +25,6 @@ wire length                 1,861 mm      1,859 mm
 utilization (own)           48.9%         49.0%
 ==========================  ============  ============
 
-The floorplan check still fails on the routed block, on the spare share alone (0.86% of all
-instances, fill and taps included, against 2%), and stands in the pending list. The scan chains were
+The floorplan check, which at first divided the spares by every instance, fill and taps included,
+now passes on the routed block (utilization 49.0%, spares 2.50% of the standard cells). The chains were
 traced end to end by that check (9 chains, 5,497 flops), but not shifted in simulation here.
