@@ -31,7 +31,7 @@ Figures come from commit `2620d2e` (RTL unchanged since `bb92c0e`) and the runs 
 | coverage | 90% of lines and branches | 100% of lines, 99.75% of branches | sign-off r14 |
 | mutants | 85% of 30, 70% of 20 in control | 86.7%, 95% | sign-off r14 |
 | DRC, LVS, antennas | clean | clean (SRAMs checked as black boxes) | sign-off r14 |
-| full scan | 8 core chains and 1 ring chain | 9 chains, 5,497 flops, shifted in simulation | scan shift check |
+| full scan | 8 core chains and 1 ring chain | 9 chains, 5,497 flops, traced and shifted in simulation on the routed netlist | `runs/own_checks_2620d2e.rst` |
 | power (workload run, tt) | estimate | 106.2 mW, 73.1 mW of it in the SRAMs | sign-off r14 |
 
 ## What is closed and what is open
