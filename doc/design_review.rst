@@ -54,7 +54,7 @@ First reading
      - serious
      - Bins of 32 and up are masked from the write enables and the running
        maximum. Block lengths at 6 and 7 lanes are stated.
-     - test=workload with LANES set to 6 and to 7
+     - test=workload with LANES set to 6 and to 7 (``make check-lanes``), and its failing case with the mask removed (``make check-lanes-case``)
    * - DR-5
      - A single toggle across the crossing shows no edge when it sits at 0.
        After a core reset alone the core ran on defaults while the ring read
@@ -64,7 +64,7 @@ First reading
      - The ring side resends the full set after a commit, after its own reset
        and while the core asks for one. The ring reset reaches the core as a
        level that holds it disabled. Values apply at a frame start.
-     - test=core_reset; test=ring_reset; test=config
+     - test=core_reset; test=ring_reset; test=registers
    * - DR-6
      - Sets were cleared only after a peak search. A ring reset in mid-frame,
        a frame start after ten windows, or a thirteenth window (words 480 to
@@ -169,7 +169,7 @@ Second reading
      - A seed register holds the x state at the first pilot symbol, and the y
        state there is a constant. Both are reloaded for every frame, and a
        block waits until its 36 values are held.
-     - test=config; test=marks
+     - test=registers; test=marks
    * - SR-2
      - Clearing an abandoned frame's set raced with read-add-writes still in
        flight.
@@ -190,14 +190,14 @@ Second reading
      - serious
      - Register writes reach the core only through ``COMMIT`` and the held
        set.
-     - test=config
+     - test=registers
    * - SR-5
      - The outcome was not defined when a correction word waited at the port
        while later frames finished.
      - serious
      - The word at the port holds, one newer word may wait and is replaced
        by any newer one, and the peak search never waits.
-     - test=backpressure
+     - test=output
    * - SR-6
      - After a ring reset the core could start a frame with the old
        configuration in the few cycles before the defaults arrived.
