@@ -150,9 +150,10 @@ Two revisions ship, with the same outline, pins and LEF.
 
 Both revisions are signed off under the same limits.
 
-Not yet built
-=============
+Status
+======
 
-The flow currently reaches placement. Routing, extraction, the hand-off views
-and revision A1 are future work, so every view above and every figure in
-these notes is planned rather than measured.
+Revision A0 is routed and signed off, and ``make views`` writes every view
+listed above. Timing through the SRAMs rests on their typical-only views, so
+those figures are estimates. Revision A1 is not built yet, so its GDS,
+netlist and views do not exist.
