@@ -38,7 +38,9 @@ Figures come from commit `2620d2e` (RTL unchanged since `bb92c0e`) and the runs 
 
 Revision A0 is signed off: a complete `signoff run signoff/pte.toml --record` of the layout of commit `2620d2e`
 ended **SIGNOFF PASS**, with every check passing (frozen, rebuilt, levels, faults and record have nothing to judge).
-An excerpt is in `runs/signoff_a0_2620d2e.txt`, and `runs/r14_signoff_pass.rst` records the run. The project's
+An excerpt is in `runs/signoff_a0_2620d2e.txt`, and `runs/r14_signoff_pass.rst` records the run. `make signoff`
+was then run in one go from a clean clone of commit `572822c` with an empty build folder, and rebuilt the same
+layout and passed again, the record check included (`runs/signoff_clean_572822c.txt`). The project's
 own checks pass on the same layout: the floorplan and scan check of the routed block, the clock skew and insertion
 report, the scan shift simulation through all nine chains, the four-state reset simulation, and the bench against
 the model at 6 and 7 lanes (`make check-lanes`).
@@ -55,8 +57,6 @@ Open items:
 - Revision A1, the metal-only respin with changes A and B, is not built yet. The spare cells and the erasure mark
   in every sample word are in place for it.
 - Scan capture and test patterns are not covered: only chain integrity is simulated.
-- `make signoff` was run stage by stage. A clean clone rebuilt synthesis to GDS and views with an identical routed
-  DEF, but the whole target has not been run in one go from a clean checkout.
 
 ## Layout of the repository
 
