@@ -35,6 +35,10 @@ global_route -congestion_report_file $env(STAGE_DIR)/congestion.rpt -verbose
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_electrical $env(SLEW_MARGIN)
+
+# SRAM outputs may drive only 27.6 fF, and sign-off extraction reads a long net about 13% heavier than
+# the flow does. Capacitance limits therefore keep the same share in hand as slew limits.
+repair_design -cap_margin $env(SLEW_MARGIN)
 repair_failing_setup $env(ROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $env(HOLD_MARGIN)
 detailed_placement

@@ -32,9 +32,9 @@ SYNTH_DONT_USE := *lpflow* *probe* *__sdf* *__sedf* *__edf* *__dlx* *__dlrt* *__
 # Standard-cell area over the core less the macros, at the end of the flow.
 CORE_UTILIZATION := 46
 # Repair buffers, spares, clock tree and hold buffers still to come on top of the scan netlist and taps.
-AREA_GROWTH := 1.14
-# The share of that growth still to come after placement: clock tree and hold buffers.
-TREE_GROWTH := 1.03
+AREA_GROWTH := 1.22
+# The share of that growth still to come after placement: clock tree, repair on routed estimates and hold buffers.
+TREE_GROWTH := 1.07
 CORE_ASPECT := 3.0
 CORE_MARGIN := 20
 MACRO_SPACING := 60
