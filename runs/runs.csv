@@ -13,3 +13,5 @@ r11,,sign-off slack,0.456,0.000,0.141,1469,0,468188,44518,52.7,working copy of b
 r12,,sign-off,0.456,0.000,0.141,1469,0,468188,44518,52.7,layout of r11; complete run fails antenna (14 nets) and drc npc.2 (6); own check fails utilization
 r13,f0d46bd,sign-off,0.138,0.000,0.109,3295,0,434226,42789,48.9,complete run fails electrical only (4 slews on a tie net left behind by the reset synchronizer move)
 r14,2620d2e,sign-off,0.221,0.000,0.064,3106,0,434764,42928,49.0,SIGNOFF PASS (29 checks); tie cell moves with the synchronizer; 20% slew margin at repair; own floorplan check fails only the spare share, which counts fill and taps
+r15,,sign-off slack,0.155,0.000,0.082,3110,0,436719,42742,45.9,working copy of a6d99a7 without the capacitance margin; growth 1.22 widens the core to 2986.78 um; quick run fails electrical on three SRAM dout1 pins over 27.56 fF
+r16,a6d99a7,sign-off,0.151,0.000,0.080,3122,0,437485,42853,46.0,SIGNOFF PASS (29 checks); growth 1.22 and 20% capacitance margin on global routes; core 2986.78 x 954.72 um
