@@ -11,48 +11,47 @@ built yet.
 
 ## Targets and results
 
-Figures come from commit `2620d2e` (RTL unchanged since `bb92c0e`) and the runs named in the last column (runs/runs.csv holds every run).
+Figures come from the complete sign-off run r16 of the layout of commit `a6d99a7` (RTL unchanged since `bb92c0e`),
+repeated by `make signoff` from a clean clone of commit `6b58735` (`runs/signoff_clean_6b58735.txt`).
+`runs/runs.csv` holds every run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock `clk` at ss, 1.60 V, 100 C with 5% OCV and 0.341 ns uncertainty | 88 MHz (11.36 ns), slack >= 0 | setup +0.221 ns (`func`, `capture`), TNS 0 | sign-off r14 |
-| hold at every corner, 50 ps uncertainty | slack >= 0 | +0.064 ns (`func`, ff_n40C_1v95) | sign-off r14 |
-| ring clock and scan shift | 25 MHz | `shift` setup +3.199 ns, hold +0.116 ns | sign-off r14 |
-| port budgets from the mean clock arrival | in 4.5 ns, out 5.0 ns, ring 20 ns | held in the SDC (sdc check), port registers within 0.101 ns of the mean | sign-off r14 |
-| clock tree | skew and slew limits of sign-off | skew 0.194 ns, clock-pin slew 99 ps at tt, insertion 3.72 ns (ss) | sign-off r14 |
-| utilization, standard cells over the core less the macros | 46% | **49.0%, open** (sign-off's own figure, macros counted: 83.7%) | r14, floorplan check |
-| outline | about 3:1 | core 2,921.5 x 954.7 um (3.06:1), die 2.94 mm2 | sign-off r14 |
-| signal layers | met1 to met4, met5 for the grid | no signal wire on met5, router violations 0 | sign-off r14 |
-| static IR drop per rail, 5 mW per macro, fed at the met5 strap ends | 3% | 0.40% (7.2 mV) | sign-off r14 |
-| spare cells | 2% of instances, every cell within 80 um of a spare gate and a spare flop | 2.50% (1,075 of 42,928 cells), 60.7 um and 71.1 um | r14, floorplan check |
-| size | about 38,000 cells, at most 76,000 | 32,062 synthesized at 8 lanes, 42,928 placed with tree, repair and spares | sign-off r14 |
+| core clock `clk` at ss, 1.60 V, 100 C with 5% OCV and 0.341 ns uncertainty | 88 MHz (11.36 ns), slack >= 0 | setup +0.151 ns (`func`, `capture`), TNS 0 | sign-off r16 |
+| hold at every corner, 50 ps uncertainty | slack >= 0 | +0.080 ns (ff_n40C_1v95) | sign-off r16 |
+| ring clock and scan shift | 25 MHz | `shift` setup +2.394 ns | sign-off r16 |
+| port budgets from the mean clock arrival | in 4.5 ns, out 5.0 ns, ring 20 ns | held in the SDC (sdc check), port registers within 0.071 ns of the mean | sign-off r16 |
+| clock tree | sign-off's skew and slew limits | skew 0.166 ns, clock-pin slew 102 ps at tt, insertion 4.42 ns at ss | sign-off r16 |
+| utilization, standard cells over the core less the macros | 46% | 46.0% (sign-off's own figure, which counts the macros: 82.0%) | r16, floorplan check |
+| outline | about 3:1 | core 2,986.8 x 954.7 um (3.13:1), die 3,026.3 x 992.8 um | sign-off r16 |
+| signal layers | met1 to met4, met5 for the grid | no signal wire on met5, router violations 0 | sign-off r16 |
+| static IR drop per rail, 5 mW per macro, fed at the met5 strap ends | 3% | 0.40% (7.2 mV) | clean `make signoff` of 6b58735 |
+| spare cells | 2% of instances, every cell within 80 um of a spare gate and a spare flop | 2.52% (1,080 spares), farthest cell 60.7 um from a spare gate and 70.2 um from a spare flop | r16, floorplan check |
+| size | about 38,000 cells, at most 76,000 | 32,062 synthesized at 8 lanes, 42,853 placed with tree, repair and spares | sign-off r16 |
 | block length at 8 lanes | at most 2,304 cycles | 2,304 | bench, workload run |
 | latency, last pilot sample to `corr_valid` | at most 2,600 cycles | 2,375 | bench, workload run |
-| coverage | 90% of lines and branches | 100% of lines, 99.75% of branches | sign-off r14 |
-| mutants | 85% of 30, 70% of 20 in control | 86.7%, 95% | sign-off r14 |
-| DRC, LVS, antennas | clean | clean (SRAMs checked as black boxes) | sign-off r14 |
-| full scan | 8 core chains and 1 ring chain | 9 chains, 5,497 flops, traced and shifted in simulation on the routed netlist | `runs/own_checks_2620d2e.rst` |
-| power (workload run, tt) | estimate | 106.2 mW, 73.1 mW of it in the SRAMs | sign-off r14 |
+| coverage | 90% of lines and branches | 100% of lines, 99.75% of branches | sign-off r16 |
+| mutants | 85% of 30, 70% of 20 in control | 86.7%, 95% | sign-off r16 |
+| DRC, LVS, antennas | clean | clean (SRAMs checked as black boxes) | sign-off r16 |
+| full scan | 8 core chains and 1 ring chain | 9 chains, 5,497 flops, traced and shifted in simulation on the routed netlist | `runs/own_checks_6b58735.rst` |
+| power (workload run, tt) | estimate | 106.1 mW, 73.1 mW of it in the SRAMs | sign-off r16 |
 
 ## What is closed and what is open
 
-Revision A0 is signed off: a complete `signoff run signoff/pte.toml --record` of the layout of commit `2620d2e`
-ended **SIGNOFF PASS**, with every check passing (frozen, rebuilt, levels, faults and record have nothing to judge).
-An excerpt is in `runs/signoff_a0_2620d2e.txt`, and `runs/r14_signoff_pass.rst` records the run. `make signoff`
-was then run in one go from a clean clone of commit `572822c` with an empty build folder, and rebuilt the same
-layout and passed again, the record check included (`runs/signoff_clean_572822c.txt`). The project's
-own checks pass on the same layout: the floorplan and scan check of the routed block, the clock skew and insertion
-report, the scan shift simulation through all nine chains, the four-state reset simulation, and the bench against
-the model at 6 and 7 lanes (`make check-lanes`).
+Revision A0 is signed off. The complete `signoff run signoff/pte.toml --record` of r16 ended **SIGNOFF PASS**, with
+every check passing (frozen, rebuilt, levels, faults and record have nothing to judge), and `make signoff` from a
+clean clone of commit `6b58735` with an empty build folder rebuilt the layout and passed again, the record
+check included. `runs/r16_utilization_46.rst` records the run, and `runs/r14_signoff_pass.rst` the first passing
+layout, whose core was 65 um narrower and 49.0% full. The project's own checks pass on the final layout: the
+floorplan and scan check of the routed block, the clock skew and insertion report, the scan shift simulation
+through all nine chains, the four-state reset simulation, and the bench against the model at 6 and 7 lanes
+(`make check-lanes`). `signoff/pending` is empty and has been removed.
 
 RTL freeze is declared at this revision: the RTL has not changed since commit `bb92c0e`. From here an RTL change
 needs a reason from a report, a review or a failing test, and is recorded in runs/.
 
 Open items:
 
-- Utilization is 49.0% on the routed block against the target of 46%. The core was sized for 46% before the
-  clock tree and repair added cells. It is listed in `signoff/pending`, and a layout with a larger core is being
-  made.
 - Timing through the SRAMs rests on their typical-only views (10% derate), so those paths are estimates.
 - Revision A1, the metal-only respin with changes A and B, is not built yet. The spare cells and the erasure mark
   in every sample word are in place for it.
