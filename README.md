@@ -47,7 +47,7 @@ floorplan and scan check of the routed block, the clock skew and insertion repor
 through all nine chains, the four-state reset simulation, and the bench against the model at 6 and 7 lanes
 (`make check-lanes`). `signoff/pending` is empty and has been removed.
 
-RTL freeze is declared at this revision: the RTL has not changed since commit `bb92c0e`. From here an RTL change
+RTL freeze is declared at commit `6b58735`, whose RTL has not changed since commit `bb92c0e`. From here an RTL change
 needs a reason from a report, a review or a failing test, and is recorded in runs/.
 
 Open items:
