@@ -80,3 +80,7 @@ max = 2304
 [[goal]]
 figure = "bench_latency_cycles" # FIGURE latency_cycles: last pilot sample of a frame to corr_valid
 max = 2600
+
+[[goal]]
+figure = "die_area_um2"         # outline at 46% utilization of standard cells over the core less the macros: die 3,026.3 x 992.8 um
+max = 3.02e6
