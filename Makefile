@@ -5,7 +5,7 @@ BUILD ?= build
 export TMPDIR := /tmp
 
 .DELETE_ON_ERROR:
-.PHONY: all ci synth floorplan place-global place cts check-clocks global-route route final final-timing gds picture-route views check-routed check-clocks-routed signoff ci-flow ci-equivalence check-floorplan check-placed check-floorplan-case picture FORCE
+.PHONY: all ci synth floorplan place-global place cts check-clocks global-route route final final-timing gds picture-route views check-routed check-clocks-routed sram-paths signoff ci-flow ci-equivalence check-floorplan check-placed check-floorplan-case picture FORCE
 all: place
 
 ci:
@@ -241,6 +241,31 @@ check-clocks-routed: $(FINAL_DIR)/$(DESIGN_TOP).odb
 	CLOCK_SPEF_FAST=$(FINAL_DIR)/$(DESIGN_TOP)_fast.spef \
 	$(call run_layout,flow/clock_report.tcl,$(FINAL_DIR)/clock_report.log) || { grep "^clock_report" $(FINAL_DIR)/clock_report.log; exit 1; }
 	@grep "^clock_report" $(FINAL_DIR)/clock_report.log
+
+# Worst setup and hold slack of the paths that start or end at an SRAM pin, against all other paths,
+# in every mode and corner. Each corner is timed in a session of its own. SRAM_PATHS_DB,
+# SRAM_PATHS_SPEF_DIR and SRAM_PATHS_LIB_DIR take the database, parasitics and SRAM views of another
+# build, and SRAM_PATHS_DIR the folder for the reports.
+SRAM_PATHS_DB ?= $(FINAL_DIR)/$(DESIGN_TOP).odb
+SRAM_PATHS_SPEF_DIR ?= $(FINAL_DIR)
+SRAM_PATHS_LIB_DIR ?= $(LIB_DIR)
+SRAM_PATHS_DIR ?= $(FINAL_DIR)
+SRAM_PATHS_LIBS = $(foreach m,$(MACROS),$(SRAM_PATHS_LIB_DIR)/$(m).lib)
+SRAM_PATHS_RUNS := $(foreach m,func capture shift,$(foreach c,slow fast,$(m)_$(c)))
+sram_mode = $(word 1,$(subst _, ,$(1)))
+sram_corner = $(word 2,$(subst _, ,$(1)))
+
+sram-paths: $(SRAM_PATHS_DIR)/sram_paths.rpt
+	@cat $<
+
+$(SRAM_PATHS_DIR)/sram_paths.rpt: $(foreach r,$(SRAM_PATHS_RUNS),$(SRAM_PATHS_DIR)/sram_paths_$(r).rpt)
+	awk 'FNR > 1 || NR == 1' $^ > $@
+
+$(SRAM_PATHS_DIR)/sram_paths_%.rpt: $(SRAM_PATHS_DB) $(SRAM_PATHS_LIBS) flow/report_sram_paths.tcl $(SDC_FILES)
+	@mkdir -p $(@D)
+	STAGE_DIR=$(@D) FINAL_DB=$(SRAM_PATHS_DB) SPEF_DIR=$(SRAM_PATHS_SPEF_DIR) LAYOUT_MACRO_LIBS="$(SRAM_PATHS_LIBS)" \
+	TIMING_MODE=$(call sram_mode,$*) TIMING_CORNER=$(call sram_corner,$*) LAYOUT_SDC=constraints/$(DESIGN_TOP)_$(call sram_mode,$*).sdc \
+	$(call run_layout,flow/report_sram_paths.tcl,$(@D)/sram_paths_$*.log) || { grep "^sram_paths" $(@D)/sram_paths_$*.log; exit 1; }
 
 # SIGN-OFF
 # Rebuilds the block from synthesis to GDS and the views where their inputs changed, then runs the
