@@ -5,7 +5,7 @@ BUILD ?= build
 export TMPDIR := /tmp
 
 .DELETE_ON_ERROR:
-.PHONY: all ci synth floorplan place-global place cts check-clocks global-route route final final-timing gds picture-route views check-routed check-clocks-routed sram-paths signoff ci-flow ci-equivalence check-floorplan check-placed check-floorplan-case picture FORCE
+.PHONY: clock-paths all ci synth floorplan place-global place cts check-clocks global-route route final final-timing gds picture-route views check-routed check-clocks-routed sram-paths signoff ci-flow ci-equivalence check-floorplan check-placed check-floorplan-case picture FORCE
 all: place
 
 ci:
@@ -241,6 +241,11 @@ check-clocks-routed: $(FINAL_DIR)/$(DESIGN_TOP).odb
 	CLOCK_SPEF_FAST=$(FINAL_DIR)/$(DESIGN_TOP)_fast.spef \
 	$(call run_layout,flow/clock_report.tcl,$(FINAL_DIR)/clock_report.log) || { grep "^clock_report" $(FINAL_DIR)/clock_report.log; exit 1; }
 	@grep "^clock_report" $(FINAL_DIR)/clock_report.log
+
+# The path from the clock port to every clock gate, and the tree behind each gate.
+clock-paths: $(FINAL_DIR)/$(DESIGN_TOP).odb
+	STAGE_DIR=$(FINAL_DIR) CLOCK_DB=$< LAYOUT_SDC=$(SDC_FUNC) $(call run_layout,flow/clock_tree_paths.tcl,$(FINAL_DIR)/clock_paths.log)
+	@cat $(FINAL_DIR)/clock_paths.rpt
 
 # Worst setup and hold slack of the paths that start or end at an SRAM pin, against all other paths,
 # in every mode and corner. Each corner is timed in a session of its own. SRAM_PATHS_DB,
