@@ -57,9 +57,54 @@ Clocks and resets
 Both resets are released through a synchronizer inside the block, so they
 need no timing at the chip level in functional mode. Each resets only its own
 domain, and the interface specification gives what each reset alone does at
-the ports. Port budgets count from the mean clock arrival at the block's port
-registers. The chip's clock tree should therefore balance each clock pin with
-the insertion delay given in the block's Liberty.
+the ports.
+
+The block's trees add the insertion delays below between each clock pin and
+the registers. The figures are from the extracted final layout of A0 (run r16,
+commit 6b58735), rising edge, the mean of early and late arrival. Revision A1
+keeps the same trees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Insertion (ns)
+     - Skew (ns)
+   * - ``clk``
+     - ss_100C_1v60
+     - 5,352
+     - 4.30 to 4.42, mean 4.36
+     - 0.121
+   * - ``clk``
+     - ff_n40C_1v95
+     - 5,352
+     - 1.57 to 1.62, mean 1.59
+     - 0.052
+   * - ``ring_clk``
+     - ss_100C_1v60
+     - 146
+     - 1.45 to 1.48, mean 1.46
+     - 0.023
+   * - ``ring_clk``
+     - ff_n40C_1v95
+     - 146
+     - 0.54 to 0.55, mean 0.55
+     - 0.008
+
+Most ``clk`` registers sit behind the clock gates of the lanes, the
+interpolator, the energy unit and the peak search, and the tree is balanced to
+the deepest of these branches. The run record r17 gives where the delay
+builds up. The difference of about 2.8 ns between the corners follows the cell
+delays of the tree.
+
+Port budgets count from the mean clock arrival at the block's port registers,
+so the input and output delays of the interface specification are relative to
+a clock edge at those registers, not at the pin. The Liberty view of each
+corner carries the insertion delay of that corner in its arcs. The chip's
+clock tree should therefore balance each clock pin with the insertion delay
+of the same corner, for example 4.36 ns at ss and 1.59 ns at ff for ``clk``.
 
 Register ring
 =============
@@ -134,7 +179,48 @@ The Makefile builds these views from the routed database of each revision.
      - one per mode: ``func``, ``capture``, ``shift``
 
 The SRAM macros have typical views only, so every Liberty arc through a macro
-is an estimate at the slow and fast corners.
+is an estimate at the slow and fast corners. Inside the block the
+constraints derate those views by 10%. The worst slack of the paths that
+start or end at an SRAM pin, on the extracted A0 layout of commit 6b58735
+(record ``sram_paths_a0``), is as follows. These figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, SRAM paths (ns)
+     - Setup, other paths (ns)
+     - Hold, SRAM paths (ns)
+     - Hold, other paths (ns)
+   * - func, capture
+     - ss
+     - +0.725
+     - +0.032
+     - +0.448
+     - +0.372
+   * - func, capture
+     - ff
+     - +3.518
+     - +4.399
+     - +0.130
+     - +0.080
+   * - shift
+     - ss
+     - +14.186
+     - +2.460
+     - +0.448
+     - +0.372
+   * - shift
+     - ff
+     - +16.979
+     - +8.234
+     - +0.130
+     - +0.080
+
+The other paths are timed by the flow's own timer on the same layout. The
+sign-off command, which reads the same layout, gave +0.151 ns setup and
++0.080 ns hold for all paths together.
 
 Revisions
 =========
