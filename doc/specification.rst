@@ -932,3 +932,17 @@ Size estimate
 
 ``LANES`` is set after the first synthesis to come nearest 38,000 cells, and
 that synthesis sets the floorplan figures again.
+
+The runs give a smaller block than this plan. The frozen RTL synthesizes to
+32,062 cells at 8 lanes (5,282 registers), which is the largest lane count, so
+the plan's 38,000 cells cannot be reached without adding logic that serves no
+function. The lanes came out close to their estimate (21,216 cells, 2,652 a
+lane). The interpolator (3,977 against 5,500), the energy unit (2,488 against
+4,500) and the peak search with its output (2,283 against 3,000) came out
+smaller, because the plan counted generic adders and multipliers where
+synthesis shares terms and maps small multiplies on and-or cells. The ring
+node, registers and crossings took about 400 cells against 2,000.
+
+The layout adds scan, the clock trees, repair buffers, hold buffers and
+spares. The routed block holds 42,853 cells without taps and fill (run r16),
+of which 1,080 are spares. This is the size that chip integration sees.
