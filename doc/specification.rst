@@ -939,9 +939,9 @@ the plan's 38,000 cells cannot be reached without adding logic that serves no
 function. The lanes came out close to their estimate (21,216 cells, 2,652 a
 lane). The interpolator (3,977 against 5,500), the energy unit (2,488 against
 4,500) and the peak search with its output (2,283 against 3,000) came out
-smaller, because the plan counted generic adders and multipliers where
-synthesis shares terms and maps small multiplies on and-or cells. The ring
-node, registers and crossings took about 400 cells against 2,000.
+smaller, and the ring node, registers and crossings took about 400 cells
+against 2,000. The plan's figures for these units were allowances set before
+their RTL existed, and the difference lies there, not in the lanes.
 
 The layout adds scan, the clock trees, repair buffers, hold buffers and
 spares. The routed block holds 42,853 cells without taps and fill (run r16),
