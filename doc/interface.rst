@@ -185,7 +185,8 @@ carry that extension.
      - the window is the first of a frame (counts only with bit 0)
    * - 2
      - erased
-     - the window is erased (counts only on the window's first sample)
+     - the window is erased (counts only on the window's first sample,
+       see below)
    * - 3
      - reserved
      - ignored
@@ -197,6 +198,29 @@ A window is the 80 accepted samples that start at a window mark. Gaps in
 ``s_axis_tvalid`` are allowed anywhere. A sample that carries both marks is a
 frame start. The first 12 windows of a frame are stored. The erased bit is
 stored with every sample and has no effect in revision A0.
+
+Revision A1 with change A reads the erased bit of the window's first sample,
+which is the sample that carries the window mark (the frame-start sample for
+the first window, and the new first sample of a window restarted by a window
+mark). The bit of every other sample is ignored.
+
+.. list-table:: Erased window, revision A1 with change A
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Some windows of a frame erased
+     - Each erased window is stored and counted among the frame's 12, and
+       its block runs on the usual schedule, but it adds nothing to the
+       frame's energies. The word is formed from the other windows, with
+       the same latency.
+   * - All 12 windows erased
+     - The frame gives a word with no estimate (all bits 0), with the same
+       latency as any other word.
+   * - Erased window in a frame that is then abandoned
+     - No word, as for any abandoned frame. The mark never applies to
+       another frame.
 
 Sample 4 of a window, counting the marked sample as 0, is the on-time sample
 of the first pilot symbol at delay 0. Pilot symbol k is then expected at
@@ -290,10 +314,12 @@ Correction word
 
 A word with no estimate has all 32 bits at 0. This is the case when the frame
 made no energy write, its maximum energy is 0, or a refinement denominator is
-0. A positive timing means that the pilots lie later than sample 4 + 2k. A
-frequency f estimates a residual carrier frequency of f x ``BIN_STEP`` / 2^20
-cycles per symbol, since the bins are ``BIN_STEP`` / 4096 cycles per symbol
-apart. The computation of both fields is given in the specification.
+0. In revision A1 with change A a frame whose 12 windows are all erased makes
+no energy write. A positive timing means that the pilots lie later than
+sample 4 + 2k. A frequency f estimates a residual carrier frequency of
+f x ``BIN_STEP`` / 2^20 cycles per symbol, since the bins are
+``BIN_STEP`` / 4096 cycles per symbol apart. The computation of both fields
+is given in the specification.
 
 One word is produced for every frame that was opened, stored 12 windows and
 was not abandoned. ``corr_valid`` rises at most 2,600 ``clk`` cycles after the
@@ -398,8 +424,8 @@ to 0xF read 0, and writes to them and to read-only registers are ignored.
      - wo
    * - 0x7
      - STATUS
-     - [0] core out of reset, [1] core enabled, [2] reserved (the overflow
-       flag of revision A1, reads 0 in A0), [7:3] 0
+     - [0] core out of reset, [1] core enabled, [2] accumulate overflow
+       (revision A1 with change B, else 0), [7:3] 0
      - 0x00
      - ro
    * - 0x8
@@ -413,6 +439,40 @@ The default is the value for Gold code 0. STATUS bit 1 is 1 while a frame is
 open or the waiting set is enabled. Both STATUS bits reach the ring through a
 two-flop synchronizer, so they follow the core about three ``ring_clk``
 cycles late.
+
+.. list-table:: STATUS (0x7)
+   :header-rows: 1
+   :widths: 10 24 22 44
+
+   * - Bit
+     - Name
+     - Revision
+     - Meaning
+   * - 0
+     - core out of reset
+     - all
+     - the core has left its reset
+   * - 1
+     - core enabled
+     - all
+     - a frame is open or the waiting set is enabled
+   * - 2
+     - accumulate overflow
+     - A1 with change B (0 in A0 and in A1 with change A alone)
+     - sticky, set when an energy read-add-write saturates, cleared only by
+       a core reset
+   * - 7:3
+     - none
+     - all
+     - 0
+
+Bit 2 is set by every read-add-write whose sum old + e reaches 2^32, which
+stores 2^32 - 1, in any frame, also one that is later abandoned. With change
+A, the writes of an erased window are not made and cannot set it. A read
+whose data byte is sampled at the fourth ``ring_clk`` edge after the setting
+write, or later, returns 1. The bit is therefore 1 in every STATUS read that
+starts after ``corr_valid`` has risen for a frame with a saturated
+accumulate. Neither a read nor a register write clears it.
 
 Resets
 ======
@@ -453,6 +513,25 @@ received after the ring reset can enable the core. A core reset of any
 length, even one shorter than a ``ring_clk`` period, is followed by a resend,
 because ``cfg_needed`` stays high until the core has a set.
 
+.. list-table:: STATUS bit 2 at the resets, revision A1 with change B
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - STATUS bit 2
+   * - Core reset alone
+     - The flag is cleared when ``rst_n`` falls and is 0 when the core leaves
+       reset. Reads whose data byte is sampled at the fourth ``ring_clk``
+       edge after the fall of ``rst_n``, or later, return 0 until the flag is
+       set again. Earlier reads may return the old value.
+   * - Ring reset alone
+     - The flag is kept, but its synchronizer restarts from 0 with the node.
+       The first read that the node serves (header at the third ``ring_clk``
+       edge after ``ring_rst_n`` rises) returns 0 in bits 0, 1 and 2. Reads
+       whose header arrives at the fourth edge or later return the flag.
+   * - Both
+     - 0 until the flag is set again.
+
 Requests that meet
 ==================
 
@@ -488,6 +567,9 @@ Requests that meet
      - Bit 0 (core out of reset) and bit 1 read 0.
    * - STATUS read within three ``ring_clk`` cycles of a core reset edge
      - The order is free. Either the old or the new value is returned.
+   * - STATUS read within three ``ring_clk`` cycles of the write that sets
+       the overflow flag (revision A1)
+     - The order is free. Bit 2 reads 0 or 1.
    * - Ring reset during a transfer
      - The transfer is dropped. The core stays disabled, and the defaults
        are sent when the reset ends.

@@ -254,7 +254,8 @@ stored.
      - zero
 
 Every sample stores its own TUSER bits as received. Revision A0 never reads
-bits 24 to 27 back. They are stored for the respin (change A).
+bits 24 to 27 back. They are stored for the respin. Revision A1 with change A
+reads bit 26 of each window's first word, the erased mark (section "Respin").
 
 Energy RAMs
 -----------
@@ -592,7 +593,9 @@ the reset port drives the registers directly.
 * With both in reset the block is idle. Each side leaves reset on its own
   clock, and the two rules above then apply.
 
-The port-level detail is given in the interface specification.
+In revision A1 only a core reset clears the overflow flag of change B, and a
+ring reset restarts its synchronizer (section "Respin"). The port-level
+detail is given in the interface specification.
 
 Crossings
 =========
@@ -620,6 +623,10 @@ Crossings
      - ``clk``
      - ``ring_clk``
      - ``pte_sync``, one bit each
+   * - overflow flag (revision A1, change B)
+     - ``clk``
+     - ``ring_clk``
+     - ``pte_sync``
 
 The held set is stable from the rise of the request to the rise of the
 acknowledge. The ring side sends it after a COMMIT, after its own reset ends,
@@ -682,19 +689,126 @@ Revision A0 is the base. Revision A1 is a metal-only respin, made by a script
 on the routed A0 database that uses only spare cells and metal. Every
 placement and every layer through li1 stays, and only mcon, met1 to met5 and
 the vias change. A1 is signed off as ``pte_a1`` under the same limits as
-``pte``, and a layer XOR of the two GDS files is clean through li1.
+``pte``, and a layer XOR of the two GDS files is clean through li1. Both
+revisions ship.
 
-* Change A skips pilot windows marked as erased. The mark is already stored
-  in every sample word (bit 26). The change acts on the energy write enables
-  at the write registers, with about 12 gates and up to six flops. Clearing,
-  maximum tracking and the no-estimate case do not depend on which blocks
-  were written, so they need no change.
-* Change B adds a sticky overflow flag in ``STATUS[2]``. It takes
-  ``sat_select`` and the write enable into one core flop, and a two-flop
-  synchronizer into ``ring_clk``, with fewer than 10 gates.
+A1 carries two changes. Change A waits for the front-end owner's approval, so
+each change can be built alone, and with both the behaviour is the union of
+the two. Everything that this section does not change is as in A0, including
+the ID register (0xD7), the block schedule and every latency.
 
-ECO edits are made at registers rather than at macro pins, and spare antenna
-diodes cover long new wires.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Build
+     - Erased windows (TUSER bit 2)
+     - ``STATUS[2]``
+   * - A0
+     - ignored
+     - reads 0
+   * - A1, change A alone
+     - skipped, as below
+     - reads 0
+   * - A1, change B alone
+     - ignored
+     - overflow flag, as below
+   * - A1, changes A and B
+     - skipped, as below
+     - overflow flag, counting only writes that are made
+
+ECO cuts are made at register inputs. The only macro pins that gain a
+connection are the unused read outputs ``dout1[26]`` of the two even sample
+RAMs. Spare antenna diodes cover long new wires. The gate-level plan is kept in
+the respin notes.
+
+Erased windows (change A)
+-------------------------
+
+The front end marks a pilot window as erased with TUSER bit 2 of the window's
+first sample, which is the accepted sample that carries the window mark (TUSER
+bit 0) and starts the window in its slot. For a frame's first window this is
+the frame-start sample. When a window mark inside a window restarts the
+window, the mark of the new first sample counts. Bit 2 of every other sample
+has no effect, as in A0.
+
+* An erased window is stored and counted like any other. It is one of the
+  frame's twelve windows, and its block runs at its usual time and for its
+  usual length.
+* Its block makes no energy write. Every read-add-write of the block reads
+  its bank as usual, but the write is dropped, so the set keeps the energies
+  of the other windows and the running maximum does not see the block.
+* The energy of each hypothesis is therefore the sum over the frame's windows
+  that are not erased, in the same order and with the same saturation as in
+  A0. The running maximum, its tie rule, the peak search, the refinement and
+  the no-estimate rules work on these sums unchanged.
+* A frame whose twelve windows are all erased makes no energy write. Its
+  maximum stays at 0 from its clear at the first block, so its peak search
+  gives a word with no estimate (all 32 bits 0). The word is presented like
+  any other, within the same latency, and the set is cleared after it.
+* An erased window in a frame that is later abandoned changes nothing. The
+  frame gives no word and its set is cleared, as in A0. A mark applies only to
+  its own window, so it never reaches a block of another frame.
+
+The mark is bit 26 of word j x 40 of the even sample RAM, which the
+interpolator reads with held pair 0 of window j. It is kept per held-pair
+bank, so the mark of the next window can be loaded while a block runs. The
+energy unit takes the mark of the block in the slot stage while the sums of
+delay indices 0 to 7 arrive. The slot stage moves to the next block only
+during a block's last pass (delay index 15), after those sums, so the mark
+stays with its block until the block's last write. A set mark clears the
+valid bit of the write stage, which drops the bank write of every sum of the
+block. Clear writes and peak reads do not pass this stage.
+
+Overflow flag (change B)
+------------------------
+
+``STATUS[2]`` is a sticky flag that an energy accumulate has saturated. It is
+set by every read-add-write whose 33-bit sum old + e carries out, which is
+the case that stores 2^32 - 1. This covers writes into frames that are later
+abandoned, and writes made during a ring reset, since a running block runs
+to its end. A limited energy e = 2^32 - 1 does not set the flag by itself
+(old + e must reach 2^32). With change A, a dropped write never sets it.
+Clear writes and peak reads never set it.
+
+Only a core reset clears the flag. A STATUS read, a register write and a ring
+reset leave it set.
+
+The flag is one flop in the ``clk`` domain. It reaches the ring through a
+two-flop synchronizer (``pte_sync``) whose flops are reset with the ring
+node. Since the flag is a sticky level, a plain synchronizer carries it. The
+first stage can miss the first ``ring_clk`` edge after the set, and the
+second stage and the node's read register follow, so a STATUS read whose data
+byte is sampled at the fourth ``ring_clk`` rising edge after the setting
+``clk`` edge, or later, returns 1. With the crossing bound that is at most
+4 x 40 + 11.36 = 172 ns after the setting write. The peak search of a frame
+whose maximum is not 0, with the output stages, takes at least 31 cycles
+(352 ns) after the frame's last write, so the flag is visible in every STATUS read that starts after
+``corr_valid`` has risen for a frame with a saturated accumulate.
+
+.. list-table:: Flag and synchronizer at the resets
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Event
+     - Flag (``clk``)
+     - Synchronizer (``ring_clk``)
+   * - Core reset alone
+     - Cleared when ``rst_n`` falls (asynchronous assertion) and held at 0
+       during the reset, so it is 0 when the core leaves reset.
+     - Not reset. It passes the 0 within three ``ring_clk`` edges of the
+       fall of ``rst_n``.
+   * - Ring reset alone
+     - Kept, and still set by any saturating write.
+     - Both flops at 0 until the node leaves reset, two ``ring_clk`` edges
+       after ``ring_rst_n`` rises. They refill from the flag in the next two
+       edges, so the first read that the node serves returns 0.
+   * - Both resets
+     - Cleared.
+     - At 0.
+
+The values that STATUS reads return around each reset are given in the
+interface specification, section "Resets".
 
 Floorplan
 =========

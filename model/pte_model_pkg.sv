@@ -34,6 +34,11 @@ package pte_model_pkg;
     510, 511, 511
   };
 
+  // REVISION
+  // Revision A0 unless a bench sets the bits of the respin changes that its design carries.
+  bit change_a = 1'b0;                                // erased pilot windows make no energy write
+  bit change_b = 1'b0;                                // a saturated accumulate sets STATUS[2]
+
   // Loop bounds are read from variables so that the simulator keeps the model's nested loops rolled
   int symbol_count = PILOTS;
   int delay_count = DELAYS;
@@ -60,6 +65,8 @@ package pte_model_pkg;
     int          peak_delay;                          // delay index 0..15
     int          peak_bin;
     longint      peak_energy;
+    bit          overflow;                            // an accumulate carried out of 32 bits (change B)
+    int          overflow_window;                     // window of the first such accumulate, -1 if none
   } result_t;
 
   function automatic config_t default_config();
@@ -199,6 +206,10 @@ package pte_model_pkg;
     return (power > ENERGY_MAX) ? ENERGY_MAX : power;
   endfunction
 
+  function automatic bit carries(input longint old_value, input longint value);
+    return old_value + value > ENERGY_MAX;
+  endfunction
+
   function automatic longint accumulate(input longint old_value, input longint value);
     longint total;
     total = old_value + value;
@@ -246,8 +257,10 @@ package pte_model_pkg;
 
   // FRAME
   // Energies accumulate in the order of the writes: window, group, delay ascending, bin descending
-  // within the group. The running maximum keeps the first address to exceed it.
-  function automatic result_t frame_result(input frame_t fi, input frame_t fq, input config_t cfg, input int lanes);
+  // within the group. The running maximum keeps the first address to exceed it. Bit j of erased is the
+  // mark of window j, which only change A reads.
+  function automatic result_t frame_result(input frame_t fi, input frame_t fq, input config_t cfg, input int lanes,
+                                           input logic [WINDOWS-1:0] erased = '0);
     energy_map_t energies;
     window_t wi;
     window_t wq;
@@ -261,6 +274,7 @@ package pte_model_pkg;
     int sum_i;
     int sum_q;
     longint value;
+    longint increment;
     longint maximum;
     result_t result;
 
@@ -271,9 +285,13 @@ package pte_model_pkg;
     result.found = 1'b0;
     result.peak_delay = 0;
     result.peak_bin = 0;
+    result.overflow = 1'b0;
+    result.overflow_window = -1;
     groups = (BINS + lanes - 1) / lanes;
 
     for (int j = 0; j < window_count; j++) begin
+      if (change_a && erased[j])
+        continue;
       for (int n = 0; n < sample_count; n++) begin
         wi[n] = fi[j][n];
         wq[n] = fq[j][n];
@@ -294,7 +312,12 @@ package pte_model_pkg;
             if (b >= BINS)
               continue;
             coherent_sum(row_i, row_q, b, int'(cfg.step), sum_i, sum_q);
-            value = accumulate(energies[di][b], energy(sum_i, sum_q, int'(cfg.shift)));
+            increment = energy(sum_i, sum_q, int'(cfg.shift));
+            if (change_b && !result.overflow && carries(energies[di][b], increment)) begin
+              result.overflow = 1'b1;
+              result.overflow_window = j;
+            end
+            value = accumulate(energies[di][b], increment);
             energies[di][b] = value;
             if (value > maximum) begin
               maximum = value;
