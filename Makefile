@@ -398,3 +398,30 @@ check-lanes-case:
 	@cat $(BUILD)/lanes_case.log
 	@grep -q "correction word" $(BUILD)/lanes_case.log && echo "check-lanes-case: PASS" || \
 		{ echo "check-lanes-case: FAIL, the run did not fail on a correction word"; exit 1; }
+
+# ---------------------------------------------------------------------------------------------------
+# REVISION A1 SOURCES
+# Revision A1 is built from copies of rtl/, tb/ and model/ with the ECO patches of the changes in
+# ECO_CHANGES, change A before change B, and then the bench patch of each change where one exists.
+# rtl/ itself stays revision A0. Both changes go to build/a1, and one alone to build/a1_a or build/a1_b.
+# The copy also gets a design description for its own folder.
+.PHONY: a1-sources
+ECO_CHANGES ?= a b
+ECO_ORDER := $(filter a,$(ECO_CHANGES)) $(filter b,$(ECO_CHANGES))
+A1_DIR := $(BUILD)/a1$(if $(subst a b,,$(strip $(ECO_ORDER))),_$(strip $(ECO_ORDER)))
+
+a1-sources:
+	@test -n "$(strip $(ECO_ORDER))" -a -z "$(filter-out a b,$(ECO_CHANGES))" || \
+		{ echo "a1-sources: ECO_CHANGES must name a, b or both, not '$(ECO_CHANGES)'"; exit 1; }
+	rm -rf $(A1_DIR)
+	mkdir -p $(A1_DIR)
+	cp -r rtl tb model $(A1_DIR)/
+	for change in $(ECO_ORDER); do \
+		patch -d $(A1_DIR) -p1 --fuzz=0 --no-backup-if-mismatch < eco/change_$$change.patch || exit 1; \
+	done
+	for change in $(ECO_ORDER); do \
+		if [ -f eco/bench_$$change.patch ]; then \
+			patch -d $(A1_DIR) -p1 --fuzz=0 --no-backup-if-mismatch < eco/bench_$$change.patch || exit 1; \
+		fi; \
+	done
+	sed -e 's#"build/a1/#"$(A1_DIR)/#' eco/pte_a1.json > $(A1_DIR)/design.json
