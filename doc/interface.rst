@@ -488,9 +488,11 @@ Resets
      - ``s_axis_tready`` is 0 during the reset and goes to 1 within three
        rising edges of ``clk`` after ``rst_n`` rises. Frames are not opened
        until the core has received a set and a frame start arrives.
-     - ``s_axis_tready`` stays 1. The open frame, and every stored frame
-       whose peak search has not started, are abandoned with their sets
-       cleared. Frame starts are not opened while the reset lasts.
+     - ``s_axis_tready`` stays 1. From the third rising edge of ``clk``
+       after ``ring_rst_n`` falls, the open frame and every stored frame
+       whose peak search has not started are abandoned with their sets
+       cleared, and frame starts are not opened until an enabled set arrives
+       after the reset.
    * - Correction word
      - ``corr_valid`` is 0. Frames in progress and words in the output
        stages are lost. Both energy sets are cleared before the first block.
@@ -507,11 +509,10 @@ Resets
        two ``ring_clk`` edges after ``ring_rst_n`` rises, and a packet whose
        header arrives before then is dropped whole.
 
-A ring reset reaches the core as a synchronized level. While it is high, the
-enable in the waiting set and in both frame records is cleared, so only a set
-received after the ring reset can enable the core. A core reset of any
-length, even one shorter than a ``ring_clk`` period, is followed by a resend,
-because ``cfg_needed`` stays high until the core has a set.
+A ring reset reaches the core as a level through a two-flop synchronizer on
+``clk``, so the core sees it two edges late, as described below. A core reset
+of any length, even one shorter than a ``ring_clk`` period, is followed by a
+resend, because ``cfg_needed`` stays high until the core has a set.
 
 .. list-table:: STATUS bit 2 at the resets, revision A1 with change B
    :header-rows: 1
@@ -531,6 +532,78 @@ because ``cfg_needed`` stays high until the core has a set.
        whose header arrives at the fourth edge or later return the flag.
    * - Both
      - 0 until the flag is set again.
+
+Ring reset in the core
+----------------------
+
+Edges are counted here from the first rising edge of ``clk`` after
+``ring_rst_n`` falls. The ring side is reset at once. The synchronized level
+is high in the core after the second edge, and the core acts on it from the
+third. While it is high, the enable in the waiting set and in both frame
+records is held at 0, so only a set received after the ring reset can enable
+the core. The level falls two edges after the ring node leaves reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Edge
+     - Core
+   * - first and second
+     - Works as before the fall. A frame start is opened if the waiting set
+       is enabled and the other buffer is free, and it abandons the open
+       frame as at any other time. Samples are stored into the open frame.
+   * - third
+     - The open frame, also one opened on the first two edges, and every
+       stored frame whose peak search has not started are abandoned. Each
+       gives no word, and its set is cleared.
+   * - third and later, while the level is high
+     - Frame starts are not opened, and samples are discarded.
+
+A fall of ``ring_rst_n`` within the synchronizer's setup time before the first
+edge may be taken one edge later. A frame start on the third edge may then
+still be opened, and it is abandoned at the fourth.
+
+An abandoned frame keeps its buffer until the clear of its set starts, and a
+block of it that is running ends first. A frame start that needs that buffer
+is refused until then, as for any frame start whose other buffer is taken
+(see Unexpected marks). A frame opened on the first or second edge takes a
+buffer like any other frame, so the next frame start needs the buffer of the
+frame that was open before it. Both buffers are free at most 2,500 ``clk``
+cycles after ``ring_rst_n`` falls (at 8 lanes), so the first frame start with
+an enabled set from then on is opened. The bound is a block that starts on the
+third edge and runs for 2,304 cycles, about 35 cycles until its last write
+lands, and the 128-cycle clear of its set, after which the other buffer is
+released within a few cycles. At 6 or 7 lanes it is the block length plus
+200 cycles.
+
+The ring side also resets its copy of the held set and drops its request at
+once. A set transfer that the ring reset meets ends in one of three ways,
+depending on when the core takes the set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Core takes the set
+     - Waiting set
+   * - before ``ring_rst_n`` falls
+     - The sent set. Frame starts on the first two edges use it.
+   * - on the first or second edge
+     - The reset defaults (disabled) in place of the sent set, because the
+       ring side's copy is reset under the transfer. A frame start on the
+       second edge after a take on the first is not opened. When
+       ``ring_rst_n`` falls just before the first edge, that take may give a
+       mix of the two sets, and the frame start may then be opened.
+   * - not at all
+     - The set that the core held before.
+
+With no transfer running, the core takes a committed set more than 3 and at
+most 5 ``ring_clk`` cycles after the ``ring_clk`` edge that samples the
+``COMMIT`` data byte. In every case the enable is 0 from the third edge, and
+the defaults that the ring side sends when the reset ends replace the waiting
+set. The set of an interrupted transfer therefore never serves a frame that
+gives a word.
 
 Requests that meet
 ==================
@@ -571,8 +644,16 @@ Requests that meet
        the overflow flag (revision A1)
      - The order is free. Bit 2 reads 0 or 1.
    * - Ring reset during a transfer
-     - The transfer is dropped. The core stays disabled, and the defaults
-       are sent when the reset ends.
+     - The core keeps the sent set only if it took the set before
+       ``ring_rst_n`` fell (see Resets). Either way the core is disabled from
+       the third ``clk`` edge after the fall, and the defaults are sent when
+       the reset ends.
+   * - Frame start on the first or second ``clk`` edge after ``ring_rst_n``
+       falls
+     - Opened as at any other time, then abandoned at the third edge with no
+       word. The next frame start needs the buffer of the frame that was
+       open before, and it is refused while that buffer holds an abandoned
+       frame, at most until 2,500 cycles after the fall.
    * - Core reset during a transfer
      - The core discards it and raises ``cfg_needed``. The held set is sent
        again after the reset.
