@@ -37,6 +37,7 @@
       "+test=workload +seed=1",
       "+test=core_reset +seed=2",
       "+test=ring_reset +seed=3",
+      "+test=ring_edges +seed=10",
       "+test=marks +seed=4",
       "+test=edges +seed=5",
       "+test=output +seed=6",

@@ -7,6 +7,9 @@ module pte_tb;
   localparam int WINDOW_CYCLES = 2 * WINDOW_SAMPLES;
   localparam real SETTLE_NS = 2000.0;                 // a committed set has reached the core
   localparam real EARLY_NS = 20.0;                    // a set sent this recently cannot have reached the core
+  localparam real TAKEN_NS = 200.0;                   // a COMMIT sent with no transfer running has reached the core
+  localparam int BLOCK_CYCLES = 36 * 16 * ((32 + LANES - 1) / LANES);
+  localparam int RING_FREE_CYCLES = 2500;             // both buffers are free this long after ring_rst_n falls
   localparam int DRAIN_CYCLES = 6000;
 
   // CLOCKS AND RESETS
@@ -106,6 +109,7 @@ module pte_tb;
   config_t core_set;
   config_t next_set;
   bit next_pending = 1'b0;
+  bit next_prompt = 1'b0;                             // sent by a COMMIT with no transfer running
   real next_time = 0.0;
   bit ring_forced = 1'b0;
   int commits = 0;
@@ -134,15 +138,39 @@ module pte_tb;
     held = cfg;
   endfunction
 
-  function automatic void send_set(input config_t cfg);
+  function automatic void send_set(input config_t cfg, input bit commit = 1'b0);
+    next_prompt = commit && (!next_pending || $realtime - next_time >= SETTLE_NS);
     next_set = cfg;
     next_pending = 1'b1;
     next_time = $realtime;
   endfunction
 
+  // RING RESET IN THE CORE
+  // The ring side is reset when ring_rst_n falls and the core from the third clk edge after it. A set that the
+  // core took before the fall stays, and a frame start on the first two edges uses it.
+  bit ring_reset_pending = 1'b0;
+  int ring_reset_edge = 0;
+  longint ring_fall_cycle = 0;
+  bit set_in_doubt = 1'b0;                            // the core may take a set on the first two edges
+
+  function automatic void ring_reset_meets_set();
+    real age;
+    set_in_doubt = 1'b0;
+    if (next_pending) begin
+      age = $realtime - next_time;
+      if (age >= SETTLE_NS || (next_prompt && age >= TAKEN_NS))
+        core_set = next_set;
+      else if (age > EARLY_NS)
+        set_in_doubt = 1'b1;
+      next_pending = 1'b0;
+    end
+  endfunction
+
   function automatic config_t set_at_frame_start();
     config_t cfg;
     real age;
+    if (ring_reset_pending && set_in_doubt && (next_set.enable || core_set.enable))
+      fail("bench schedule: frame start on the first edges of a ring reset that meets a set transfer");
     if (next_pending) begin
       age = $realtime - next_time;
       if (age >= SETTLE_NS) begin
@@ -285,7 +313,7 @@ module pte_tb;
   always @(posedge rst_n)
     send_set(held);
 
-  always @(negedge ring_rst_n) begin
+  function automatic void ring_reset_in_core();
     if (frame_open && stored == WINDOWS && expected.size() != 0)
       fail("bench schedule: ring reset while a completed frame is still being processed");
     if (frame_open && stored < WINDOWS)
@@ -295,16 +323,33 @@ module pte_tb;
     ring_forced = 1'b1;
     core_set.enable = 1'b0;
     next_pending = 1'b0;
+    set_in_doubt = 1'b0;
+  endfunction
+
+  always @(negedge ring_rst_n) begin
+    ring_reset_meets_set();
+    ring_reset_pending = 1'b1;
+    ring_reset_edge = 0;
+    ring_fall_cycle = cycle;
     reset_registers();
   end
 
   always @(posedge ring_rst_n) begin
+    if (ring_reset_pending)
+      fail("bench schedule: ring reset ended before the core took it");
     ring_forced = 1'b0;
     send_set(held);
   end
 
   always @(posedge clk) begin
     cycle++;
+    if (ring_reset_pending) begin
+      ring_reset_edge++;
+      if (ring_reset_edge == 3) begin
+        ring_reset_pending = 1'b0;
+        ring_reset_in_core();
+      end
+    end
     if (rst_n && s_axis_tvalid && s_axis_tready === 1'b1)
       take_sample(s_axis_tdata, s_axis_tuser);
   end
@@ -411,7 +456,7 @@ module pte_tb;
     if (address == 4'h6) begin
       held = config_of(work);
       commits++;
-      send_set(held);
+      send_set(held, 1'b1);
     end
   endfunction
 
@@ -682,6 +727,29 @@ module pte_tb;
     ring_rst_n = 1'b1;
   endtask
 
+  // Drops ring_rst_n 3 ns after a clk edge, so the edges after the fall are counted without doubt, and presents a
+  // frame start that is accepted on the given edge after the fall
+  task automatic ring_reset_with_frame_start(input int lead, input int frame_edge);
+    repeat (lead) @(posedge clk);
+    #3.0;
+    ring_rst_n = 1'b0;
+    repeat (frame_edge - 1) @(posedge clk);
+    put_sample(stim.i[0][0], stim.q[0][0], 4'b0011);
+    if (cycle != ring_fall_cycle + frame_edge)
+      fail($sformatf("bench schedule: frame start on edge %0d after the ring reset fell, not on edge %0d",
+                     cycle - ring_fall_cycle, frame_edge));
+    filler(20);
+    @(negedge ring_clk);
+    #7.0;
+    ring_rst_n = 1'b1;
+  endtask
+
+  // Software enables the estimator again as soon as the node is out of reset
+  task automatic reenable(input config_t cfg);
+    repeat (8) @(posedge ring_clk);
+    apply(cfg);
+  endtask
+
   // Sends one frame of windows starting every spacing cycles. last_spacing applies to the last window.
   // The action runs at sample 20 of window action_window.
   task automatic send_frame(input int windows = WINDOWS,
@@ -921,6 +989,51 @@ module pte_tb;
       random_frame(cfg, 500.0, 150.0);
       send_frame();
     end
+  endtask
+
+  task automatic test_ring_edges();
+    config_t cfg;
+    cfg = make_config(11, 57, 4);
+    apply(cfg);
+
+    // The same set is committed again and the ring reset falls after the core has taken it, while the transfer
+    // still runs. The frame start on the second edge is opened in the free buffer and abandoned, so the frame
+    // after the quick re-enable needs the buffer of the first frame. That buffer is held until the block of
+    // its second window has run, which starts 2 cycles after the window is stored.
+    random_frame(cfg, 400.0, 150.0);
+    send_frame(2, CLOSE_SPACING, 0, 1'b1, 0, -1, NO_ACTION, WINDOW_CYCLES + 2);
+    reg_write(6, 8'h01);
+    while ($realtime < next_time + TAKEN_NS)
+      @(negedge clk);
+    ring_reset_with_frame_start(1, 2);
+    reenable(cfg);
+    if (cycle + 2 >= window_end[1] + 2 + BLOCK_CYCLES)
+      fail("bench schedule: the re-enabled frame starts after the first frame's block has ended");
+    random_frame(cfg, 400.0, 150.0);
+    other_buffer_live = 1'b1;
+    send_frame();
+    drain(0);
+
+    // The block of the last window starts on about the first edge, and a frame start on the first edge is
+    // opened. Both buffers are free again RING_FREE_CYCLES after the fall: a frame start then takes the first
+    // frame's buffer and the restart 20 samples later the other one.
+    random_frame(cfg, 400.0, 150.0);
+    send_frame(2, CLOSE_SPACING, 0, 1'b1, 0, -1, NO_ACTION, WINDOW_CYCLES + 2);
+    ring_reset_with_frame_start(3, 1);
+    reenable(cfg);
+    while (cycle < ring_fall_cycle + RING_FREE_CYCLES - 2)
+      @(negedge clk);
+    random_frame(cfg, 400.0, 150.0);
+    send_frame(WINDOWS, CLOSE_SPACING, 0, 1'b1, 0, 0, RESTART_FRAME);
+    drain(0);
+
+    // A frame start on the third edge is not opened, so the next frame takes the free buffer
+    random_frame(cfg, 400.0, 150.0);
+    send_frame(2, CLOSE_SPACING, 0, 1'b1, 0, -1, NO_ACTION, WINDOW_CYCLES + 2);
+    ring_reset_with_frame_start(20, 3);
+    reenable(cfg);
+    random_frame(cfg, 400.0, 150.0);
+    send_frame();
   endtask
 
   task automatic test_marks();
@@ -1246,6 +1359,7 @@ module pte_tb;
       "workload": test_workload();
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
+      "ring_edges": test_ring_edges();
       "marks": test_marks();
       "edges": test_edges();
       "output": test_output();
