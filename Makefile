@@ -20,7 +20,8 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp: $@ changed"; fi
 endef
 
-KIT_VARS := TECH_LEF CELL_LEF SLOW_LIB MACRO_LEFS MACRO_LIBS DESIGN_TOP
+# The thread count is an input too, since the tools repeat their results exactly only at a fixed count.
+KIT_VARS := TECH_LEF CELL_LEF SLOW_LIB MACRO_LEFS MACRO_LIBS DESIGN_TOP THREADS
 export DESIGN_TOP TECH_LEF CELL_LEF SLOW_LIB FAST_LIB MACRO_LEFS MACRO_LIBS THREADS SIGNOFF_SDC_DIR
 
 # SYNTHESIS
@@ -67,7 +68,7 @@ FLOORPLAN_VARS := $(KIT_VARS) CORE_UTILIZATION AREA_GROWTH CORE_ASPECT CORE_MARG
 	MACRO_HALO_Y MACRO_ROW_PITCH MACRO_ROW_OFFSET SLIVER_LIMIT MOUTH_DEPTH TAP_CELL TAP_DISTANCE TIE_CELL \
 	MIN_ROUTING_LAYER MAX_ROUTING_LAYER RAIL_WIDTH STRAP4_WIDTH STRAP4_PITCH STRAP4_OFFSET STRAP5_WIDTH \
 	STRAP5_PITCH STRAP5_OFFSET WEST_PORTS EAST_PORTS PIN_LAYER_H PIN_LAYER_V
-PLACE_VARS := PLACE_DENSITY PLACE_SETUP_MARGIN SCAN_CHAINS SPARE_SHARE SPARE_REACH SPARE_PITCH
+PLACE_VARS := THREADS PLACE_DENSITY PLACE_SETUP_MARGIN SCAN_CHAINS SPARE_SHARE SPARE_REACH SPARE_PITCH
 export CORE_UTILIZATION AREA_GROWTH CORE_ASPECT CORE_MARGIN MACRO_SPACING MACRO_HALO_X MACRO_HALO_Y \
 	MACRO_ROW_PITCH MACRO_ROW_OFFSET SLIVER_LIMIT MOUTH_DEPTH TAP_CELL TAP_DISTANCE TIE_CELL MIN_ROUTING_LAYER \
 	MAX_ROUTING_LAYER RAIL_WIDTH STRAP4_WIDTH STRAP4_PITCH STRAP4_OFFSET STRAP5_WIDTH STRAP5_PITCH STRAP5_OFFSET \
@@ -128,7 +129,7 @@ check-clocks: $(CTS_DIR)/$(DESIGN_TOP)_cts.odb
 
 # ROUTING
 ROUTE_DIR := $(BUILD)/route
-ROUTE_VARS := SLEW_MARGIN ROUTE_ADJUST_MET1 ROUTE_ADJUST_MET2 ROUTE_ADJUST_MET3 ROUTE_ADJUST_MET4 ROUTE_SETUP_MARGIN HOLD_MARGIN \
+ROUTE_VARS := THREADS SLEW_MARGIN ROUTE_ADJUST_MET1 ROUTE_ADJUST_MET2 ROUTE_ADJUST_MET3 ROUTE_ADJUST_MET4 ROUTE_SETUP_MARGIN HOLD_MARGIN \
 	SRAM_GATE_AREA DIODE_CELL ANTENNA_MARGIN
 export MACROS $(ROUTE_VARS) ROUTED_SETUP_MARGIN ANTENNA_ROUNDS ANTENNA_TECH_LEF ANTENNA_CELL_LEF \
 	ANTENNA_MACRO_LEFS
@@ -147,7 +148,7 @@ route: $(ROUTE_DIR)/$(DESIGN_TOP)_routed.odb
 
 $(ROUTE_DIR)/detail.sha: $(ROUTE_DIR)/$(DESIGN_TOP)_global_route.odb $(LAYOUT_MACRO_LEFS) FORCE
 	$(call stamp,$(ROUTE_DIR)/$(DESIGN_TOP)_global_route.odb $(SDC_FILES) $(LAYOUT_MACRO_LEFS) $(LAYOUT_HOOKS) flow/setup_corners.tcl \
-		flow/antenna_views.tcl flow/antenna_check.tcl flow/route_detail.tcl,MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+		flow/antenna_views.tcl flow/antenna_check.tcl flow/route_detail.tcl,THREADS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
 		ROUTED_SETUP_MARGIN HOLD_MARGIN RC_RULES_SLOW ANTENNA_ROUNDS ANTENNA_TECH_LEF ANTENNA_CELL_LEF)
 
 $(ROUTE_DIR)/$(DESIGN_TOP)_routed.odb: $(ROUTE_DIR)/detail.sha
@@ -156,7 +157,7 @@ $(ROUTE_DIR)/$(DESIGN_TOP)_routed.odb: $(ROUTE_DIR)/detail.sha
 
 # FILL AND FINISH
 FINAL_DIR := $(BUILD)/final
-FINAL_VARS := FILL_CELLS RC_RULES_SLOW RC_RULES_FAST
+FINAL_VARS := THREADS FILL_CELLS RC_RULES_SLOW RC_RULES_FAST
 export $(FINAL_VARS)
 
 final: $(FINAL_DIR)/$(DESIGN_TOP).odb $(LAYOUT_MACRO_LEFS)
@@ -276,11 +277,23 @@ $(SRAM_PATHS_DIR)/sram_paths_%.rpt: $(SRAM_PATHS_DB) $(SRAM_PATHS_LIBS) flow/rep
 # Rebuilds the block from synthesis to GDS and the views where their inputs changed, then runs the
 # project's own checks of the routed block and the sign-off command. Every check runs even when an
 # earlier one fails, and the target fails if any did.
-signoff: gds views
+# Both revisions are built first: A0 from synthesis to GDS and views, then A1 by the ECO script on
+# A0's final database, with its synthesized patched RTL, GDS and views. The own checks then run on
+# each routed revision, with their failing cases, and the sign-off command on each level.
+SIGNOFF_A0_CHECKS := check-routed check-clocks-routed check-scan check-scan-case check-xprop check-xprop-case \
+	check-lanes check-lanes-case check-xor-case
+SIGNOFF_A1_CHECKS := a1-check-routed a1-check-clocks a1-check-scan a1-check-xprop check-xor
+
+signoff: gds views a1-synth a1-gds a1-views
 	status=0; \
-	$(MAKE) --no-print-directory check-routed || status=1; \
-	$(MAKE) --no-print-directory check-clocks-routed || status=1; \
+	for check in $(SIGNOFF_A0_CHECKS); do \
+		$(MAKE) --no-print-directory $$check CHECK_DEF=$(FINAL_DIR)/$(DESIGN_TOP).def || { echo "signoff: $$check FAILED"; status=1; }; \
+	done; \
+	for check in $(SIGNOFF_A1_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; status=1; }; \
+	done; \
 	signoff run signoff/$(DESIGN_TOP).toml || status=1; \
+	signoff run signoff/$(DESIGN_TOP)_a1.toml || status=1; \
 	exit $$status
 
 ci-flow: place-global
@@ -413,7 +426,7 @@ A1_DIR := $(BUILD)/a1$(if $(subst a b,,$(strip $(ECO_ORDER))),_$(strip $(ECO_ORD
 a1-sources:
 	@test -n "$(strip $(ECO_ORDER))" -a -z "$(filter-out a b,$(ECO_CHANGES))" || \
 		{ echo "a1-sources: ECO_CHANGES must name a, b or both, not '$(ECO_CHANGES)'"; exit 1; }
-	rm -rf $(A1_DIR)
+	rm -rf $(A1_DIR)/rtl $(A1_DIR)/tb $(A1_DIR)/model
 	mkdir -p $(A1_DIR)
 	cp -r rtl tb model $(A1_DIR)/
 	for change in $(ECO_ORDER); do \
@@ -425,3 +438,108 @@ a1-sources:
 		fi; \
 	done
 	sed -e 's#"build/a1/#"$(A1_DIR)/#' eco/pte_a1.json > $(A1_DIR)/design.json
+
+# ---------------------------------------------------------------------------------------------------
+# REVISION A1 LAYOUT
+# A1 is a script on A0's final routed database. Its netlist is proved against the synthesized patched
+# RTL, so that RTL is synthesized as A0's is, into a folder of its own.
+A1_SYNTH_DIR := $(A1_DIR)/synth
+A1_FINAL_DIR := $(A1_DIR)/final
+A1_VIEW_DIR := $(A1_DIR)/views
+A1_CHECKS_DIR := $(A1_DIR)/checks
+A1_RTL_FILES = $(sort $(wildcard $(A1_DIR)/rtl/*.sv))
+.PHONY: a1-synth eco a1-gds a1-views check-xor check-xor-case a1-checks
+
+a1-synth: $(A1_SYNTH_DIR)/$(DESIGN_TOP).v
+
+$(A1_SYNTH_DIR)/inputs.sha: a1-sources FORCE
+	$(call stamp,$(A1_RTL_FILES) $(SDC_FILES) tools/synth.tcl,$(SYNTH_VARS) ECO_CHANGES)
+
+$(A1_SYNTH_DIR)/$(DESIGN_TOP).v: $(A1_SYNTH_DIR)/inputs.sha
+	rm -rf $(A1_SYNTH_DIR)/stages
+	SYNTH_DIR=$(A1_SYNTH_DIR) RTL_FILES="$(A1_RTL_FILES)" SYNTH_SDC=$(SDC_FUNC) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" $(call run_synth,$(A1_SYNTH_DIR)/synth.log)
+
+# Change A and change B are separate steps of the script. ECO_CHANGES selects them.
+eco: $(A1_FINAL_DIR)/$(DESIGN_TOP).odb
+
+$(A1_FINAL_DIR)/inputs.sha: $(FINAL_DIR)/$(DESIGN_TOP).odb $(LAYOUT_MACRO_LEFS) FORCE
+	$(call stamp,$(FINAL_DIR)/$(DESIGN_TOP).odb $(SDC_FILES) $(LAYOUT_MACRO_LEFS) $(LAYOUT_HOOKS) flow/setup_corners.tcl \
+		flow/antenna_views.tcl flow/antenna_check.tcl flow/eco.tcl,THREADS ECO_CHANGES REPEATER_SPACING ANTENNA_ROUNDS RC_RULES_SLOW RC_RULES_FAST)
+
+$(A1_FINAL_DIR)/$(DESIGN_TOP).odb: $(A1_FINAL_DIR)/inputs.sha
+	STAGE_DIR=$(@D) A0_DB=$(FINAL_DIR)/$(DESIGN_TOP).odb LAYOUT_SDC=$(SDC_FUNC) ECO_CHANGES="$(ECO_CHANGES)" REPEATER_SPACING=$(REPEATER_SPACING) \
+	$(call run_layout,flow/eco.tcl,$(A1_FINAL_DIR)/eco.log)
+	@grep "^eco:" $(A1_FINAL_DIR)/eco.log
+
+a1-gds: $(A1_FINAL_DIR)/$(DESIGN_TOP).gds
+
+$(A1_FINAL_DIR)/$(DESIGN_TOP).gds: $(A1_FINAL_DIR)/$(DESIGN_TOP).odb $(LAYOUT_HOOKS) flow/gds.tcl flow/gds_pins.py
+	FINAL_DB=$< GDS_TECH=$(GDS_TECH) GDS_CELLS="$(GDS_CELLS)" GDS_RAW=$(A1_FINAL_DIR)/$(DESIGN_TOP)_raw.gds \
+	$(call run_layout,flow/gds.tcl,$(A1_FINAL_DIR)/gds.log)
+	klayout -b -r flow/gds_pins.py -rd input=$(A1_FINAL_DIR)/$(DESIGN_TOP)_raw.gds -rd output=$@ > $(A1_FINAL_DIR)/gds_pins.log 2>&1 \
+		|| { tail -20 $(A1_FINAL_DIR)/gds_pins.log; exit 1; }
+	@tail -1 $(A1_FINAL_DIR)/gds_pins.log
+
+# LAYER XOR
+# Every layer below mcon of A1's GDS must equal A0's. The case moves one spare in a copy of A0's GDS,
+# and the check must then fail on the base layers.
+check-xor: $(FINAL_DIR)/$(DESIGN_TOP).gds $(A1_FINAL_DIR)/$(DESIGN_TOP).gds
+	klayout -b -r scripts/xor_base_layers.py -rd first_gds=$(FINAL_DIR)/$(DESIGN_TOP).gds \
+		-rd second_gds=$(A1_FINAL_DIR)/$(DESIGN_TOP).gds -rd report_file=$(A1_FINAL_DIR)/xor.rpt -rd threads=$(THREADS) \
+		&& echo "check-xor: PASS" || { echo "check-xor: FAIL"; exit 1; }
+
+check-xor-case: $(FINAL_DIR)/$(DESIGN_TOP).gds
+	@mkdir -p $(CHECKS_DIR)/xor_case
+	klayout -b -r tests/cases/xor_moved_spare.py -rd def_file=$(FINAL_DIR)/$(DESIGN_TOP).def \
+		-rd input_gds=$(FINAL_DIR)/$(DESIGN_TOP).gds -rd output_gds=$(CHECKS_DIR)/xor_case/moved.gds
+	@! klayout -b -r scripts/xor_base_layers.py -rd first_gds=$(FINAL_DIR)/$(DESIGN_TOP).gds \
+		-rd second_gds=$(CHECKS_DIR)/xor_case/moved.gds -rd report_file=$(CHECKS_DIR)/xor_case/xor.rpt \
+		-rd threads=$(THREADS) > $(CHECKS_DIR)/xor_case/xor.log
+	@cat $(CHECKS_DIR)/xor_case/xor.log
+	@grep -q "^xor: FAIL layer 66/20 " $(CHECKS_DIR)/xor_case/xor.log && echo "check-xor-case: PASS" || \
+		{ echo "check-xor-case: FAIL, the moved spare's poly was not found"; exit 1; }
+
+# A1 VIEWS AND CHECKS
+A1_VIEW_ENV = FINAL_DB=$(A1_FINAL_DIR)/$(DESIGN_TOP).odb VIEW_DIR=$(A1_VIEW_DIR)
+
+a1-views: $(A1_VIEW_DIR)/$(DESIGN_TOP).gds $(foreach c,$(VIEW_CORNERS),$(A1_VIEW_DIR)/$(DESIGN_TOP)_$(c).lib) \
+	$(foreach m,$(VIEW_MODES),$(A1_VIEW_DIR)/$(DESIGN_TOP)_$(m).sdc)
+
+$(A1_VIEW_DIR)/$(DESIGN_TOP).gds: $(A1_FINAL_DIR)/$(DESIGN_TOP).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(A1_VIEW_DIR)/sdc/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	sed '/set_driving_cell/d' $< > $@
+
+$(A1_VIEW_DIR)/$(DESIGN_TOP)_%.lib: $(A1_FINAL_DIR)/$(DESIGN_TOP).odb flow/views_corner.tcl $(A1_VIEW_DIR)/sdc/$(DESIGN_TOP).sdc \
+		$(A1_VIEW_DIR)/sdc/$(DESIGN_TOP)_func.sdc
+	$(A1_VIEW_ENV) VIEW_CORNER=$* VIEW_LIB=$(lib_$*) VIEW_RULES=$(rules_$*) VIEW_SDC=$(A1_VIEW_DIR)/sdc/$(DESIGN_TOP)_func.sdc \
+	$(call run_layout,flow/views_corner.tcl,$(A1_VIEW_DIR)/views_$*.log)
+
+$(A1_VIEW_DIR)/$(DESIGN_TOP)_%.sdc: $(A1_VIEW_DIR)/$(DESIGN_TOP)_slow.lib flow/views_mode.tcl $(SDC_FILES)
+	$(A1_VIEW_ENV) VIEW_MODE=$* VIEW_SDC=constraints/$(DESIGN_TOP)_$*.sdc \
+	$(call run_layout,flow/views_mode.tcl,$(A1_VIEW_DIR)/views_$*.log)
+
+# The floorplan check and the clock report on the routed A1 block, and the scan shift and four-state
+# simulations on its netlist, against the patched RTL.
+a1-check-routed: $(A1_FINAL_DIR)/$(DESIGN_TOP).odb
+	STAGE_DIR=$(A1_FINAL_DIR) PLACED_DB=$< LAYOUT_SDC=$(SDC_FUNC) CHECK_GROWTH=1.0 \
+	$(call run_layout,scripts/check_floorplan.tcl,$(A1_FINAL_DIR)/check_routed.log) || \
+		{ grep "^check_floorplan" $(A1_FINAL_DIR)/check_routed.log; exit 1; }
+	@grep "^check_floorplan" $(A1_FINAL_DIR)/check_routed.log
+
+a1-check-clocks: $(A1_FINAL_DIR)/$(DESIGN_TOP).odb
+	STAGE_DIR=$(A1_FINAL_DIR) CLOCK_DB=$< LAYOUT_SDC=$(SDC_FUNC) CLOCK_SPEF_SLOW=$(A1_FINAL_DIR)/$(DESIGN_TOP)_slow.spef \
+	CLOCK_SPEF_FAST=$(A1_FINAL_DIR)/$(DESIGN_TOP)_fast.spef \
+	$(call run_layout,flow/clock_report.tcl,$(A1_FINAL_DIR)/clock_report.log) || { grep "^clock_report" $(A1_FINAL_DIR)/clock_report.log; exit 1; }
+	@grep "^clock_report" $(A1_FINAL_DIR)/clock_report.log
+
+a1-check-scan: $(A1_FINAL_DIR)/$(DESIGN_TOP).odb
+	$(MAKE) --no-print-directory check-scan CHECK_DEF=$(A1_FINAL_DIR)/$(DESIGN_TOP).def CHECKS_DIR=$(A1_CHECKS_DIR)
+
+a1-check-xprop: $(A1_FINAL_DIR)/$(DESIGN_TOP).odb a1-sources
+	$(MAKE) --no-print-directory check-xprop CHECK_DEF=$(A1_FINAL_DIR)/$(DESIGN_TOP).def CHECKS_DIR=$(A1_CHECKS_DIR) \
+		RTL_FILES="$(A1_RTL_FILES)"

@@ -107,3 +107,8 @@ FILL_CELLS := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__f
 # GDS
 GDS_TECH := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 GDS_CELLS := $(KIT_REF)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(foreach m,$(MACROS),$(KIT_REF)/sky130_sram_macros/gds/$(m).gds)
+
+# RESPIN
+# Longest wire, in microns, between the spare inverters that carry a new signal across the block. At
+# ss an inv_2 keeps such a wire within 0.4 ns of slew, the 0.5 ns limit less the repair margin.
+REPEATER_SPACING := 150
