@@ -30,29 +30,40 @@ Common rules
 
 * A new flop keeps its own ``CLK``, ``SCD`` and ``SCE``, so it stays on its
   clock leaf and in its scan chain. Its ``D`` and ``RESET_B`` are reconnected,
-  and its ``Q`` net (``spare_<n>_flop_scan_q``) keeps its scan load and gains
-  the new loads.
-* The core flops must be spare flops whose ``CLK`` is a ``clknet_leaf_*_clk``
-  net. The synchronizer flops must be on a ``clknet_leaf_*_ring_clk`` net.
-* ``RESET_B`` of a core flop joins the core reset tree, whose root is
-  ``_01007_`` (output of ``_30222_``, the test-mode mux of
-  ``u_core_reset_sync``). Any leaf net of that tree will do, for example
-  ``net10780`` (the reset of ``u_interp.read_held_valid$_DFF_PP0_``) or
-  ``net10717`` (that of ``u_energy.captured_valid$_DFF_PP0_``).
-* ``RESET_B`` of a synchronizer flop joins the ring reset tree, whose root is
-  ``_00883_`` (output of ``_30110_``, the test-mode mux of
-  ``u_ring_reset_sync``), for example ``net1826`` and ``net1819`` (the resets
-  of the ``u_cdc.u_sync_core_enabled`` flops).
+  and its ``Q`` net keeps its scan load and gains the new loads. The script
+  renames that net after the register of the patched RTL
+  (``u_energy.overflow``, for example), so that reports and the sign-off
+  configuration can name it.
+* The core flops are spare flops whose ``CLK`` the ``clk`` port reaches through
+  buffers alone, and the synchronizer flops are spare flops on ``ring_clk``.
+* ``RESET_B`` of a new flop joins the leaf of the core or ring reset tree that
+  serves the nearest register of that tree, so no reset wire grows long. The
+  roots are found from the reset pins of ``u_energy.captured_valid`` and
+  ``u_cdc.u_sync_core_enabled.stage1``.
 * A constant comes from the ``spare_<n>_low`` or ``spare_<n>_high`` net of the
-  cluster's tie cell.
+  cluster's tie cell. An input that the plan leaves open stays on its tie,
+  which is low.
 * Gate outputs that the tables name ``eco_*`` are new nets.
+
+Spares are scarce where the logic gathers. Each cluster holds one gate of
+each kind, about 100 um from the next, while the new logic of change A
+gathers beside the interpolator's read registers. The script therefore takes
+the gates first, each beside the flop or register that drives it, and the
+repeaters of long wires last from the spares that remain. The weak outputs
+of a spare NOR gate, a spare mux and of every ``sdfrtp_1`` (the tapped
+registers and the new flops) then drive only short wires. A long wire gets a
+chain of spare inverters, with spare NAND gates as inverters where no
+inverter is near, each stage within 150 um (``REPEATER_SPACING``) of the
+last. An SRAM output drives only the spare beside its pin, since its
+capacitance limit is about 27.6 fF. Repeaters and polarity restorers are
+counted apart from the logic below.
 
 Change A, erased windows
 ------------------------
 
 The mark comes from the read port of the even sample RAMs. Their ``dout1[26]``
 pins drive nets with no load in A0, and the ECO gives those nets their first
-loads.
+loads. The script checks that they have none before it starts.
 
 .. list-table:: Change A, nets tapped
    :header-rows: 1
@@ -105,45 +116,57 @@ one of them is set.
      - New D net
    * - ``u_energy.captured_valid$_DFF_PP0_``
      - ``u_energy.sampled_valid``
-     - ``eco_a11``
+     - ``eco_a12``
 
 .. list-table:: Change A, new flops
    :header-rows: 1
-   :widths: 10 22 22 18 28
+   :widths: 10 30 20 18 22
 
    * - Flop
-     - RTL register
+     - Register of the patched RTL
      - D
      - Clock
      - Reset
    * - F1
      - ``u_interp.held_erased[0]``
-     - ``eco_a5``
-     - ``clk`` leaf
-     - core reset tree
-   * - F2
-     - ``u_interp.held_erased[1]``
      - ``eco_a7``
      - ``clk`` leaf
-     - core reset tree
+     - core reset leaf
+   * - F2
+     - ``u_interp.held_erased[1]``
+     - ``eco_a8``
+     - ``clk`` leaf
+     - core reset leaf
    * - F3
      - ``u_energy.write_erased``
-     - ``eco_a10``
+     - ``eco_a11_d``
      - ``clk`` leaf
-     - core reset tree
+     - core reset leaf
 
 .. list-table:: Change A, new gates
    :header-rows: 1
-   :widths: 8 12 60 20
+   :widths: 8 12 56 24
 
    * - Gate
      - Cell
      - Inputs
      - Output
    * - A1
-     - ``mux2_1``
-     - A0 ``_00123_``, A1 ``_00059_``, S ``u_interp.read_set``
-     - ``eco_a1``
+     - ``inv_2``, ``inv_2``
+     - ``u_interp.read_set``, then its complement
+     - ``eco_a_set_n``, ``eco_a_set``
+   * - A1
+     - ``nand2_2``
+     - A mark of e0 after its repeaters, B ``eco_a_set_n``
+     - ``eco_a1_e0``
+   * - A1
+     - ``nand2_2``
+     - A mark of e1 after its repeaters, B ``eco_a_set``
+     - ``eco_a1_e1``
+   * - A1
+     - ``nand2_2``
+     - A ``eco_a1_e0``, B ``eco_a1_e1``
+     - ``eco_a1``, the mark of the read's buffer
    * - A2
      - ``nor2_2``
      - A ``u_interp.read_held_index[0]``, B ``u_interp.read_held_index[1]``
@@ -151,61 +174,60 @@ one of them is set.
    * - A3
      - ``nand2_2``
      - A ``u_interp.read_held_valid``, B ``eco_a2``
-     - ``eco_a3``
+     - ``eco_a3``, low while held pair 0 is read
    * - A4
-     - ``mux2_1``
-     - A0 ``eco_a1``, A1 F1.Q, S ``u_interp.read_held_bank``
+     - ``inv_2``
+     - ``u_interp.read_held_bank``
      - ``eco_a4``
    * - A5
-     - ``mux2_1``
-     - A0 ``eco_a4``, A1 F1.Q, S ``eco_a3``
-     - ``eco_a5`` (F1.D)
+     - ``nor2_2``
+     - A ``eco_a3``, B ``u_interp.read_held_bank``
+     - ``eco_a5``, load F1
    * - A6
-     - ``mux2_1``
-     - A0 F2.Q, A1 ``eco_a1``, S ``u_interp.read_held_bank``
-     - ``eco_a6``
+     - ``nor2_2``
+     - A ``eco_a3``, B ``eco_a4``
+     - ``eco_a6``, load F2
    * - A7
      - ``mux2_1``
-     - A0 ``eco_a6``, A1 F2.Q, S ``eco_a3``
-     - ``eco_a7`` (F2.D)
+     - A0 F1.Q, A1 ``eco_a1``, S ``eco_a5``
+     - ``eco_a7`` (F1.D)
    * - A8
      - ``mux2_1``
-     - A0 F1.Q, A1 F2.Q, S ``u_block_ctrl.slot_bank``
-     - ``eco_a8``
+     - A0 F2.Q, A1 ``eco_a1``, S ``eco_a6``
+     - ``eco_a8`` (F2.D)
+   * - A9
+     - ``inv_2`` or ``nand2_2``
+     - ``u_block_ctrl.slot_bank``
+     - ``eco_a9_bank_n``
    * - A9
      - ``mux2_1``
-     - A0 F3.Q, A1 ``eco_a8``, S ``u_energy.input_valid``
-     - ``eco_a9``
+     - A0 F2.Q, A1 F1.Q, S ``eco_a9_bank_n``
+     - ``eco_a9``, the mark of the slot's block
    * - A10
-     - ``mux2_1``
-     - A0 ``eco_a9``, A1 F3.Q, S ``u_energy.input_address[6]``
-     - ``eco_a10`` (F3.D)
+     - ``inv_2``
+     - ``u_energy.input_valid``
+     - ``eco_a10``
+   * - A11
+     - ``nor2_2``
+     - A ``eco_a10``, B ``u_energy.input_address[6]``
+     - ``eco_a11``, a sum of delay index 0 to 7 at the input
    * - A11
      - ``mux2_1``
-     - A0 ``u_energy.sampled_valid``, A1 tie low, S F3.Q
-     - ``eco_a11`` (new D of ``u_energy.captured_valid``)
+     - A0 F3.Q, A1 ``eco_a9`` after its repeaters, S ``eco_a11``
+     - ``eco_a11_d`` (F3.D)
+   * - A12
+     - ``mux2_1``
+     - A0 ``u_energy.sampled_valid``, A1 tie low, S F3.Q after its repeaters
+     - ``eco_a12`` (new D of ``u_energy.captured_valid``)
 
-That is 11 gates (nine ``mux2_1``, one ``nor2_2``, one ``nand2_2``), one tie
-and three flops. A3 is low while held pair 0 is read, and A4 to A7 then load
-the mark into the flop of the read's bank. A8 selects the mark of the block in
-the slot stage, and A9 and A10 take it into F3 while a sum of delay index 0 to
-7 is at the energy input. A11 clears the write-stage valid of every sum of a
-marked block. Each cluster holds one ``mux2_1``. Where the muxes near the
-interpolator run short, A4 to A7 can become two loads,
-``nor2_2(eco_a3, u_interp.read_held_bank)`` for F1 and
-``nor2_2(eco_a3, inv_2(u_interp.read_held_bank))`` for F2, each on the S input
-of one ``mux2_1`` with A0 the flop's Q and A1 ``eco_a1``. That takes two
-muxes fewer and one gate more.
-
-F1, F2 and A1 to A7 belong near the interpolator's read registers (about
-x = 970 to 1,070 um in the sample RAM channel). The ``dout1[26]`` pins lie on
-the channel side of the north sample RAMs, at about x = 488 um (``e0``) and
-x = 1,231 um (``e1``). F3, A9 to A11 belong near the energy input and write
-stage (about x = 2,020 to 2,520 um). The net ``eco_a8`` therefore crosses the
-lane zone, about 1 mm, and may need a repeater from a pair of spare
-inverters. The path from ``dout1[26]`` to F1 and F2 starts after the
-SRAM's falling-edge read, like the sample capture beside it, so it has about
-half a cycle and three mux levels.
+That is 17 logic gates and three flops, against the plan's estimate of about
+12 gates. The two SRAM marks arrive half a cycle after the falling clock
+edge, so they are selected by NAND gates, which are faster than a mux at ss.
+That costs three inverters for the select and its complement and the bank
+polarity (A1, A4, A9). The long wires take chains of spare inverters: the e0
+mark from x = 423 um to the interpolator (six stages), the e1 mark (two), the
+slot mark across the lane zone to the energy input (ten) and F3's mark to the
+write stage (four). The ECO run of record r18 gives the cells taken.
 
 Change B, overflow flag
 -----------------------
@@ -213,9 +235,11 @@ Change B, overflow flag
 The carry out of the energy add, named ``sat_select`` in the RTL, lost its
 name in the routed netlist. Its true polarity is ``_27766_``, the output of
 ``_54520_`` (``inv_4``), whose input ``_02006_`` (``o21a_2`` ``_31212_``) is
-its complement. We read the flag of a STATUS read from the header register
-and from the existing read-hit select of the node's output mux, because a
-decode of the read hit from registers alone would take five more gates.
+its complement. The script checks that this inverter and its input are there
+before it uses the net. We read the flag of a STATUS read from the header
+register and from the existing read-hit select of the node's output mux,
+``_00863_``, an internal gate net, because a decode of the read hit from
+registers alone would take five more gates.
 
 .. list-table:: Change B, nets tapped
    :header-rows: 1
@@ -258,7 +282,7 @@ decode of the read hit from registers alone would take five more gates.
    :widths: 10 32 18 18 22
 
    * - Flop
-     - RTL register
+     - Register of the patched RTL
      - D
      - Clock
      - Reset
@@ -266,34 +290,38 @@ decode of the read hit from registers alone would take five more gates.
      - ``u_energy.overflow``
      - ``eco_b2``
      - ``clk`` leaf
-     - core reset tree
+     - core reset leaf
    * - F5
      - ``u_cdc.u_sync_overflow.stage1``
-     - F4.Q
+     - F4.Q through repeaters
      - ``ring_clk`` leaf
-     - ring reset tree
+     - ring reset leaf
    * - F6
      - ``u_cdc.u_sync_overflow.stage2``
      - F5.Q
      - ``ring_clk`` leaf
-     - ring reset tree
+     - ring reset leaf
 
 .. list-table:: Change B, new gates
    :header-rows: 1
-   :widths: 8 12 60 20
+   :widths: 8 12 56 24
 
    * - Gate
      - Cell
      - Inputs
      - Output
    * - B1
-     - ``mux2_1``
-     - A0 F4.Q, A1 ``_27766_``, S ``u_energy.captured_valid``
-     - ``eco_b1``
+     - ``nand2_2``
+     - A ``_27766_``, B ``u_energy.captured_valid``
+     - ``eco_b1``, low on a write that carries out
    * - B2
-     - ``mux2_1``
-     - A0 ``eco_b1``, A1 F4.Q, S F4.Q
-     - ``eco_b2`` (F4.D)
+     - ``inv_2`` or ``nand2_2``
+     - F4.Q
+     - ``eco_b2_n``
+   * - B2
+     - ``nand2_2``
+     - A ``eco_b2_n``, B ``eco_b1``
+     - ``eco_b2`` (F4.D), the flag set or held
    * - B3
      - ``nand2_2``
      - A ``u_ring_node.header[0]``, B ``u_ring_node.header[1]``
@@ -313,23 +341,24 @@ decode of the read hit from registers alone would take five more gates.
    * - B7
      - ``nand2_2``
      - A ``eco_b5``, B ``eco_b6``
-     - ``eco_b7``
+     - ``eco_b7``, low to force bit 2
    * - B8
      - ``mux2_1``
-     - A0 tie high, A1 ``_00896_``, S ``eco_b7``
+     - A0 tie high, A1 ``_00896_``, S ``eco_b7`` after its repeaters
      - ``eco_b8`` (new D of ``u_ring_node.out_data[2]``)
 
-That is 8 gates (three ``mux2_1``, three ``nand2_2``, two ``nor2_2``), one
-tie, one core flop and two synchronizer flops. B1 and B2 set F4 on a write
-whose add carries out and hold it once set. B7 is low in the data byte's
-cycle of a STATUS read of this node while the synchronized flag is 1, and B8
-then forces bit 2 of the returned byte to 1. In every other cycle
-``out_data[2]`` takes its old D net, which for a STATUS read is 0.
+That is 9 gates, against the plan's estimate of under 10, one core flop and
+two synchronizer flops. B1 and B2 give F4.D = F4 | (valid & carry) with one
+load on F4's weak output. B7 is low in the data byte's cycle of a STATUS read
+of this node while the synchronized flag is 1, and B8 then forces bit 2 of
+the returned byte to 1. In every other cycle ``out_data[2]`` takes its old D
+net, which for a STATUS read is 0. F4.Q reaches F5 through three inverters,
+and B7 reaches B8 through a chain, since the header register and the output
+register stand about 250 um apart.
 
-F4, B1 and B2 belong near the write stage (about x = 2,510 um), and F5, F6
-and B3 to B8 near the ring node (about x = 2,370 to 2,640 um). F4.Q to F5.D
-is the crossing. It takes the same ``set_max_delay 11.36`` as the other
-crossings, and F5 must feed nothing but F6.
+The crossing is F4.Q to F5.D. It takes the same ``set_max_delay 11.36`` as the
+other crossings, and F5 feeds nothing but F6 and its scan successor, which
+case analysis holds off in function.
 
 Both changes
 ------------
@@ -337,34 +366,19 @@ Both changes
 The plans touch different nets except ``u_energy.captured_valid``, which
 change A drives anew and change B reads. With both, B1 therefore sees the
 write-stage valid after the cut, and a dropped write cannot set the flag.
-Either plan alone gives the same logic as its patch alone.
+Either plan alone gives the same logic as its patch alone. ``make eco
+ECO_CHANGES=b`` builds change B alone.
 
-We checked the plan before the ECO script by applying it by hand to a copy of
-the routed A0 netlist, with spares taken nearest to the places above, and by
-proving that copy against the synthesized patched RTL with the project's
-equivalence job (scan outputs off, ``scan_en`` held at 0). The copies with
-change A alone, change B alone and both passed, and the unchanged A0 netlist
-failed against the patched RTL.
+Before the script existed, the first form of this plan was applied by hand to
+a copy of the routed A0 netlist and proved against the synthesized patched
+RTL with the equivalence job (scan outputs off, ``scan_en`` held at 0). The
+copies with change A alone, change B alone and both passed, and the unchanged
+A0 netlist failed against the patched RTL. The netlist that the script writes
+is proved by the sign-off command against the synthesized patched RTL.
 
 Spares used
 -----------
 
-The ECO script chooses the spare cells and prints them. This table takes its
-output.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 30 22 36
-
-   * - Gate
-     - Spare instance
-     - Distance (um)
-     - Note
-   * - A1 to A11, F1 to F3
-     - (from the ECO script)
-     -
-     -
-   * - B1 to B8, F4 to F6
-     - (from the ECO script)
-     -
-     -
+The ECO script writes the spares it takes, with their places and purposes,
+to ``eco.rpt`` in its stage folder, after the choice and before routing. The
+run record r18 keeps that list for the A1 layout.
