@@ -282,9 +282,9 @@ $(SRAM_PATHS_DIR)/sram_paths_%.rpt: $(SRAM_PATHS_DB) $(SRAM_PATHS_LIBS) flow/rep
 # each routed revision, with their failing cases, and the sign-off command on each level.
 SIGNOFF_A0_CHECKS := check-routed check-clocks-routed check-scan check-scan-case check-xprop check-xprop-case \
 	check-lanes check-lanes-case check-xor-case
-SIGNOFF_A1_CHECKS := a1-check-routed a1-check-clocks a1-check-scan a1-check-xprop check-xor
+SIGNOFF_A1_CHECKS := a1-equivalence a1-check-routed a1-check-clocks a1-check-scan a1-check-xprop check-xor
 
-signoff: gds views a1-synth a1-gds a1-views
+signoff: gds views a1-synth a1-cones a1-gds a1-views
 	status=0; \
 	for check in $(SIGNOFF_A0_CHECKS); do \
 		$(MAKE) --no-print-directory $$check CHECK_DEF=$(FINAL_DIR)/$(DESIGN_TOP).def || { echo "signoff: $$check FAILED"; status=1; }; \
@@ -448,7 +448,7 @@ A1_FINAL_DIR := $(A1_DIR)/final
 A1_VIEW_DIR := $(A1_DIR)/views
 A1_CHECKS_DIR := $(A1_DIR)/checks
 A1_RTL_FILES = $(sort $(wildcard $(A1_DIR)/rtl/*.sv))
-.PHONY: a1-synth eco a1-gds a1-views check-xor check-xor-case a1-checks
+.PHONY: a1-synth a1-cones a1-equivalence eco a1-gds a1-views check-xor check-xor-case a1-checks
 
 a1-synth: $(A1_SYNTH_DIR)/$(DESIGN_TOP).v
 
@@ -459,6 +459,27 @@ $(A1_SYNTH_DIR)/$(DESIGN_TOP).v: $(A1_SYNTH_DIR)/inputs.sha
 	rm -rf $(A1_SYNTH_DIR)/stages
 	SYNTH_DIR=$(A1_SYNTH_DIR) RTL_FILES="$(A1_RTL_FILES)" SYNTH_SDC=$(SDC_FUNC) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" $(call run_synth,$(A1_SYNTH_DIR)/synth.log)
+
+# Sign-off's equivalence check compares the respin with A0's synthesized netlist in which the fan-in
+# cones of the registers that each change adds or alters come from the synthesized patched RTL. A
+# synthesis of the whole patched RTL builds the lane multipliers anew, and the check leaves their
+# registers undecided against A0's. The respin is also proved against that whole synthesis below.
+A1_REGISTERS_a := u_interp.held_erased[0] u_interp.held_erased[1] u_energy.write_erased u_energy.captured_valid
+A1_REGISTERS_b := u_energy.overflow u_cdc.u_sync_overflow.stage1 u_cdc.u_sync_overflow.stage2 u_ring_node.out_data[2]
+A1_CONES := $(A1_SYNTH_DIR)/$(DESIGN_TOP)_cones.v
+
+a1-cones: $(A1_CONES)
+
+$(A1_CONES): $(SYNTH_NETLIST) $(A1_SYNTH_DIR)/$(DESIGN_TOP).v scripts/merge_cones.py
+	scripts/merge_cones.py $(SYNTH_NETLIST) $(A1_SYNTH_DIR)/$(DESIGN_TOP).v $@ \
+		$(foreach c,$(ECO_ORDER),$(A1_REGISTERS_$(c)))
+
+# The A1 netlist against the whole synthesized patched RTL, by the equivalence checker.
+A1_EQUIV_DIR = $(realpath $(BUILD))/$(notdir $(A1_DIR))_equiv
+
+a1-equivalence: RTL_FILES = $(A1_RTL_FILES)
+a1-equivalence: $(A1_FINAL_DIR)/$(DESIGN_TOP).odb $(A1_SYNTH_DIR)/$(DESIGN_TOP).v
+	$(call run_equivalence,$(realpath $<),$(realpath $(A1_SYNTH_DIR)),$(A1_EQUIV_DIR))
 
 # Change A and change B are separate steps of the script. ECO_CHANGES selects them.
 eco: $(A1_FINAL_DIR)/$(DESIGN_TOP).odb
