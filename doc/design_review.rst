@@ -9,8 +9,7 @@ column names what covers each case. Results are kept in the README and in
 ``runs/``, not here.
 
 The bench runs are named by their ``test`` argument. The bank port-0 assertion
-sits in the energy unit's RTL and is checked in every bench run. The A1
-equivalence run is not yet built.
+sits in the energy unit's RTL and is checked in every bench run.
 
 First reading
 =============
@@ -90,7 +89,10 @@ First reading
        registers a cycle apart and over nets that synthesis may remove.
      - serious
      - The carry out is one named net, ``sat_select``, in the energy unit.
-     - A1 equivalence run (not yet built)
+       Synthesis keeps the name, but layout repair replaced its inverter by
+       a copy, so the routed net is ``_27766_``. The ECO script checks that
+       net's driver and input before it taps it.
+     - A1 equivalence (sign-off and ``make a1-equivalence``), run r18
    * - DR-9
      - Sign-off's utilisation figure counts the macros. The planned layout
        reads (0.43 + 1.90) / 2.83 = 82% there, and 46% on that figure would
@@ -205,3 +207,64 @@ Second reading
      - While the synchronized ring-reset level is high, the enable is forced
        off in the waiting set and in both frame records.
      - test=ring_reset
+
+Respin plan
+===========
+
+The gate-level plan of revision A1 (the respin notes) was reviewed against the
+requirements and that plan only, on the A1 layout of the first clean ECO run,
+by a reviewer with no part in it. The function of both changes, the metal-only
+rule, scan and the equivalence with the patched RTL held in every case worked
+through. The findings follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ECO-1
+     - Nets that the ECO loads came close to the 0.5 ns slew limit on the
+       flow's extraction: ``u_interp.read_held_index[1]`` rose from 0.131 to
+       0.489 ns, ``eco_a3`` read 0.486 ns. The project keeps 20% of each limit
+       in hand at repair, and sign-off's extraction has read long nets up to
+       13% slower.
+     - serious
+     - None. Sign-off's electrical check passes on the A1 layout with its
+       own extraction. Moving the held marks' gates to relieve these nets
+       broke the limit on other nets, where spares are scarce (run r18), so
+       the ECO keeps no 20% margin of its own.
+     - sign-off electrical, ``pte_a1``
+   * - ECO-2
+     - The mark from ``dout1[26]`` of the e0 RAM became the worst SRAM path:
+       +0.336 ns at ss with the 10% derate of the typical view, against
+       +0.725 ns for A0's worst. It fails if the read arc at ss exceeds 1.78
+       times its typical value.
+     - serious
+     - None. Held-mark flops midway between the two RAM pins shortened the
+       path but put the early controls over the slew limit (run r18). A
+       capture flop beside each pin, which the review proposed, would change
+       the RTL patch and is not done. The path passes sign-off, and like
+       every SRAM path of A0 its slack is an estimate.
+     - ``make sram-paths`` on A1; sign-off slack, ``pte_a1``
+   * - ECO-3
+     - The notes counted 17 logic gates for change A where the table holds
+       18, and left out the 22 inverters of the long wires (change B: 9 gates
+       and 11 inverters), against about 12 and under 10 in the requirements.
+     - minor
+     - Counts corrected in the notes, with repeaters given apart. The
+       overrun comes from the inverter chains and the NAND selection that
+       the SRAM's half-cycle timing needs.
+     - ``eco.rpt`` of the ECO run against the notes
+   * - ECO-4
+     - The specification said that spare antenna diodes cover long new
+       wires, but no diode was needed. The notes cited a run record that did
+       not exist, and an equivalence proof of the hand-made first form.
+     - minor
+     - The specification now says that diodes are taken only where the
+       antenna check asks. Run record r18 written, and the notes cite the
+       proof of the scripted netlist.
+     - run r18

@@ -220,14 +220,15 @@ one of them is set.
      - A0 ``u_energy.sampled_valid``, A1 tie low, S F3.Q after its repeaters
      - ``eco_a12`` (new D of ``u_energy.captured_valid``)
 
-That is 17 logic gates and three flops, against the plan's estimate of about
-12 gates. The two SRAM marks arrive half a cycle after the falling clock
+That is 18 logic gates and three flops, against the requirements' estimate of
+about 12 gates. The two SRAM marks arrive half a cycle after the falling clock
 edge, so they are selected by NAND gates, which are faster than a mux at ss.
-That costs three inverters for the select and its complement and the bank
-polarity (A1, A4, A9). The long wires take chains of spare inverters: the e0
-mark from x = 423 um to the interpolator (six stages), the e1 mark (two), the
-slot mark across the lane zone to the energy input (ten) and F3's mark to the
-write stage (four). The ECO run of record r18 gives the cells taken.
+That costs four inverters for the select, its complement and the bank
+polarities (two in A1, A4 and A9). The long wires take 22 more inverters in
+chains: the e0 mark from x = 423 um to the interpolator (six stages), the e1
+mark (two), the slot mark across the lane zone to the energy input (ten) and
+F3's mark to the write stage (four). Change A thus takes 40 spare gates and
+three spare flops. The ECO run of record r18 gives the cells taken.
 
 Change B, overflow flag
 -----------------------
@@ -347,8 +348,9 @@ registers alone would take five more gates.
      - A0 tie high, A1 ``_00896_``, S ``eco_b7`` after its repeaters
      - ``eco_b8`` (new D of ``u_ring_node.out_data[2]``)
 
-That is 9 gates, against the plan's estimate of under 10, one core flop and
-two synchronizer flops. B1 and B2 give F4.D = F4 | (valid & carry) with one
+That is 9 logic gates, against the requirements' estimate of under 10, one
+core flop and two synchronizer flops, and 11 inverters in the chains of F4.Q
+and B7. B1 and B2 give F4.D = F4 | (valid & carry) with one
 load on F4's weak output. B7 is low in the data byte's cycle of a STATUS read
 of this node while the synchronized flag is 1, and B8 then forces bit 2 of
 the returned byte to 1. In every other cycle ``out_data[2]`` takes its old D
@@ -373,8 +375,17 @@ Before the script existed, the first form of this plan was applied by hand to
 a copy of the routed A0 netlist and proved against the synthesized patched
 RTL with the equivalence job (scan outputs off, ``scan_en`` held at 0). The
 copies with change A alone, change B alone and both passed, and the unchanged
-A0 netlist failed against the patched RTL. The netlist that the script writes
-is proved by the sign-off command against the synthesized patched RTL.
+A0 netlist failed against the patched RTL.
+
+The netlist that the script writes is proved twice. ``make a1-equivalence``
+proves it against the whole synthesized patched RTL with the equivalence
+checker. Sign-off's equivalence check compares it with A0's synthesized
+netlist in which the fan-in cones of the registers that each change adds or
+alters come from the synthesized patched RTL (``scripts/merge_cones.py``).
+Against the whole synthesis, that check left 254 registers of the lane
+multipliers undecided, because synthesis of the patched RTL builds those
+multipliers anew although their RTL is unchanged. Sign-off's ``rtl`` check
+compares the A1 netlist with the patched RTL itself.
 
 Spares used
 -----------

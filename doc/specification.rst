@@ -719,7 +719,8 @@ the ID register (0xD7), the block schedule and every latency.
 
 ECO cuts are made at register inputs. The only macro pins that gain a
 connection are the unused read outputs ``dout1[26]`` of the two even sample
-RAMs. Spare antenna diodes cover long new wires. The gate-level plan is kept in
+RAMs. A new wire that still breaks an antenna rule after routing takes a spare
+antenna diode. On the A1 layout the router needed none. The gate-level plan is kept in
 the respin notes.
 
 Erased windows (change A)
