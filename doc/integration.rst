@@ -158,7 +158,10 @@ SRAM macro. This current is an estimate.
 Hand-off views
 ==============
 
-The Makefile builds these views from the routed database of each revision.
+The Makefile builds these views from the routed database of each revision:
+``make views`` for A0 into ``build/views/`` and ``make a1-views`` for A1 into
+``build/a1/views/``. Each corner's Liberty and SPEF come from a session of
+their own, with that corner's library alone.
 
 .. list-table::
    :header-rows: 1
@@ -225,16 +228,77 @@ sign-off command, which reads the same layout, gave +0.151 ns setup and
 Revisions
 =========
 
-Two revisions ship, with the same outline, pins and LEF.
+Two revisions ship, with the same outline, pins, LEF abstract and power
+grid.
 
 * A0 (``pte``) is the base revision.
-* A1 (``pte_a1``) is a metal-only respin of A0. Every placement and every
-  layer through li1 is the same, and only mcon, met1 to met5 and the vias
-  change. It adds change A, which skips the energy of windows that the front
-  end marks as erased (TUSER bit 2), and change B, a sticky overflow flag in
-  STATUS bit 2. A0 ignores the erased mark and reads 0 in that bit.
+* A1 (``pte_a1``) is a metal-only respin of A0, made by a script on A0's
+  final routed database. Every cell keeps its master, place and orientation,
+  fill included, so every layer through li1 is the same, and only mcon, met1
+  to met5 and the vias change. A layer XOR of the two GDS files through li1
+  finds no difference. The masks to remake are therefore mcon, met1, via,
+  met2, via2, met3, via3, met4, via4 and met5 (met5 itself keeps the same
+  grid).
 
-Both revisions are signed off under the same limits.
+A1 carries two changes, and both are on by default.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Behaviour
+     - A0
+     - A1
+   * - Window marked erased (TUSER bit 2 of its first sample)
+     - ignored
+     - its block makes no energy write (change A)
+   * - ``STATUS[2]``
+     - reads 0
+     - sticky overflow flag, set when an energy accumulate carries out of 32
+       bits and cleared only by a core reset (change B)
+
+The interface specification gives both in full, with what each reset does
+to the flag and what a STATUS read returns around each reset. Software that
+does not use them sees A1 as A0: a stream without erased marks gives the same
+correction words, and bit 2 of STATUS may be ignored.
+
+The respin took 60 spare gates and 6 spare flops, and no antenna diode. The
+spares left for a later change are below. The respin notes give the
+gate-level change and the run record r18 the cells taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - In A0
+     - Left after A1
+   * - ``sdfrtp`` flops
+     - 216
+     - 210
+   * - ``inv_2``
+     - 216
+     - 182
+   * - ``nand2_2``
+     - 216
+     - 202
+   * - ``nor2_2``
+     - 216
+     - 210
+   * - ``mux2_1``
+     - 216
+     - 210
+   * - ``diode_2``
+     - 216
+     - 216
+
+Near the interpolator's read registers and the ring node most inverters and
+NAND gates are taken, so a later change there will find its spares further
+away.
+
+A1 keeps A0's clock trees, so the insertion delays above hold for both
+revisions. Its supply feed points, pins and IR drop limit are A0's. The
+SRAM-view caveat holds for A1 too. Its worst SRAM path is the new read of the
+erased mark, +0.336 ns at ss on the derated typical view, an estimate.
 
 Status
 ======
