@@ -448,7 +448,7 @@ A1_FINAL_DIR := $(A1_DIR)/final
 A1_VIEW_DIR := $(A1_DIR)/views
 A1_CHECKS_DIR := $(A1_DIR)/checks
 A1_RTL_FILES = $(sort $(wildcard $(A1_DIR)/rtl/*.sv))
-.PHONY: a1-synth a1-cones a1-equivalence eco a1-gds a1-views check-xor check-xor-case a1-checks
+.PHONY: a1-synth a1-cones a1-equivalence a1-equivalence-run eco a1-gds a1-views check-xor check-xor-case a1-checks
 
 a1-synth: $(A1_SYNTH_DIR)/$(DESIGN_TOP).v
 
@@ -477,9 +477,12 @@ $(A1_CONES): $(SYNTH_NETLIST) $(A1_SYNTH_DIR)/$(DESIGN_TOP).v scripts/merge_cone
 # The A1 netlist against the whole synthesized patched RTL, by the equivalence checker.
 A1_EQUIV_DIR = $(realpath $(BUILD))/$(notdir $(A1_DIR))_equiv
 
-a1-equivalence: RTL_FILES = $(A1_RTL_FILES)
+# The patched RTL is given to a second make with no prerequisites, so that A0's stages never see it.
 a1-equivalence: $(A1_FINAL_DIR)/$(DESIGN_TOP).odb $(A1_SYNTH_DIR)/$(DESIGN_TOP).v
-	$(call run_equivalence,$(realpath $<),$(realpath $(A1_SYNTH_DIR)),$(A1_EQUIV_DIR))
+	$(MAKE) --no-print-directory a1-equivalence-run RTL_FILES="$(A1_RTL_FILES)"
+
+a1-equivalence-run:
+	$(call run_equivalence,$(realpath $(A1_FINAL_DIR)/$(DESIGN_TOP).odb),$(realpath $(A1_SYNTH_DIR)),$(A1_EQUIV_DIR))
 
 # Change A and change B are separate steps of the script. ECO_CHANGES selects them.
 eco: $(A1_FINAL_DIR)/$(DESIGN_TOP).odb
