@@ -37,12 +37,15 @@
       "+test=workload +seed=1",
       "+test=core_reset +seed=2",
       "+test=ring_reset +seed=3",
+      "+test=ring_edges +seed=10",
       "+test=marks +seed=4",
       "+test=edges +seed=5",
       "+test=output +seed=6",
       "+test=registers +seed=7",
       "+test=random +seed=8",
-      "+test=random +seed=9"
+      "+test=random +seed=9",
+      "+test=erased +seed=11",
+      "+test=overflow +seed=12"
     ]
   },
   "spec": "doc/specification.rst",
