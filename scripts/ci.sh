@@ -43,6 +43,11 @@ mkdir -p build/ci
 # FUNCTION
 step function signoff_step build/ci/function.log signoff/pte.toml --only lock,design,bench,coverage,mutants
 
+# REVISION A1 FUNCTION
+# The patched copy of the RTL and bench under build/a1, with both changes.
+step a1-sources make a1-sources
+step function-a1 signoff_step build/ci/function_a1.log signoff/pte_a1.toml --only lock,design,bench,coverage,mutants
+
 # FLOW TO GLOBAL PLACEMENT
 step flow make ci-flow
 step equivalence make ci-equivalence
