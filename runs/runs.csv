@@ -15,3 +15,5 @@ r13,f0d46bd,sign-off,0.138,0.000,0.109,3295,0,434226,42789,48.9,complete run fai
 r14,2620d2e,sign-off,0.221,0.000,0.064,3106,0,434764,42928,49.0,SIGNOFF PASS (29 checks); tie cell moves with the synchronizer; 20% slew margin at repair; own floorplan check fails only the spare share, which counts fill and taps
 r15,,sign-off slack,0.155,0.000,0.082,3110,0,436719,42742,45.9,working copy of a6d99a7 without the capacitance margin; growth 1.22 widens the core to 2986.78 um; quick run fails electrical on three SRAM dout1 pins over 27.56 fF
 r16,a6d99a7,sign-off,0.151,0.000,0.080,3122,0,437485,42853,46.0,SIGNOFF PASS (29 checks); growth 1.22 and 20% capacitance margin on global routes; core 2986.78 x 954.72 um
+r17,926469b,clock tree trial,,,,,,,,,clk insertion analysis on the r14 and r16 layouts and two designed tree tops on the r16 placement: own taps leave gated branches unbalanced (3.18 to 5.53 ns and 3.92 to 4.90 ns at ss); tree kept
+r18,6607b41,ECO routed,0.030,0.000,0.080,,0,437485,42853,46.0,A1 on A0's final database: 66 spares and 134 nets; flow's timer; partial sign-off passes layout checks; equivalence against the whole patched synthesis leaves 254 lane multiplier registers undecided
