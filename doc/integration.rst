@@ -303,7 +303,7 @@ erased mark, +0.336 ns at ss on the derated typical view, an estimate.
 Status
 ======
 
-Revision A0 is routed and signed off, and ``make views`` writes every view
-listed above. Timing through the SRAMs rests on their typical-only views, so
-those figures are estimates. Revision A1 is not built yet, so its GDS,
-netlist and views do not exist.
+Both revisions are routed and pass the complete sign-off, and ``make views``
+and ``make a1-views`` write every view listed above for each. Timing through
+the SRAMs rests on their typical-only views, so those figures are estimates.
+The README gives the runs and the release.
