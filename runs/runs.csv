@@ -17,3 +17,5 @@ r15,,sign-off slack,0.155,0.000,0.082,3110,0,436719,42742,45.9,working copy of a
 r16,a6d99a7,sign-off,0.151,0.000,0.080,3122,0,437485,42853,46.0,SIGNOFF PASS (29 checks); growth 1.22 and 20% capacitance margin on global routes; core 2986.78 x 954.72 um
 r17,926469b,clock tree trial,,,,,,,,,clk insertion analysis on the r14 and r16 layouts and two designed tree tops on the r16 placement: own taps leave gated branches unbalanced (3.18 to 5.53 ns and 3.92 to 4.90 ns at ss); tree kept
 r18,6607b41,ECO routed,0.030,0.000,0.080,,0,437485,42853,46.0,A1 on A0's final database: 66 spares and 134 nets; flow's timer; partial sign-off passes layout checks; equivalence against the whole patched synthesis leaves 254 lane multiplier registers undecided
+r19,4f5a082,sign-off,0.151,0.000,0.080,,0,437485,42853,46.0,make signoff from a clean clone: SIGNOFF PASS pte (29 checks) and pte_a1 (30 checks) and every own check; A1 figures equal A0's but for the respin's own (173 nets rerouted)
+r20,88a2db6,release,0.151,0.000,0.080,,0,437485,42853,46.0,signoff --release of pte (30 checks) and pte_a1 (31 checks): SIGNOFF PASS on both; release 1.0 is 4f5a082

@@ -11,15 +11,18 @@ metal-only respin of A0 that skips pilot windows marked as erased and adds a sti
 
 ## Release 1.0
 
-Release 1.0 is not made yet. It follows once one `make signoff` from a clean clone passes at both levels with
-every own check, and the release runs of both levels pass.
+Release 1.0 is commit `4f5a082`. `make signoff` from a clean clone of that commit, with an empty build folder,
+rebuilt both revisions to GDS, passed every own check, and ended **SIGNOFF PASS** for `pte` (29 checks) and for
+`pte_a1` (30 checks) (`runs/signoff_clean_4f5a082.txt`, `runs/own_checks_4f5a082.rst`). The release runs,
+`signoff run signoff/pte.toml --release` and the same for `pte_a1`, passed too, with 30 and 31 checks
+(`runs/signoff_release_88a2db6.txt`; commit `88a2db6` differs from `4f5a082` in documents only). Later commits
+add records and documents only. CI (`.ci/run`) passed on a clean clone of `88a2db6` with an empty HOME: 12
+passed, 0 failed.
 
 ## Targets and results
 
-A0's figures come from the complete sign-off r16 of the layout of commit `a6d99a7`, repeated by `make signoff`
-from a clean clone of commit `6b58735`; the layout is unchanged since. A1's figures come from the complete
-`signoff run signoff/pte_a1.toml --record` of the layout of commit `6607b41` with the bench of commit `4f5a082`,
-which ended SIGNOFF PASS with 30 checks. `runs/runs.csv` holds every run, `runs/signoff.csv` the recorded sign-off figures of both levels.
+Both revisions' figures come from the clean `make signoff` of commit `4f5a082` (release 1.0); the A0 layout is
+the one of r16 (commit `a6d99a7`), rebuilt byte for byte, and A1's is run r18. `runs/runs.csv` holds every run, `runs/signoff.csv` the recorded sign-off figures of both levels.
 
 | target | limit | A0 (`pte`) | A1 (`pte_a1`) |
 |---|---|---|---|
@@ -34,7 +37,7 @@ which ended SIGNOFF PASS with 30 checks. `runs/runs.csv` holds every run, `runs/
 | outline and die area | about 3:1, die at most 3.02e6 um2 | core 2,986.8 x 954.7 um (3.13:1), die 3,026.3 x 992.8 um = 3.005e6 um2 | same |
 | signal layers | met1 to met4, met5 for the grid | no signal wire on met5, DRC clean | same |
 | static IR drop per rail, 5 mW per macro, fed at the met5 strap ends | 3% | 0.40% (7.2 mV) | 0.40% (7.2 mV) |
-| spare cells | 2% of instances, every cell within 80 um of a spare gate and a spare flop | 2.52% (1,080 spares), farthest cell 60.7 um from a spare gate, 70.2 um from a spare flop | 60 gates and 6 flops taken, 1,230 spare cells left |
+| spare cells | 2% of instances, every cell within 80 um of a spare gate and a spare flop | 2.52% (1,080 spares), farthest cell 60.7 um from a spare gate, 70.2 um from a spare flop | 60 gates and 6 flops taken: 1,014 of the 1,080 spares left, and all 216 spare diodes |
 | size | about 38,000 cells, at most 76,000 | 32,062 synthesized at 8 lanes, 42,853 placed | 32,308 synthesized, 42,853 placed |
 | block length at 8 lanes | at most 2,304 cycles | 2,304 | 2,304 |
 | latency, last pilot sample to `corr_valid` | at most 2,600 cycles | 2,375 | 2,375 |
@@ -48,9 +51,8 @@ which ended SIGNOFF PASS with 30 checks. `runs/runs.csv` holds every run, `runs/
 
 ## What is closed and what is open
 
-Both revisions pass the complete sign-off: A0 in r16 and in the clean run of `6b58735`, A1 in its recorded run of
-`4f5a082`. A clean `make signoff` of both revisions from one checkout is in progress and is not yet recorded here,
-so neither the combined run nor release 1.0 is claimed yet.
+Both revisions are signed off: one `make signoff` from a clean clone passed at both levels with every own check,
+and both release runs passed. `signoff/pending` is empty.
 
 Closed since the first sign-off of A0:
 
