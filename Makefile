@@ -417,7 +417,7 @@ check-lanes-case:
 # Revision A1 is built from copies of rtl/, tb/ and model/ with the ECO patches of the changes in
 # ECO_CHANGES, change A before change B, and then the bench patch of each change where one exists.
 # rtl/ itself stays revision A0. Both changes go to build/a1, and one alone to build/a1_a or build/a1_b.
-# The copy also gets a design description for its own folder.
+# The copy also gets a design description for its own folder, with the bench runs of its changes.
 .PHONY: a1-sources
 ECO_CHANGES ?= a b
 ECO_ORDER := $(filter a,$(ECO_CHANGES)) $(filter b,$(ECO_CHANGES))
@@ -437,7 +437,7 @@ a1-sources:
 			patch -d $(A1_DIR) -p1 --fuzz=0 --no-backup-if-mismatch < eco/bench_$$change.patch || exit 1; \
 		fi; \
 	done
-	sed -e 's#"build/a1/#"$(A1_DIR)/#' eco/pte_a1.json > $(A1_DIR)/design.json
+	scripts/a1_design.py eco/pte_a1.json $(A1_DIR) $(A1_DIR)/design.json $(ECO_ORDER)
 
 # ---------------------------------------------------------------------------------------------------
 # REVISION A1 LAYOUT
