@@ -91,3 +91,12 @@ eight registers that the changes add or alter come from the synthesized patched 
 whole synthesized patched RTL with the equivalence checker.
 
 What was not run here: the complete sign-off of A1, which ``make signoff`` runs.
+
+Change B alone
+--------------
+
+``make eco a1-synth a1-cones ECO_CHANGES=b`` builds the variant with change B alone into ``build/a1_b``.
+Sign-off's equivalence check (``-D a1=build/a1_b --only equiv``) passed it in 25 s against A0's synthesis
+with the cones of change B's four registers, and the equivalence checker proved it against the whole
+synthesized RTL with patch B alone (EQUIVALENT, exit 0). After the release, with its own design
+description, its bench (the A0 runs and ``test=overflow``) passed 15 of 15 items.

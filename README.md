@@ -16,7 +16,10 @@ rebuilt both revisions to GDS, passed every own check, and ended **SIGNOFF PASS*
 `pte_a1` (30 checks) (`runs/signoff_clean_4f5a082.txt`, `runs/own_checks_4f5a082.rst`). The release runs,
 `signoff run signoff/pte.toml --release` and the same for `pte_a1`, passed too, with 30 and 31 checks
 (`runs/signoff_release_88a2db6.txt`; commit `88a2db6` differs from `4f5a082` in documents only). Later commits
-add records and documents only. CI (`.ci/run`) passed on a clean clone of `f288695`, whose later commits up to `88a2db6`
+add records and documents, and one fix after the release (`43d77bb`): each patched copy now gets a design
+description with its own paths and only the bench runs of its changes, so the build with change B alone runs its
+own bench (15 of 15 items passed, with `-D a1=build/a1_b --only design,bench`), as well as the equivalence that
+both checks proved before. CI (`.ci/run`) passed on a clean clone of `f288695`, whose later commits up to `88a2db6`
 change documents only, with an empty HOME: 12 passed, 0 failed.
 
 ## Targets and results
@@ -85,10 +88,7 @@ Open items:
   registers undecided. The equivalence checker proves the A1 netlist against the whole synthesized patched RTL
   (`make a1-equivalence`).
 - Scan capture and test patterns are not covered: only chain integrity is simulated.
-- `make a1-sources` rewrites only the first path on each line of the copy's design description, so a copy built
-  into another folder (one change alone, or another `BUILD`) runs the bench of `build/a1`. `eco/pte_a1.json`
-  lists the runs of both changes, so the bench of one change alone fails on the other change's run. The build
-  with change B alone was judged for equivalence only (sign-off's check and the equivalence checker, both passed).
+
 
 RTL freeze of A0 stands at commit `6b58735` (RTL unchanged since `bb92c0e`); A1's RTL is the two patches in `eco/`.
 
