@@ -21,7 +21,8 @@ description with its own paths and only the bench runs of its changes, so the bu
 own bench (15 of 15 items passed, with `-D a1=build/a1_b --only design,bench`), as well as the equivalence that
 both checks proved before. CI (`.ci/run`) passed on a clean clone of `f288695`, whose later commits up to `88a2db6`
 change documents only, with an empty HOME: 12 passed, 0 failed. It passed again on a clean clone of `43d77bb`,
-after that fix (12 passed, 0 failed, 16 minutes of steps beside other runs).
+after that fix (12 passed, 0 failed, 16 minutes of steps beside other runs), and on a clean clone of `64eaeab`,
+whose changes since `43d77bb` are in documents only (12 passed, 0 failed).
 
 ## Targets and results
 
