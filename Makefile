@@ -64,12 +64,12 @@ $(LIB_DIR)/%.lef: $(KIT_REF)/sky130_sram_macros/lef/%.lef flow/settings.mk
 LAYOUT_ENV = STAGE_DIR=$(@D) SYNTH_NETLIST=$(SYNTH_NETLIST) LAYOUT_SDC=$(SDC_FUNC)
 FLOORPLAN_DIR := $(BUILD)/floorplan
 PLACE_DIR := $(BUILD)/place
-FLOORPLAN_VARS := $(KIT_VARS) CORE_UTILIZATION AREA_GROWTH CORE_ASPECT CORE_MARGIN MACRO_SPACING MACRO_HALO_X \
+FLOORPLAN_VARS := $(KIT_VARS) CORE_UTILIZATION AREA_GROWTH CORE_ASPECT CORE_MARGIN CORE_ROWS CORE_SITES MACRO_SPACING MACRO_HALO_X \
 	MACRO_HALO_Y MACRO_ROW_PITCH MACRO_ROW_OFFSET SLIVER_LIMIT MOUTH_DEPTH TAP_CELL TAP_DISTANCE TIE_CELL \
 	MIN_ROUTING_LAYER MAX_ROUTING_LAYER RAIL_WIDTH STRAP4_WIDTH STRAP4_PITCH STRAP4_OFFSET STRAP5_WIDTH \
 	STRAP5_PITCH STRAP5_OFFSET WEST_PORTS EAST_PORTS PIN_LAYER_H PIN_LAYER_V
 PLACE_VARS := THREADS PLACE_DENSITY PLACE_SETUP_MARGIN SCAN_CHAINS SPARE_SHARE SPARE_REACH SPARE_PITCH
-export CORE_UTILIZATION AREA_GROWTH CORE_ASPECT CORE_MARGIN MACRO_SPACING MACRO_HALO_X MACRO_HALO_Y \
+export CORE_UTILIZATION AREA_GROWTH CORE_ASPECT CORE_MARGIN CORE_ROWS CORE_SITES MACRO_SPACING MACRO_HALO_X MACRO_HALO_Y \
 	MACRO_ROW_PITCH MACRO_ROW_OFFSET SLIVER_LIMIT MOUTH_DEPTH TAP_CELL TAP_DISTANCE TIE_CELL MIN_ROUTING_LAYER \
 	MAX_ROUTING_LAYER RAIL_WIDTH STRAP4_WIDTH STRAP4_PITCH STRAP4_OFFSET STRAP5_WIDTH STRAP5_PITCH STRAP5_OFFSET \
 	WEST_PORTS EAST_PORTS PIN_LAYER_H PIN_LAYER_V $(PLACE_VARS)
@@ -104,7 +104,7 @@ $(PLACE_DIR)/$(DESIGN_TOP)_placed.odb: $(PLACE_DIR)/detail.sha
 	$(call run_layout,flow/place_detail.tcl,$(PLACE_DIR)/place_detail.log)
 
 $(PLACE_DIR)/timing_%.rpt: $(PLACE_DIR)/$(DESIGN_TOP)_placed.odb flow/report_timing.tcl $(SDC_FILES)
-	STAGE_DIR=$(@D) LAYOUT_SDC=constraints/$(DESIGN_TOP)_$*.sdc TIMING_MODE=$* PLACED_DB=$< \
+	STAGE_DIR=$(@D) LAYOUT_SDC=$(SDC_PREFIX)_$*.sdc TIMING_MODE=$* PLACED_DB=$< \
 	$(call run_layout,flow/report_timing.tcl,$(PLACE_DIR)/timing_$*.log)
 
 # CLOCK TREE
@@ -173,7 +173,7 @@ $(FINAL_DIR)/$(DESIGN_TOP).odb: $(FINAL_DIR)/inputs.sha
 final-timing: $(FINAL_DIR)/timing_func.rpt $(FINAL_DIR)/timing_capture.rpt $(FINAL_DIR)/timing_shift.rpt
 
 $(FINAL_DIR)/timing_%.rpt: $(FINAL_DIR)/$(DESIGN_TOP).odb flow/setup_corners.tcl flow/report_final.tcl $(SDC_FILES)
-	STAGE_DIR=$(@D) FINAL_DB=$< SPEF_DIR=$(FINAL_DIR) LAYOUT_SDC=constraints/$(DESIGN_TOP)_$*.sdc TIMING_MODE=$* \
+	STAGE_DIR=$(@D) FINAL_DB=$< SPEF_DIR=$(FINAL_DIR) LAYOUT_SDC=$(SDC_PREFIX)_$*.sdc TIMING_MODE=$* \
 	$(call run_layout,flow/report_final.tcl,$(FINAL_DIR)/timing_$*.log)
 
 # GDS
@@ -220,12 +220,12 @@ $(VIEW_DIR)/sdc/%.sdc: constraints/%.sdc
 	sed '/set_driving_cell/d' $< > $@
 
 $(VIEW_DIR)/$(DESIGN_TOP)_%.lib: $(FINAL_DIR)/$(DESIGN_TOP).odb flow/views_corner.tcl $(VIEW_DIR)/sdc/$(DESIGN_TOP).sdc \
-		$(VIEW_DIR)/sdc/$(DESIGN_TOP)_func.sdc
-	$(VIEW_ENV) VIEW_CORNER=$* VIEW_LIB=$(lib_$*) VIEW_RULES=$(rules_$*) VIEW_SDC=$(VIEW_DIR)/sdc/$(DESIGN_TOP)_func.sdc \
+		$(VIEW_DIR)/sdc/$(notdir $(SDC_FUNC))
+	$(VIEW_ENV) VIEW_CORNER=$* VIEW_LIB=$(lib_$*) VIEW_RULES=$(rules_$*) VIEW_SDC=$(VIEW_DIR)/sdc/$(notdir $(SDC_FUNC)) \
 	$(call run_layout,flow/views_corner.tcl,$(VIEW_DIR)/views_$*.log)
 
 $(VIEW_DIR)/$(DESIGN_TOP)_%.sdc: $(VIEW_DIR)/$(DESIGN_TOP)_slow.lib flow/views_mode.tcl $(SDC_FILES)
-	$(VIEW_ENV) VIEW_MODE=$* VIEW_SDC=constraints/$(DESIGN_TOP)_$*.sdc \
+	$(VIEW_ENV) VIEW_MODE=$* VIEW_SDC=$(SDC_PREFIX)_$*.sdc \
 	$(call run_layout,flow/views_mode.tcl,$(VIEW_DIR)/views_$*.log)
 
 # ROUTED CHECKS
@@ -270,7 +270,7 @@ $(SRAM_PATHS_DIR)/sram_paths.rpt: $(foreach r,$(SRAM_PATHS_RUNS),$(SRAM_PATHS_DI
 $(SRAM_PATHS_DIR)/sram_paths_%.rpt: $(SRAM_PATHS_DB) $(SRAM_PATHS_LIBS) flow/report_sram_paths.tcl $(SDC_FILES)
 	@mkdir -p $(@D)
 	STAGE_DIR=$(@D) FINAL_DB=$(SRAM_PATHS_DB) SPEF_DIR=$(SRAM_PATHS_SPEF_DIR) LAYOUT_MACRO_LIBS="$(SRAM_PATHS_LIBS)" \
-	TIMING_MODE=$(call sram_mode,$*) TIMING_CORNER=$(call sram_corner,$*) LAYOUT_SDC=constraints/$(DESIGN_TOP)_$(call sram_mode,$*).sdc \
+	TIMING_MODE=$(call sram_mode,$*) TIMING_CORNER=$(call sram_corner,$*) LAYOUT_SDC=$(SDC_PREFIX)_$(call sram_mode,$*).sdc \
 	$(call run_layout,flow/report_sram_paths.tcl,$(@D)/sram_paths_$*.log) || { grep "^sram_paths" $(@D)/sram_paths_$*.log; exit 1; }
 
 # SIGN-OFF
@@ -544,7 +544,7 @@ $(A1_VIEW_DIR)/$(DESIGN_TOP)_%.lib: $(A1_FINAL_DIR)/$(DESIGN_TOP).odb flow/views
 	$(call run_layout,flow/views_corner.tcl,$(A1_VIEW_DIR)/views_$*.log)
 
 $(A1_VIEW_DIR)/$(DESIGN_TOP)_%.sdc: $(A1_VIEW_DIR)/$(DESIGN_TOP)_slow.lib flow/views_mode.tcl $(SDC_FILES)
-	$(A1_VIEW_ENV) VIEW_MODE=$* VIEW_SDC=constraints/$(DESIGN_TOP)_$*.sdc \
+	$(A1_VIEW_ENV) VIEW_MODE=$* VIEW_SDC=$(SDC_PREFIX)_$*.sdc \
 	$(call run_layout,flow/views_mode.tcl,$(A1_VIEW_DIR)/views_$*.log)
 
 # The floorplan check and the clock report on the routed A1 block, and the scan shift and four-state
@@ -567,3 +567,25 @@ a1-check-scan: $(A1_FINAL_DIR)/$(DESIGN_TOP).odb
 a1-check-xprop: $(A1_FINAL_DIR)/$(DESIGN_TOP).odb a1-sources
 	$(MAKE) --no-print-directory check-xprop CHECK_DEF=$(A1_FINAL_DIR)/$(DESIGN_TOP).def CHECKS_DIR=$(A1_CHECKS_DIR) \
 		RTL_FILES="$(A1_RTL_FILES)"
+
+# ---------------------------------------------------------------------------------------------------
+# REVISION B0
+# Revision B0, the 100 MHz speed grade, is a new base stepping that carries A1's function. Its RTL is
+# a copy of rtl/ with both changes of A1 and then B0's own patches in b0/, and its bench is A1's, all
+# under build/b0. rtl/, tb/ and model/ stay revision A0.
+# Every stage of the flow runs for B0 as b0-TARGET (b0-synth, b0-place, b0-gds and so on), in a make
+# of its own with REVISION=b0 and build/b0 as its build folder.
+.PHONY: b0-sources
+B0_DIR := $(BUILD)/b0
+B0_PATCHES := eco/change_a.patch eco/change_b.patch eco/bench_a.patch eco/bench_b.patch $(sort $(wildcard b0/*.patch))
+
+b0-sources:
+	rm -rf $(B0_DIR)/rtl $(B0_DIR)/tb $(B0_DIR)/model
+	mkdir -p $(B0_DIR)
+	cp -r rtl tb model $(B0_DIR)/
+	for patch in $(B0_PATCHES); do \
+		patch -d $(B0_DIR) -p1 --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+
+b0-%: b0-sources
+	$(MAKE) --no-print-directory $* REVISION=b0 BUILD=$(B0_DIR) RTL_FILES='$$(sort $$(wildcard $(B0_DIR)/rtl/*.sv))'

@@ -2,12 +2,23 @@
 if {![info exists pte_mode]} {
     set pte_mode func
 }
+if {![info exists pte_revision]} {
+    set pte_revision a0
+}
+# Revision B0 is the 100 MHz speed grade of the same block. Setup uncertainty is 3% of the period.
+if {$pte_revision eq "b0"} {
+    set core_function_period 10.0
+    set core_function_uncertainty 0.30
+} else {
+    set core_function_period 11.36
+    set core_function_uncertainty 0.341
+}
 if {$pte_mode eq "shift"} {
     set core_period 40.0
     set core_setup_uncertainty 1.2
 } else {
-    set core_period 11.36
-    set core_setup_uncertainty 0.341
+    set core_period $core_function_period
+    set core_setup_uncertainty $core_function_uncertainty
 }
 set ring_period 40.0
 
@@ -84,14 +95,14 @@ set_output_delay {*}$ring_outside -min 0.0 $ring_outputs
 # RESETS
 # Both resets assert asynchronously and are released through their synchronizers, or in test mode
 # straight at the registers. One core period bounds their recovery paths, and removal is not timed.
-set_max_delay 11.36 -from [get_ports {rst_n ring_rst_n}]
+set_max_delay $core_function_period -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # CROSSINGS
 # The two clocks are asynchronous. Register values cross as held data behind a request and acknowledge
 # handshake, and status through two-flop synchronizers, so every crossing is bounded by one core period.
-set_max_delay 11.36 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay 11.36 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $core_function_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $core_function_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
@@ -120,8 +131,8 @@ set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[8]}]
 # The sample and correction word ports carry no traffic in shift. Their paths are still bounded by one
 # core period, with no hold check, as for the asynchronous inputs.
 if {$pte_mode eq "shift"} {
-    set_max_delay 11.36 -from $core_inputs
+    set_max_delay $core_function_period -from $core_inputs
     set_false_path -hold -from $core_inputs
-    set_max_delay 11.36 -to $core_outputs
+    set_max_delay $core_function_period -to $core_outputs
     set_false_path -hold -to $core_outputs
 }

@@ -73,6 +73,11 @@ set sites [expr {round($core_area / ($best_rows * $row_height) / $site_width)}]
 if {$sites * $site_width < $least_width} {
     set sites [expr {int(ceil($least_width / $site_width))}]
 }
+# A later stepping in the same slot on the chip keeps A0's outline, given as rows and sites.
+if {$env(CORE_ROWS) ne ""} {
+    set best_rows $env(CORE_ROWS)
+    set sites $env(CORE_SITES)
+}
 set core_lx $margin_x
 set core_ly $margin_y
 set core_ux [expr {$margin_x + $sites * $site_width}]

@@ -1,9 +1,12 @@
 # DESIGN
 DESIGN_TOP := pte
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
-SDC_FUNC := constraints/pte_func.sdc
-SDC_CAPTURE := constraints/pte_capture.sdc
-SDC_SHIFT := constraints/pte_shift.sdc
+# REVISION names the stepping that a make call builds: a0, the base of A1, or b0, the 100 MHz speed grade.
+REVISION ?= a0
+SDC_PREFIX := constraints/$(DESIGN_TOP)$(if $(filter b0,$(REVISION)),_b0)
+SDC_FUNC := $(SDC_PREFIX)_func.sdc
+SDC_CAPTURE := $(SDC_PREFIX)_capture.sdc
+SDC_SHIFT := $(SDC_PREFIX)_shift.sdc
 SDC_FILES := $(SDC_FUNC) $(SDC_CAPTURE) $(SDC_SHIFT) constraints/pte.sdc
 SIGNOFF_SDC_DIR := /opt/signoff
 
@@ -37,6 +40,9 @@ AREA_GROWTH := 1.22
 TREE_GROWTH := 1.07
 CORE_ASPECT := 3.0
 CORE_MARGIN := 20
+# Rows and sites of a fixed core, which then replaces the size derived from the cell area.
+CORE_ROWS :=
+CORE_SITES :=
 MACRO_SPACING := 60
 MACRO_HALO_X := 6
 MACRO_HALO_Y := 4
@@ -112,3 +118,10 @@ GDS_CELLS := $(KIT_REF)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(foreach m,$(MA
 # Longest wire, in microns, between the spare inverters that carry a new signal across the block. At
 # ss an inv_2 keeps such a wire within 0.4 ns of slew, the 0.5 ns limit less the repair margin.
 REPEATER_SPACING := 150
+
+# REVISION B0
+# The 100 MHz speed grade keeps A0's outline in the same slot on the chip: 351 rows of 6,493 sites.
+ifeq ($(REVISION),b0)
+CORE_ROWS := 351
+CORE_SITES := 6493
+endif
