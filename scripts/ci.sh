@@ -48,6 +48,11 @@ step function signoff_step build/ci/function.log signoff/pte.toml --only lock,de
 step a1-sources make a1-sources
 step function-a1 signoff_step build/ci/function_a1.log signoff/pte_a1.toml --only lock,design,bench,coverage,mutants
 
+# REVISION B0 FUNCTION
+# The patched copy under build/b0: both changes of A1 and B0's own patches, judged by A1's bench.
+step b0-sources make b0-sources
+step function-b0 signoff_step build/ci/function_b0.log signoff/pte_b0.toml --only lock,design,bench
+
 # FLOW TO GLOBAL PLACEMENT
 step flow make ci-flow
 step equivalence make ci-equivalence
