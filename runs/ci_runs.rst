@@ -1,0 +1,14 @@
+CI runs
+=======
+
+Each row is one run of ``.ci/run`` on a clean clone of the named commit, with an empty HOME.
+
+==========  ===================  ==================================================================
+Commit      Result               Note
+==========  ===================  ==================================================================
+f288695     12 passed, 0 failed  its later commits up to 88a2db6 change documents only
+43d77bb     12 passed, 0 failed  after the fix of the patched copies' design descriptions; 16 minutes
+                                 of steps beside other runs
+64eaeab     12 passed, 0 failed  changes since 43d77bb are in documents only
+cf084d9     12 passed, 0 failed  landing of release 1.0's records; 958 s
+==========  ===================  ==================================================================

@@ -11,18 +11,18 @@ metal-only respin of A0 that skips pilot windows marked as erased and adds a sti
 
 ## Release 1.0
 
-Release 1.0 is commit `4f5a082`. `make signoff` from a clean clone of that commit, with an empty build folder,
-rebuilt both revisions to GDS, passed every own check, and ended **SIGNOFF PASS** for `pte` (29 checks) and for
-`pte_a1` (30 checks) (`runs/signoff_clean_4f5a082.txt`, `runs/own_checks_4f5a082.rst`). The release runs,
-`signoff run signoff/pte.toml --release` and the same for `pte_a1`, passed too, with 30 and 31 checks
-(`runs/signoff_release_88a2db6.txt`; commit `88a2db6` differs from `4f5a082` in documents only). Later commits
-add records and documents, and one fix after the release (`43d77bb`): each patched copy now gets a design
-description with its own paths and only the bench runs of its changes, so the build with change B alone runs its
-own bench (15 of 15 items passed, with `-D a1=build/a1_b --only design,bench`), as well as the equivalence that
-both checks proved before. CI (`.ci/run`) passed on a clean clone of `f288695`, whose later commits up to `88a2db6`
-change documents only, with an empty HOME: 12 passed, 0 failed. It passed again on a clean clone of `43d77bb`,
-after that fix (12 passed, 0 failed, 16 minutes of steps beside other runs), and on a clean clone of `64eaeab`,
-whose changes since `43d77bb` are in documents only (12 passed, 0 failed).
+Release 1.0 is commit `4f5a082`, revisions A0 (`pte`) and A1 (`pte_a1`).
+
+- `make signoff` from a clean clone of that commit, with an empty build folder, rebuilt both revisions to
+  GDS, passed every own check and ended **SIGNOFF PASS** for `pte` (29 checks) and `pte_a1` (30 checks)
+  (`runs/signoff_clean_4f5a082.txt`, `runs/own_checks_4f5a082.rst`).
+- The release runs, `signoff run signoff/pte.toml --release` and the same for `pte_a1`, passed with 30 and
+  31 checks (`runs/signoff_release_88a2db6.txt`, on commit `88a2db6`, which differs from `4f5a082` in
+  documents only).
+- Open at the release: the items under "Open items" below. One fix followed it (`43d77bb`): each patched
+  copy of A1 gets a design description of its own, so that change B alone runs its own bench.
+
+The CI runs of each landing are listed in `runs/ci_runs.rst`.
 
 ## Targets and results
 
@@ -78,6 +78,10 @@ Closed since the first sign-off of A0:
   `runs/r18_eco_a1.rst`.
 
 Open items:
+
+- Revision B0, the 100 MHz speed grade (`pte_b0`), is in work and not signed off. Its trial at 10.0 ns
+  on A0's outline (run r21, `runs/r21_b0_trial.rst`) meets after placement with the lanes worst at
+  +0.72 ns; the RTL changes, layout and sign-off of B0 are still to come.
 
 - Timing through the SRAMs rests on their typical-only views with a 10% derate, so those figures are estimates.
   A1's new read of the erased mark keeps +0.336 ns at ss against A0's worst SRAM path of +0.725 ns; a capture flop
