@@ -29,6 +29,51 @@ proc find_inst {name} {
     return $inst
 }
 
+# The net on a pin of a named instance.
+proc pin_net {inst_name pin_name} {
+    set iterm [[find_inst $inst_name] findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        eco_fault "no net on pin $pin_name of $inst_name"
+    }
+    return [$iterm getNet]
+}
+
+proc driver_inst {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    eco_fault "net [$net getName] has no driving cell"
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    eco_fault "[$inst getName] drives no net"
+}
+
+proc is_cell {inst kind} {
+    regexp "^sky130_fd_sc_hd__${kind}_\[0-9\]+\$" [[$inst getMaster] getName]
+}
+
+# The one cell of a kind that a net feeds on the given pin.
+proc only_load {net kind pin_name purpose} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match $pin_name [[$iterm getMTerm] getName]] && [is_cell [$iterm getInst] $kind]} {
+            lappend found [$iterm getInst]
+        }
+    }
+    if {[llength $found] != 1} {
+        eco_fault "$purpose: [$net getName] feeds [llength $found] cells $kind on pin $pin_name, not one"
+    }
+    return [lindex $found 0]
+}
+
 proc touch {net} {
     if {$net ne "NULL" && [lsearch -exact $::touched_nets $net] < 0} {
         lappend ::touched_nets $net
@@ -399,6 +444,35 @@ proc flop {register clock reset_root point} {
     return $inst
 }
 
+# UNNAMED NETS
+# The carry out of the energy add. Bit 31's generate is a NAND of energy_value[31] with the old value's
+# bit 31, an o21a joins it on B1 with the lower carries into the carry's complement, and an inverter
+# of that is the carry.
+proc add_carry {} {
+    set purpose "carry out of the energy add"
+    set generate_n [only_load [pin_net {u_energy.energy_value[31]$_DFF_P_} Q] nand2 * $purpose]
+    set carry_n [only_load [output_net $generate_n] o21a B1 $purpose]
+    set inverter [only_load [output_net $carry_n] (clk)?inv A $purpose]
+    return [output_net $inverter]
+}
+
+# The select of the ring node's output mux. The old D of a returned bit is an a22o that forwards the
+# ring byte on B1 and B2, and its B1 is the OR of header[7] with the read decode, which is low in the
+# data byte's cycle of a read of this node.
+proc read_select {old_bit} {
+    set forward [driver_inst $old_bit]
+    if {![is_cell $forward a22o]} {
+        eco_fault "[$old_bit getName] is driven by [[$forward getMaster] getName], not the node's a22o mux"
+    }
+    set select [[$forward findITerm B1] getNet]
+    set select_gate [driver_inst $select]
+    set header_7 [pin_net {u_ring_node.header[7]$_DFFE_PP0P_} Q]
+    if {![is_cell $select_gate or2] || [[$select_gate findITerm A] getNet] ne $header_7} {
+        eco_fault "the select of [$forward getName] is not an OR of u_ring_node.header\[7\]"
+    }
+    return $select
+}
+
 global_route -start_incremental
 
 # CHANGE A
@@ -409,10 +483,10 @@ if {"a" in $changes} {
     set core_reset [tree_root [[$write_reg findITerm RESET_B] getNet]]
     set read_bank_reg [find_inst {u_interp.read_held_bank$_DFF_PP0_}]
     set input_reg [find_inst {u_energy.input_valid$_DFF_PP0_}]
-    set mark_e0 [find_net _00123_]
-    set mark_e1 [find_net _00059_]
+    set mark_e0 [pin_net u_sample_ram_e0.u_sram {dout1[26]}]
+    set mark_e1 [pin_net u_sample_ram_e1.u_sram {dout1[26]}]
     foreach net [list $mark_e0 $mark_e1] {
-        if {[llength [$net getITerms]] != 1} {
+        if {[llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 0} {
             eco_fault "[$net getName] is expected to drive nothing in A0"
         }
     }
@@ -507,15 +581,11 @@ if {"b" in $changes} {
     set core_reset [tree_root [[$write_reg findITerm RESET_B] getNet]]
     set ring_reset [tree_root [[[find_inst {u_cdc.u_sync_core_enabled.stage1$_DFF_PP0_}] findITerm RESET_B] getNet]]
     set read_reg [find_inst {u_ring_node.out_data[2]$_DFF_PP0_}]
+    set old_bit [[$read_reg findITerm D] getNet]
+    set read_hit_n [read_select $old_bit]
 
-    # The add's carry out lost its name in the layout. It is the output of the inverter that follows
-    # the carry logic, and that inverter must be the one the plan names.
-    set carry [find_net _27766_]
-    set carry_driver [find_inst _54520_]
-    if {[[[$carry_driver findITerm Y] getNet] getName] ne "_27766_" ||
-        [[[$carry_driver findITerm A] getNet] getName] ne "_02006_"} {
-        eco_fault "the carry out of the energy add is not where the plan puts it"
-    }
+    # The add's carry out lost its name when the layout's repair took out the inverter pair that drove it.
+    set carry [add_carry]
 
     set flag [flop u_energy.overflow clk $core_reset [inst_point $write_reg]]
     set flag_q [[$flag findITerm Q] getNet]
@@ -546,13 +616,13 @@ if {"b" in $changes} {
     set status_flag [new_net eco_b5]
     set status_gate [gate nor2_2 "B5 status address and flag" [list A $low_pair_n B $flag_bit_n] Y $status_flag]
     set read_hit [new_net eco_b6]
-    gate nor2_2 "B6 read of this node, header bit 3 low" [list A [find_net {u_ring_node.header[3]}] B [find_net _00863_]] Y $read_hit \
+    gate nor2_2 "B6 read of this node, header bit 3 low" [list A [find_net {u_ring_node.header[3]}] B $read_hit_n] Y $read_hit \
         {} [inst_point $status_gate]
     set force_near [new_net eco_b7]
     set force_gate [gate nand2_2 "B7 force bit 2, low" [list A $status_flag B $read_hit] Y $force_near {} [inst_point $status_gate]]
     set force_n [repeaters $force_near [inst_point $force_gate] [inst_point $read_reg] "B7 force to the node's output register"]
     set read_d [new_net eco_b8]
-    set force [gate mux2_1 "B8 returned bit 2" [list A1 [find_net _00896_] S $force_n] X $read_d [list $read_reg] \
+    set force [gate mux2_1 "B8 returned bit 2" [list A1 $old_bit S $force_n] X $read_d [list $read_reg] \
         [inst_point $read_reg]]
     join_pin $force A0 [tie_net $force high]
     join_pin $read_reg D $read_d
