@@ -63,7 +63,8 @@ Change A, erased windows
 
 The mark comes from the read port of the even sample RAMs. Their ``dout1[26]``
 pins drive nets with no load in A0, and the ECO gives those nets their first
-loads. The script checks that they have none before it starts.
+loads. The script takes each net from its RAM's pin and checks that it has
+no load before it starts.
 
 .. list-table:: Change A, nets tapped
    :header-rows: 1
@@ -72,10 +73,10 @@ loads. The script checks that they have none before it starts.
    * - Net
      - Driver
      - Meaning
-   * - ``_00123_``
+   * - mark of e0
      - ``u_sample_ram_e0.u_sram`` pin ``dout1[26]``
      - erased mark read from buffer 0
-   * - ``_00059_``
+   * - mark of e1
      - ``u_sample_ram_e1.u_sram`` pin ``dout1[26]``
      - erased mark read from buffer 1
    * - ``u_interp.read_set``
@@ -234,13 +235,20 @@ Change B, overflow flag
 -----------------------
 
 The carry out of the energy add, named ``sat_select`` in the RTL, lost its
-name in the routed netlist. Its true polarity is ``_27766_``, the output of
-``_54520_`` (``inv_4``), whose input ``_02006_`` (``o21a_2`` ``_31212_``) is
-its complement. The script checks that this inverter and its input are there
-before it uses the net. We read the flag of a STATUS read from the header
-register and from the existing read-hit select of the node's output mux,
-``_00863_``, an internal gate net, because a decode of the read hit from
-registers alone would take five more gates.
+name in the routed netlist, where the repair took out the inverter pair that
+drove it. The script reaches it from ``u_energy.energy_value[31]$_DFF_P_``.
+Bit 31's generate is the one ``nand2`` on that register's output. It enters
+``B1`` of the ``o21a`` that forms the carry's complement, and the one inverter
+on that complement gives the carry in its true polarity. Each step must find
+exactly one such cell, or the script stops.
+
+We read the flag of a STATUS read from the header register and from the
+existing read-hit select of the node's output mux, an internal gate net,
+because a decode of the read hit from registers alone would take five more
+gates. The old D of ``u_ring_node.out_data[2]$_DFF_PP0_`` comes from an
+``a22o`` of that mux, and the select is its ``B1``. The script checks that
+the mux is an ``a22o`` and that the select comes from an ``or2`` with
+``u_ring_node.header[7]`` on ``A``.
 
 .. list-table:: Change B, nets tapped
    :header-rows: 1
@@ -249,8 +257,8 @@ registers alone would take five more gates.
    * - Net
      - Driver
      - Meaning
-   * - ``_27766_``
-     - ``_54520_`` (``inv_4``)
+   * - carry
+     - inverter of the ``o21a`` that takes bit 31's generate on ``B1``
      - ``sat_select``, the carry out of old + e
    * - ``u_energy.captured_valid``
      - ``u_energy.captured_valid$_DFF_PP0_``
@@ -259,13 +267,13 @@ registers alone would take five more gates.
    * - ``u_ring_node.header[0]`` to ``[3]``
      - ``u_ring_node.header[0]$_DFFE_PP0P_`` to ``[3]``
      - register address of the packet
-   * - ``_00863_``
-     - ``_30090_`` (``or2_4``)
+   * - read-hit select
+     - ``or2`` of ``u_ring_node.header[7]``, on ``B1`` of the old D's ``a22o``
      - low for a read of this node in the data byte's cycle:
        ``header[7] | !(ring_in_valid & data_byte & header[6:4] == 3)``
-   * - ``_00896_``
-     - ``_30123_`` (``a22o_2``)
-     - old D net of ``out_data[2]``
+   * - old D of ``out_data[2]``
+     - ``a22o`` of the node's output mux
+     - bit 2 of the forwarded or returned byte
 
 .. list-table:: Change B, register cut and rejoined
    :header-rows: 1
@@ -275,7 +283,7 @@ registers alone would take five more gates.
      - Old D net
      - New D net
    * - ``u_ring_node.out_data[2]$_DFF_PP0_``
-     - ``_00896_``
+     - old D, from the ``a22o``
      - ``eco_b8``
 
 .. list-table:: Change B, new flops
@@ -313,7 +321,7 @@ registers alone would take five more gates.
      - Output
    * - B1
      - ``nand2_2``
-     - A ``_27766_``, B ``u_energy.captured_valid``
+     - A the carry, B ``u_energy.captured_valid``
      - ``eco_b1``, low on a write that carries out
    * - B2
      - ``inv_2`` or ``nand2_2``
@@ -337,7 +345,7 @@ registers alone would take five more gates.
      - ``eco_b5``
    * - B6
      - ``nor2_2``
-     - A ``u_ring_node.header[3]``, B ``_00863_``
+     - A ``u_ring_node.header[3]``, B the read-hit select
      - ``eco_b6``
    * - B7
      - ``nand2_2``
@@ -345,7 +353,7 @@ registers alone would take five more gates.
      - ``eco_b7``, low to force bit 2
    * - B8
      - ``mux2_1``
-     - A0 tie high, A1 ``_00896_``, S ``eco_b7`` after its repeaters
+     - A0 tie high, A1 the old D of ``out_data[2]``, S ``eco_b7`` after its repeaters
      - ``eco_b8`` (new D of ``u_ring_node.out_data[2]``)
 
 That is 9 logic gates, against the requirements' estimate of under 10, one
