@@ -90,8 +90,9 @@ First reading
      - serious
      - The carry out is one named net, ``sat_select``, in the energy unit.
        Synthesis keeps the name, but layout repair replaced its inverter by
-       a copy, so the routed net is ``_27766_``. The ECO script checks that
-       net's driver and input before it taps it.
+       a copy, so the routed net has a generated name. The ECO script
+       reaches it from ``u_energy.energy_value[31]`` through bit 31's
+       generate and checks each cell on the way before it taps it.
      - A1 equivalence (sign-off and ``make a1-equivalence``), run r18
    * - DR-9
      - Sign-off's utilisation figure counts the macros. The planned layout
