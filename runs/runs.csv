@@ -19,3 +19,4 @@ r17,926469b,clock tree trial,,,,,,,,,clk insertion analysis on the r14 and r16 l
 r18,6607b41,ECO routed,0.030,0.000,0.080,,0,437485,42853,46.0,A1 on A0's final database: 66 spares and 134 nets; flow's timer; partial sign-off passes layout checks; equivalence against the whole patched synthesis leaves 254 lane multiplier registers undecided
 r19,4f5a082,sign-off,0.151,0.000,0.080,,0,437485,42853,46.0,make signoff from a clean clone: SIGNOFF PASS pte (29 checks) and pte_a1 (30 checks) and every own check; A1 figures equal A0's but for the respin's own (173 nets rerouted)
 r20,88a2db6,release,0.151,0.000,0.080,,0,437485,42853,46.0,signoff --release of pte (30 checks) and pte_a1 (31 checks): SIGNOFF PASS on both; release 1.0 is 4f5a082
+r21,20d2b45,ECO routed,0.030,0.000,0.080,,0,,,,A1 with its six taps found from named pins and registers: DEF and netlist equal to the previous build byte for byte; GDS differs in dates only and XORs clean on all 51 layers; a1-equivalence EQUIVALENT
