@@ -20,3 +20,4 @@ r18,6607b41,ECO routed,0.030,0.000,0.080,,0,437485,42853,46.0,A1 on A0's final d
 r19,4f5a082,sign-off,0.151,0.000,0.080,,0,437485,42853,46.0,make signoff from a clean clone: SIGNOFF PASS pte (29 checks) and pte_a1 (30 checks) and every own check; A1 figures equal A0's but for the respin's own (173 nets rerouted)
 r20,88a2db6,release,0.151,0.000,0.080,,0,437485,42853,46.0,signoff --release of pte (30 checks) and pte_a1 (31 checks): SIGNOFF PASS on both; release 1.0 is 4f5a082
 r21,1563e2d,detailed placement,0.719,0.000,0.301,,,418792,,,B0 trial: A1 RTL at 10.0 ns on A0 outline; synthesis estimate -1.510 ns before repair (lane and interpolator products); placed worst units lanes +0.719 peak +0.864 interp +0.920 energy +0.920 block control +0.949
+r22,20d2b45,ECO routed,0.030,0.000,0.080,,0,,,,A1 with its six taps found from named pins and registers: DEF and netlist equal to the previous build byte for byte; GDS differs in dates only and XORs clean on all 51 layers; a1-equivalence EQUIVALENT
