@@ -202,7 +202,7 @@ proc scan_sinks {net} {
                 set master [[$inst getMaster] getName]
                 if {[[$iterm getMTerm] getName] eq "SCD"} {
                     lappend sinks $inst $inversions
-                } elseif {[regexp {__(buf_|clkbuf_|clkdlybuf|dlygate|dlymetal)} $master]} {
+                } elseif {[regexp {__(buf_|bufbuf_|clkbuf_|clkdlybuf|dlygate|dlymetal)} $master]} {
                     set output [$inst findITerm X]
                     if {$output ne "NULL" && [$output getNet] ne "NULL"} {
                         lappend next_nets [list [$output getNet] $inversions]
