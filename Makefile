@@ -187,9 +187,9 @@ $(FINAL_DIR)/$(DESIGN_TOP).gds: $(FINAL_DIR)/$(DESIGN_TOP).odb $(LAYOUT_HOOKS) f
 	@tail -1 $(FINAL_DIR)/gds_pins.log
 
 # The routed picture leaves out the supply nets and fill, which would cover the cells and wires.
-picture-route: runs/$(DESIGN_TOP)_route.png
+picture-route: runs/$(DESIGN_TOP)$(REVISION_TAG)_route.png
 
-runs/$(DESIGN_TOP)_route.png: $(FINAL_DIR)/$(DESIGN_TOP).odb flow/picture.tcl
+runs/$(DESIGN_TOP)$(REVISION_TAG)_route.png: $(FINAL_DIR)/$(DESIGN_TOP).odb flow/picture.tcl
 	sed -e '/^SPECIALNETS/,/^END SPECIALNETS/d' -e '/FILLER_/d' $(FINAL_DIR)/$(DESIGN_TOP).def > $(FINAL_DIR)/picture.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/picture.def PICTURE=$@ \
 		openroad -exit -no_init flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
@@ -283,8 +283,11 @@ $(SRAM_PATHS_DIR)/sram_paths_%.rpt: $(SRAM_PATHS_DB) $(SRAM_PATHS_LIBS) flow/rep
 SIGNOFF_A0_CHECKS := check-routed check-clocks-routed check-scan check-scan-case check-xprop check-xprop-case \
 	check-lanes check-lanes-case check-xor-case
 SIGNOFF_A1_CHECKS := a1-equivalence a1-check-routed a1-check-clocks a1-check-scan a1-check-xprop check-xor
+# B0 is a base stepping: its own checks are A0's, on its own build.
+SIGNOFF_B0_CHECKS := $(foreach check,check-routed check-clocks-routed check-scan check-scan-case check-xprop \
+	check-xprop-case check-lanes check-lanes-case sram-paths,b0-$(check))
 
-signoff: gds views a1-synth a1-cones a1-gds a1-views
+signoff: gds views a1-synth a1-cones a1-gds a1-views b0-gds b0-views
 	status=0; \
 	for check in $(SIGNOFF_A0_CHECKS); do \
 		$(MAKE) --no-print-directory $$check CHECK_DEF=$(FINAL_DIR)/$(DESIGN_TOP).def || { echo "signoff: $$check FAILED"; status=1; }; \
@@ -292,8 +295,12 @@ signoff: gds views a1-synth a1-cones a1-gds a1-views
 	for check in $(SIGNOFF_A1_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; status=1; }; \
 	done; \
+	for check in $(SIGNOFF_B0_CHECKS); do \
+		$(MAKE) --no-print-directory $$check CHECK_DEF=$(B0_DIR)/final/$(DESIGN_TOP).def || { echo "signoff: $$check FAILED"; status=1; }; \
+	done; \
 	signoff run signoff/$(DESIGN_TOP).toml || status=1; \
 	signoff run signoff/$(DESIGN_TOP)_a1.toml || status=1; \
+	signoff run signoff/$(DESIGN_TOP)_b0.toml || status=1; \
 	exit $$status
 
 ci-flow: place-global
@@ -332,10 +339,10 @@ check-floorplan-case: $(PLACE_DIR)/$(DESIGN_TOP)_global.odb
 	@echo "check-floorplan-case: every planted fault was found"
 
 # PICTURE
-picture: runs/$(DESIGN_TOP)_place.png
+picture: runs/$(DESIGN_TOP)$(REVISION_TAG)_place.png
 
 # The supply nets are left out of the picture, where they would cover the cells.
-runs/$(DESIGN_TOP)_place.png: $(PLACE_DIR)/$(DESIGN_TOP)_placed.odb flow/picture.tcl
+runs/$(DESIGN_TOP)$(REVISION_TAG)_place.png: $(PLACE_DIR)/$(DESIGN_TOP)_placed.odb flow/picture.tcl
 	sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $(PLACE_DIR)/$(DESIGN_TOP)_placed.def > $(PLACE_DIR)/picture.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACE_DIR)/picture.def PICTURE=$@ \
 		openroad -exit -no_init flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1
@@ -401,12 +408,14 @@ check-xprop-case: $(CHECK_NETLIST)
 # The workload run against the model with 6 and 7 lanes. The case removes the mask of bins 32 and up
 # from a copy of the lane, and must fail.
 .PHONY: check-lanes check-lanes-case
+LANES_ENV = LANES_WORK=$(BUILD)/lanes $(if $(filter b0,$(REVISION)),LANES_SOURCES=$(BUILD) LANES_DESIGN=b0/pte_b0.json LANES_PERIOD=10.0)
+
 check-lanes:
-	scripts/lanes.sh 6
-	scripts/lanes.sh 7
+	$(LANES_ENV) scripts/lanes.sh 6
+	$(LANES_ENV) scripts/lanes.sh 7
 
 check-lanes-case:
-	@! scripts/lanes.sh 7 tests/cases/lanes_unmasked.sed > $(BUILD)/lanes_case.log 2>&1 || \
+	@! $(LANES_ENV) scripts/lanes.sh 7 tests/cases/lanes_unmasked.sed > $(BUILD)/lanes_case.log 2>&1 || \
 		{ cat $(BUILD)/lanes_case.log; echo "check-lanes-case: FAIL, the unmasked lanes passed"; exit 1; }
 	@cat $(BUILD)/lanes_case.log
 	@grep -q "correction word" $(BUILD)/lanes_case.log && echo "check-lanes-case: PASS" || \

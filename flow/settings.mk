@@ -3,7 +3,8 @@ DESIGN_TOP := pte
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 # REVISION names the stepping that a make call builds: a0, the base of A1, or b0, the 100 MHz speed grade.
 REVISION ?= a0
-SDC_PREFIX := constraints/$(DESIGN_TOP)$(if $(filter b0,$(REVISION)),_b0)
+REVISION_TAG := $(if $(filter b0,$(REVISION)),_b0)
+SDC_PREFIX := constraints/$(DESIGN_TOP)$(REVISION_TAG)
 SDC_FUNC := $(SDC_PREFIX)_func.sdc
 SDC_CAPTURE := $(SDC_PREFIX)_capture.sdc
 SDC_SHIFT := $(SDC_PREFIX)_shift.sdc
