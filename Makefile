@@ -588,12 +588,21 @@ a1-check-xprop: $(A1_FINAL_DIR)/$(DESIGN_TOP).odb a1-sources
 B0_DIR := $(BUILD)/b0
 B0_PATCHES := eco/change_a.patch eco/change_b.patch eco/bench_a.patch eco/bench_b.patch $(sort $(wildcard b0/*.patch))
 
+# The patched copy is made in a staging folder, and only files whose content changed are replaced,
+# so that a run reading build/b0 meanwhile never finds a file missing.
 b0-sources:
-	rm -rf $(B0_DIR)/rtl $(B0_DIR)/tb $(B0_DIR)/model
-	mkdir -p $(B0_DIR)
-	cp -r rtl tb model $(B0_DIR)/
+	rm -rf $(B0_DIR)/staging
+	mkdir -p $(B0_DIR)/staging
+	cp -r rtl tb model $(B0_DIR)/staging/
 	for patch in $(B0_PATCHES); do \
-		patch -d $(B0_DIR) -p1 --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; \
+		patch -d $(B0_DIR)/staging -p1 --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	cd $(B0_DIR)/staging && for file in $$(find rtl tb model -type f); do \
+		mkdir -p ../$$(dirname $$file); \
+		if ! cmp -s $$file ../$$file; then cp $$file ../$$file.new && mv -f ../$$file.new ../$$file || exit 1; fi; \
+	done
+	cd $(B0_DIR) && for file in $$(find rtl tb model -type f); do \
+		[ -e staging/$$file ] || rm -f $$file; \
 	done
 
 b0-%: b0-sources
