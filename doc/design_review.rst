@@ -269,3 +269,75 @@ through. The findings follow.
        antenna check asks. Run record r18 written, and the notes cite the
        proof of the scripted netlist.
      - run r18
+
+Revision B0
+===========
+
+B0's RTL patches (``b0/05_writer.patch`` to ``b0/30_control.patch``) and the clock tree of a layout
+built from them were reviewed at commit 2449cc4 against the interface and the specification, with A1's
+RTL as the reference, by a reviewer with no part in either. Probe simulations compared each changed
+datapath with its A1 form and found no difference: the lane's Booth rows at every cosine with
+extreme samples and at two million random operands, the bin step at every offset and step, the interpolator's rows at full-scale
+taps, the energy squares at every value of one sum (-131,072 included) and the peak search on 20,000
+searches, among them a numerator equal to the denominator and a denominator of 2^33 - 2. The read
+schedule and addresses, the writer's delayed record, the correction port and the erased mark one stage
+later keep A1's behaviour. A committed set never reaches a live record, so the frame step and shift
+taken from it every cycle hold, and eight more random runs with a new set per frame pass. The bench
+passes unchanged (16 of 16 runs, latency 2,376 cycles) and every flop of the routed netlist is a scan
+flop. The timing figures are at ss on the flow's extraction of ``make b0-final THREADS=4`` at that
+commit, where the erased mark's read path of ECO-2 keeps +1.73 ns and the half-cycle sample reads
++0.60 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B0-1
+     - After routing, the interpolator's new stages hold the block's worst paths:
+       ``window_fraction[1]`` to ``tree_words[90]`` at +0.010 ns and ``reduce_carry[4]`` to
+       ``sum_q[12]`` at +0.067 ns. Each fraction flop selects up to 123 row gates through 23 buffers,
+       and synthesis built the sum stage's carry add from full adders in a chain. The peak search's
+       term stage (``centre_energy`` to ``term_minus_rise``, +0.116 ns) and ``corr_ready`` to
+       ``corr_data`` (+0.058 ns) follow. The layout met only in the last repair round (-0.664 ns as
+       routed), while run r23 without the lane, interpolator and control patches signed off at
+       +0.148 ns.
+     - serious
+     - Open. Copy the fraction flops per component and tap beside their rows, write the sum
+       stage's add and the peak's subtractions as prefix networks as in the lane, and keep the
+       patches only if the routed slack gains on r23.
+     - routed timing of ``make b0-final``; sign-off slack
+   * - B0-2
+     - The interpolator's clock gate is clocked at 2.39 to 2.64 ns and its 916 registers at 4.43 to
+       4.97 ns, so its enable loses about 2 ns of the cycle. The enable is an OR of nine stage
+       valids, one more than in A1, and the slot and held requests. It keeps +0.691 ns routed,
+       2.3 ns less than any other gate, and every register added behind the gate lifts it further up
+       the tree.
+     - minor
+     - Open. Drive the gate from a flop beside it that is loaded a cycle ahead from the stage valids,
+       with only the slot and held requests ORed in after it.
+     - clock gating check of routed timing
+   * - B0-3
+     - The release that B0's drained term allows while a held read is in flight is never run. A
+       monitor on the twelve bench runs saw 89 releases, none with the interpolator busy. A probe
+       that ends a five-window frame with a frame start on the next sample, the blocks idle,
+       releases the abandoned frame with its first held read in flight, three cycles before A1.
+       The four frames that follow give the right words, because their held loads overwrite the
+       stray pair and its mark, but no bench run would show it if they did not.
+     - minor
+     - Open. Add the probe's case as a directed run when the bench is next opened, or restore A1's
+       unregistered ``interp_busy`` term if its path allows.
+     - nothing (probe only)
+   * - B0-4
+     - Three changes pass all twelve bench runs: a sample read also at symbol 35, a read also at
+       symbol 0 of delay indices 0 to 7, and ``window_fraction`` reset to 0 with the erased mark
+       captured on held reads only. The extra reads fetch pairs that the tap window takes from the
+       held registers, and they only cost a read and a free slot for held loads.
+     - minor
+     - Open. An assertion in the interpolator, like the bank port-0 assertion, that every sample
+       read feeds the tap window or a held pair, and the other two recorded as equivalent.
+     - nothing
