@@ -5,7 +5,7 @@ BUILD ?= build
 export TMPDIR := /tmp
 
 .DELETE_ON_ERROR:
-.PHONY: clock-paths all ci synth floorplan place-global place cts check-clocks global-route route final final-timing gds picture-route views check-routed check-clocks-routed sram-paths signoff ci-flow ci-equivalence check-floorplan check-placed check-floorplan-case picture FORCE
+.PHONY: clock-paths all ci synth floorplan place-global place cts check-clocks global-route route routed-eco final final-timing gds picture-route views check-routed check-clocks-routed sram-paths signoff ci-flow ci-equivalence check-floorplan check-placed check-floorplan-case picture FORCE
 all: place
 
 ci:
@@ -68,7 +68,7 @@ FLOORPLAN_VARS := $(KIT_VARS) CORE_UTILIZATION AREA_GROWTH CORE_ASPECT CORE_MARG
 	MACRO_HALO_Y MACRO_ROW_PITCH MACRO_ROW_OFFSET SLIVER_LIMIT MOUTH_DEPTH TAP_CELL TAP_DISTANCE TIE_CELL \
 	MIN_ROUTING_LAYER MAX_ROUTING_LAYER RAIL_WIDTH STRAP4_WIDTH STRAP4_PITCH STRAP4_OFFSET STRAP5_WIDTH \
 	STRAP5_PITCH STRAP5_OFFSET WEST_PORTS EAST_PORTS PIN_LAYER_H PIN_LAYER_V
-PLACE_VARS := THREADS PLACE_DENSITY PLACE_SETUP_MARGIN SCAN_CHAINS SPARE_SHARE SPARE_REACH SPARE_PITCH
+PLACE_VARS := THREADS PLACE_DENSITY PLACE_SETUP_MARGIN SCAN_CHAINS SCAN_CHAIN_SHAPE SPARE_SHARE SPARE_REACH SPARE_PITCH
 export CORE_UTILIZATION AREA_GROWTH CORE_ASPECT CORE_MARGIN CORE_ROWS CORE_SITES MACRO_SPACING MACRO_HALO_X MACRO_HALO_Y \
 	MACRO_ROW_PITCH MACRO_ROW_OFFSET SLIVER_LIMIT MOUTH_DEPTH TAP_CELL TAP_DISTANCE TIE_CELL MIN_ROUTING_LAYER \
 	MAX_ROUTING_LAYER RAIL_WIDTH STRAP4_WIDTH STRAP4_PITCH STRAP4_OFFSET STRAP5_WIDTH STRAP5_PITCH STRAP5_OFFSET \
@@ -109,7 +109,8 @@ $(PLACE_DIR)/timing_%.rpt: $(PLACE_DIR)/$(DESIGN_TOP)_placed.odb flow/report_tim
 
 # CLOCK TREE
 CTS_DIR := $(BUILD)/cts
-CTS_VARS := PADDED_CELLS SPARE_REACH SLEW_MARGIN CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW CTS_SETUP_MARGIN HOLD_MARGIN SRAM_CLOCK_REACH CORE_RESET_PORT PORT_BUFFER RC_RULES_SLOW
+CTS_VARS := PADDED_CELLS SPARE_REACH SLEW_MARGIN CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW CTS_SETUP_MARGIN HOLD_MARGIN SRAM_CLOCK_REACH CORE_RESET_PORT PORT_BUFFER RC_RULES_SLOW \
+	CLOCK_ROOT_REACH
 export FAST_LIB $(CTS_VARS)
 
 cts: $(CTS_DIR)/$(DESIGN_TOP)_cts.odb
@@ -155,6 +156,22 @@ $(ROUTE_DIR)/$(DESIGN_TOP)_routed.odb: $(ROUTE_DIR)/detail.sha
 	$(LAYOUT_ENV) GLOBAL_ROUTE_DB=$(ROUTE_DIR)/$(DESIGN_TOP)_global_route.odb \
 	$(call run_layout,flow/route_detail.tcl,$(ROUTE_DIR)/route_detail.log)
 
+# ROUTED ECO
+# With ECO_SLEW_MARGIN set, a last repair on the routed database stands between routing and finish.
+routed-eco: $(ROUTE_DIR)/$(DESIGN_TOP)_eco.odb
+
+$(ROUTE_DIR)/eco.sha: $(ROUTE_DIR)/$(DESIGN_TOP)_routed.odb $(LAYOUT_MACRO_LEFS) FORCE
+	$(call stamp,$(ROUTE_DIR)/$(DESIGN_TOP)_routed.odb $(SDC_FILES) $(LAYOUT_MACRO_LEFS) $(LAYOUT_HOOKS) flow/setup_corners.tcl \
+		flow/antenna_views.tcl flow/antenna_check.tcl flow/eco_routed.tcl,THREADS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+		ECO_SLEW_MARGIN ROUTED_SETUP_MARGIN HOLD_MARGIN RC_RULES_SLOW RC_RULES_FAST ANTENNA_ROUNDS ANTENNA_TECH_LEF \
+		ANTENNA_CELL_LEF)
+
+$(ROUTE_DIR)/$(DESIGN_TOP)_eco.odb: $(ROUTE_DIR)/eco.sha
+	$(LAYOUT_ENV) ROUTED_DB=$(ROUTE_DIR)/$(DESIGN_TOP)_routed.odb ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+	$(call run_layout,flow/eco_routed.tcl,$(ROUTE_DIR)/eco.log)
+
+FINISH_DB := $(ROUTE_DIR)/$(DESIGN_TOP)_$(if $(ECO_SLEW_MARGIN),eco,routed).odb
+
 # FILL AND FINISH
 FINAL_DIR := $(BUILD)/final
 FINAL_VARS := THREADS FILL_CELLS RC_RULES_SLOW RC_RULES_FAST
@@ -162,12 +179,12 @@ export $(FINAL_VARS)
 
 final: $(FINAL_DIR)/$(DESIGN_TOP).odb $(LAYOUT_MACRO_LEFS)
 
-$(FINAL_DIR)/inputs.sha: $(ROUTE_DIR)/$(DESIGN_TOP)_routed.odb $(LAYOUT_MACRO_LEFS) FORCE
-	$(call stamp,$(ROUTE_DIR)/$(DESIGN_TOP)_routed.odb $(SDC_FILES) $(LAYOUT_MACRO_LEFS) $(LAYOUT_HOOKS) flow/setup_corners.tcl \
+$(FINAL_DIR)/inputs.sha: $(FINISH_DB) $(LAYOUT_MACRO_LEFS) FORCE
+	$(call stamp,$(FINISH_DB) $(SDC_FILES) $(LAYOUT_MACRO_LEFS) $(LAYOUT_HOOKS) flow/setup_corners.tcl \
 		flow/antenna_views.tcl flow/antenna_check.tcl flow/finish.tcl,$(FINAL_VARS) ANTENNA_TECH_LEF ANTENNA_CELL_LEF)
 
 $(FINAL_DIR)/$(DESIGN_TOP).odb: $(FINAL_DIR)/inputs.sha
-	$(LAYOUT_ENV) ROUTED_DB=$(ROUTE_DIR)/$(DESIGN_TOP)_routed.odb \
+	$(LAYOUT_ENV) ROUTED_DB=$(FINISH_DB) \
 	$(call run_layout,flow/finish.tcl,$(FINAL_DIR)/finish.log)
 
 final-timing: $(FINAL_DIR)/timing_func.rpt $(FINAL_DIR)/timing_capture.rpt $(FINAL_DIR)/timing_shift.rpt

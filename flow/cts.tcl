@@ -185,10 +185,22 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
-# The clock ports drive their roots over a long wire, so each gets a buffer beside its pin.
+# The clock ports drive their roots over a long wire, so each gets a buffer beside its pin, unless
+# the root already stands within CLOCK_ROOT_REACH um of it.
 foreach port_name $clock_ports {
+    set port [$block findBTerm $port_name]
+    lassign [beside_pin $port] pin_x pin_y
+    set root_distance 1e9
+    foreach iterm [[$port getNet] getITerms] {
+        lassign [[$iterm getInst] getLocation] root_x root_y
+        set root_distance [expr {min($root_distance, abs($root_x / 1000.0 - $pin_x) + abs($root_y / 1000.0 - $pin_y))}]
+    }
+    if {$env(CLOCK_ROOT_REACH) ne "" && $root_distance <= $env(CLOCK_ROOT_REACH)} {
+        puts [format "cts: %s drives its root %.1f um away without a port buffer" $port_name $root_distance]
+        continue
+    }
     insert_buffer -buffer_cell $env(CTS_ROOT_BUFFER) -net [get_nets $port_name] \
-        -location [beside_pin [$block findBTerm $port_name]] \
+        -location [list $pin_x $pin_y] \
         -buffer_name ${port_name}_port_buffer -net_name ${port_name}_port
 }
 

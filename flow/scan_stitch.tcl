@@ -101,13 +101,34 @@ proc stitch {chain index} {
     $buffer setPlacementStatus PLACED
 }
 
+# A loop takes a band of the block from south to north: west along its southern half and back east
+# along its northern half, so that it starts and ends at its east end, near the scan ports.
+proc loop_order {flops} {
+    set by_y [lsort -real -index 2 $flops]
+    set half [expr {[llength $by_y] / 2}]
+    set ordered {}
+    foreach flop [lsort -real -decreasing -index 1 [lrange $by_y 0 [expr {$half - 1}]]] {
+        lappend ordered [lindex $flop 0]
+    }
+    foreach flop [lsort -real -index 1 [lrange $by_y $half end]] {
+        lappend ordered [lindex $flop 0]
+    }
+    return $ordered
+}
+
 # CORE CHAINS
-set core_flops [lsort -real -index 1 $domains(clk)]
+# Strips cut the block along its length and loops across it (SCAN_CHAIN_SHAPE).
+set core_flops [lsort -real -index [expr {$env(SCAN_CHAIN_SHAPE) eq "loops" ? 2 : 1}] $domains(clk)]
 set total [llength $core_flops]
 for {set index 0} {$index < $chain_count} {incr index} {
     set first [expr {$index * $total / $chain_count}]
     set next [expr {($index + 1) * $total / $chain_count}]
-    set chain [settle_chain_end [band_order [lrange $core_flops $first [expr {$next - 1}]] $band]]
+    set flops [lrange $core_flops $first [expr {$next - 1}]]
+    if {$env(SCAN_CHAIN_SHAPE) eq "loops"} {
+        set chain [settle_chain_end [loop_order $flops]]
+    } else {
+        set chain [settle_chain_end [band_order $flops $band]]
+    }
     stitch $chain $index
     puts "scan: chain $index on clk, [llength $chain] flops"
 }

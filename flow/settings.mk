@@ -76,6 +76,8 @@ PIN_LAYER_V := met2
 PLACE_DENSITY := 0.60
 PLACE_SETUP_MARGIN := 0.15
 SCAN_CHAINS := 8
+# strips along the block, or loops across it that start and end at the east edge
+SCAN_CHAIN_SHAPE := strips
 SPARE_SHARE := 2
 SPARE_REACH := 80
 SPARE_PITCH := 100
@@ -91,6 +93,8 @@ HOLD_MARGIN := 0.03
 # Percent of each slew limit kept in hand, since extraction at sign-off reads some long nets slower.
 SLEW_MARGIN := 20
 SRAM_CLOCK_REACH := 40
+# A clock port whose root stands within this many um gets no port buffer; empty gives every port one.
+CLOCK_ROOT_REACH :=
 CORE_RESET_PORT := rst_n
 PORT_BUFFER := sky130_fd_sc_hd__buf_4
 
@@ -107,6 +111,9 @@ ANTENNA_ROUNDS := 3
 ANTENNA_TECH_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 ANTENNA_CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 ROUTED_SETUP_MARGIN := 0.0
+# Percent of each slew and capacitance limit kept in hand by a last repair on the routed database;
+# empty leaves the stage out.
+ECO_SLEW_MARGIN :=
 
 # FINISH
 FILL_CELLS := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
@@ -121,8 +128,25 @@ GDS_CELLS := $(KIT_REF)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(foreach m,$(MA
 REPEATER_SPACING := 150
 
 # REVISION B0
-# The 100 MHz speed grade keeps A0's outline in the same slot on the chip: 351 rows of 6,493 sites.
 ifeq ($(REVISION),b0)
+# The 100 MHz speed grade keeps A0's outline in the same slot on the chip: 351 rows of 6,493 sites.
 CORE_ROWS := 351
 CORE_SITES := 6493
+
+# A strip at the west end put its chain's ends 2.9 mm from the scan ports at the east edge, and
+# scan_in[0] missed its 4.5 ns budget by 1.26 ns at 10.0 ns. Loops start and end at the east.
+SCAN_CHAIN_SHAPE := loops
+
+# Where the tree builder puts a clock's root beside its pin, a port buffer only adds a stage (0.21 ns
+# at ss on clk in run r25).
+CLOCK_ROOT_REACH := 50
+
+# Sign-off read B0's first full layout at +0.036 ns, where the routed repairs aim at zero, so they
+# keep 0.1 ns in hand for B0.
+ROUTE_SETUP_MARGIN := 0.12
+ROUTED_SETUP_MARGIN := 0.1
+
+# The antenna rounds route nets again after the routed repair, and sign-off then read four of them
+# 3 to 30 ps over the 0.5 ns slew limit, where the flow's extraction gave 0.45 to 0.47 ns.
+ECO_SLEW_MARGIN := 20
 endif

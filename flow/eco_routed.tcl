@@ -1,0 +1,169 @@
+set design_start $env(ROUTED_DB)
+set clock_tree_built 1
+source [file join [file dirname [info script]] setup_corners.tcl]
+source [file join [file dirname [info script]] antenna_views.tcl]
+
+# Sign-off's extraction has read some long routed nets up to 13% slower than the flow's. Nets that the
+# antenna rounds routed again after the last repair can therefore end just under the slew limit here
+# and over it at sign-off. This stage gives the drivers of nets within ECO_SLEW_MARGIN percent of the
+# limit the next larger cell of their kind, repairs setup and hold if they miss, and routes only the
+# nets whose pins changed. Buffers placed by a repair here were moved by legalization onto longer
+# wires than it had planned, so the stage only resizes.
+
+# EXTRACTED WIRES
+proc read_extracted {} {
+    foreach corner {slow fast} rules [list $::env(RC_RULES_SLOW) $::env(RC_RULES_FAST)] {
+        extract_parasitics -ext_model_file $rules
+        write_spef $::env(STAGE_DIR)/eco_$corner.spef
+    }
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(STAGE_DIR)/eco_$corner.spef
+    }
+}
+
+# Pins of the slew report, with their limit and slew, in ns.
+proc slew_rows {args} {
+    with_output_to_variable text {report_check_types -max_slew -digits 4 {*}$args}
+    set rows {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)} $line -> pin limit slew slack]} {
+            lappend rows [list $pin $limit $slew]
+        }
+    }
+    return $rows
+}
+
+proc larger_master {master} {
+    if {![regexp {^(.*_)([0-9]+)$} [$master getName] -> stem size]} {
+        return ""
+    }
+    foreach next {1 2 3 4 6 8 12 16} {
+        set larger [[ord::get_db] findMaster $stem$next]
+        if {$next > $size && $larger ne "NULL" && [$larger getSite] eq [$master getSite]} {
+            return $larger
+        }
+    }
+    return ""
+}
+
+read_extracted
+unset_case_analysis [get_ports {scan_en test_mode}]
+puts "eco: before"
+report_check_types -max_slew -max_capacitance -violators
+report_worst_slack -max
+report_worst_slack -min
+
+set worst [lindex [slew_rows -max_count 1 -no_line_splits] 0]
+if {$worst eq ""} {
+    error "eco: the slew report has no row"
+}
+set slew_limit [lindex $worst 1]
+set slew_target [expr {$slew_limit * (1.0 - $env(ECO_SLEW_MARGIN) / 100.0)}]
+
+# Drivers of the nets with a pin over the target slew.
+proc drivers_over {target} {
+    set_max_transition $target [current_design]
+    set drivers [dict create]
+    foreach row [slew_rows -violators -no_line_splits] {
+        set pin [get_pins -quiet [lindex $row 0]]
+        if {$pin eq ""} {
+            continue
+        }
+        set net [$::block findNet [get_full_name [get_nets -of_objects $pin]]]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+            }
+        }
+    }
+    read_sdc $::env(LAYOUT_SDC)
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    return [dict values $drivers]
+}
+
+# Every net on a new, resized or moved cell loses its wires and is routed again.
+proc route_changes {cells_before} {
+    set changed_nets [dict create]
+    set changed_cells 0
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] [$inst getLocation]]
+        if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} {
+            continue
+        }
+        incr changed_cells
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set changed_nets [$net getName] $net
+            }
+        }
+    }
+    foreach net [dict values $changed_nets] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "eco: $changed_cells cells new, resized or moved, [dict size $changed_nets] nets routed again"
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+        -output_drc $::env(STAGE_DIR)/eco_drc.rpt -verbose 1
+}
+
+# ROUNDS
+# A round resizes, repairs setup and hold where they miss, and routes the changes. Routing them again
+# lengthens some other nets, and a larger cell loads its own driver more, so rounds go on until no
+# driver is left to grow.
+for {set round 1} {$round <= 8} {incr round} {
+    set drivers [drivers_over $slew_target]
+    set cells_before [dict create]
+    foreach inst [$block getInsts] {
+        dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    global_route -start_incremental
+    set resized 0
+    foreach inst $drivers {
+        set larger [larger_master [$inst getMaster]]
+        if {$larger eq "" || [$inst isDoNotTouch]} {
+            puts "eco: [$inst getName] ([[$inst getMaster] getName]) has no larger cell to take"
+            continue
+        }
+        $inst swapMaster $larger
+        incr resized
+    }
+    puts "eco: round $round, [llength $drivers] drivers over $slew_target ns, $resized resized"
+    repair_timing -setup -setup_margin $env(ROUTED_SETUP_MARGIN)
+    repair_timing -hold -hold_margin $env(HOLD_MARGIN)
+    detailed_placement
+    check_placement -verbose
+    route_changes $cells_before
+
+    # As after routing, nets that now break an antenna rule keep to met1 to met3 and are routed again.
+    set nets [platform_antenna_nets eco$round]
+    puts "eco: round $round, [llength $nets] nets break an antenna rule"
+    if {[llength $nets] > 0} {
+        keep_nets_below $nets met3
+        global_route -start_incremental
+        foreach name $nets {
+            set net [$block findNet $name]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental
+        detailed_route -bottom_routing_layer $env(MIN_ROUTING_LAYER) -top_routing_layer $env(MAX_ROUTING_LAYER) \
+            -output_drc $env(STAGE_DIR)/eco_drc.rpt -verbose 1
+    }
+    read_extracted
+    if {$resized == 0 && [llength $nets] == 0} {
+        break
+    }
+}
+
+write_db $env(STAGE_DIR)/$env(DESIGN_TOP)_eco.odb
+
+# RESULT
+puts "eco: after"
+report_check_types -max_slew -max_capacitance -violators
+report_worst_slack -max
+report_worst_slack -min
