@@ -46,7 +46,8 @@ Clocks and resets
    * - Port
      - Supply
    * - ``clk``
-     - 88 MHz (11.36 ns) in function and capture, 25 MHz in scan shift
+     - 88 MHz (11.36 ns) in function and capture for A0 and A1, 100 MHz
+       (10.0 ns) for B0, and 25 MHz in scan shift
    * - ``ring_clk``
      - 25 MHz, the ring's clock, asynchronous to ``clk``
    * - ``rst_n``
@@ -99,12 +100,47 @@ the deepest of these branches. The run record r17 gives where the delay
 builds up. The difference of about 2.8 ns between the corners follows the cell
 delays of the tree.
 
+B0's trees are its own. The figures below are from the extracted final
+layout of B0 (run r24), on the same terms. The peak search's result registers
+run on the free clock in B0, so no gated branch reaches across the block, and
+the tree is about 0.45 ns shorter at ss than A0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Insertion (ns)
+     - Mean (ns)
+   * - ``clk``
+     - ss_100C_1v60
+     - 5,798
+     - 3.87 to 4.03
+     - 3.95
+   * - ``clk``
+     - ff_n40C_1v95
+     - 5,798
+     - 1.40 to 1.48
+     - 1.45
+   * - ``ring_clk``
+     - ss_100C_1v60
+     - 146
+     - about 1.45
+     - 1.45
+   * - ``ring_clk``
+     - ff_n40C_1v95
+     - 146
+     - about 0.54
+     - 0.54
+
 Port budgets count from the mean clock arrival at the block's port registers,
 so the input and output delays of the interface specification are relative to
 a clock edge at those registers, not at the pin. The Liberty view of each
 corner carries the insertion delay of that corner in its arcs. The chip's
 clock tree should therefore balance each clock pin with the insertion delay
-of the same corner, for example 4.36 ns at ss and 1.59 ns at ff for ``clk``.
+of the same corner, for example 4.36 ns at ss and 1.59 ns at ff for ``clk``
+of A0 and A1, and 3.95 ns and 1.45 ns for B0.
 
 Register ring
 =============
@@ -153,14 +189,17 @@ length of the block. The chip grid must join them at both ends, on the west
 and east edges. The static IR limit of 3% per rail (54 mV at 1.8 V) is the
 block's own, measured from those strap ends, and the chip's drop up to them
 is not part of it. Each rail carries up to about 50 mA, with 5 mW assumed per
-SRAM macro. This current is an estimate.
+SRAM macro. This current is an estimate. B0 keeps the same grid and feed
+points, with 5.7 mW assumed per macro at 100 MHz. Its static drop is 0.48%
+(8.7 mV) and its power in the workload run at tt is 123.7 mW, of which
+83.2 mW is in the SRAMs (run r24), against 106.1 mW for A0 at 88 MHz.
 
 Hand-off views
 ==============
 
 The Makefile builds these views from the routed database of each revision:
-``make views`` for A0 into ``build/views/`` and ``make a1-views`` for A1 into
-``build/a1/views/``. Each corner's Liberty and SPEF come from a session of
+``make views`` for A0 into ``build/views/``, ``make a1-views`` for A1 into
+``build/a1/views/`` and ``make b0-views`` for B0 into ``build/b0/views/``. Each corner's Liberty and SPEF come from a session of
 their own, with that corner's library alone.
 
 .. list-table::
@@ -300,10 +339,54 @@ revisions. Its supply feed points, pins and IR drop limit are A0's. The
 SRAM-view caveat holds for A1 too. Its worst SRAM path is the new read of the
 erased mark, +0.336 ns at ss on the derated typical view, an estimate.
 
+Revision B0
+-----------
+
+B0 (``pte_b0``) is the 100 MHz speed grade, a new base stepping with every
+mask new. It carries A1's function with both changes on, and the same ports,
+registers, pin edges and orders, outline, LEF abstract and supply pins, so it
+takes A1's slot. It differs from A1 in these points.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - A1
+     - B0
+   * - ``clk`` in function and capture
+     - 88 MHz (11.36 ns)
+     - 100 MHz (10.0 ns)
+   * - latency, last pilot sample to ``corr_valid``
+     - 2,375 cycles
+     - 2,377 cycles (a block still takes 2,304)
+   * - ``clk`` insertion, mean at ss and ff
+     - 4.36 and 1.59 ns
+     - 3.95 and 1.45 ns
+   * - setup and hold slack at sign-off
+     - +0.151 and +0.080 ns
+     - +0.195 and +0.115 ns
+   * - power, workload run at tt
+     - 106.1 mW
+     - 123.7 mW
+   * - standard-cell utilization (own definition)
+     - 46.0%
+     - 46.7%
+   * - spare cells
+     - 1,014 left after the respin
+     - 1,140, none taken
+
+The ring register map, the ID register and the reset behaviour are A1's.
+Software sees B0 as A1 at a higher clock; only the correction word's latency
+in ``clk`` cycles grows by two. Scan keeps nine chains on the same ports, but
+their order of flops differs from A1's, so test patterns must be made for B0
+anew.
+
 Status
 ======
 
-Both revisions are routed and pass the complete sign-off, and ``make views``
-and ``make a1-views`` write every view listed above for each. Timing through
+All three revisions are routed and pass the complete sign-off, and ``make
+views``, ``make a1-views`` and ``make b0-views`` write every view listed above
+for each. Timing through
 the SRAMs rests on their typical-only views, so those figures are estimates.
 The README gives the runs and the release.

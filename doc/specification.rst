@@ -1061,3 +1061,122 @@ their RTL existed, and the difference lies there, not in the lanes.
 The layout adds scan, the clock trees, repair buffers, hold buffers and
 spares. The routed block holds 42,853 cells without taps and fill (run r16),
 of which 1,080 are spares. This is the size that chip integration sees.
+
+Revision B0
+===========
+
+Revision B0 is the 100 MHz speed grade, a new base stepping signed off as
+``pte_b0``. It carries A1's function, changes A and B, and keeps every port,
+register and cycle behaviour of the interface specification, so it drops
+into A1's slot on the chip. Its RTL is A1's patched RTL with B0's own patches
+in ``b0/``, which the build applies to a copy under ``build/b0``. Everything
+that this section does not change is as in A1.
+
+Clocks and timing budgets
+-------------------------
+
+``clk`` runs at 100 MHz (10.0 ns) in ``func`` and ``capture``, four times a
+25 Mbaud top symbol rate, with 0.30 ns of setup uncertainty and 50 ps of hold
+uncertainty. Scan shift and ``ring_clk`` stay at 25 MHz. Corner, OCV and port
+budgets are A0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Outside
+     - Inside, after setup uncertainty
+   * - sample and ``corr_ready`` inputs
+     - 4.5 ns of 10.0 ns
+     - 10.0 - 4.5 - 0.3 = 5.2 ns
+   * - ``s_axis_tready`` and correction word outputs
+     - 5.0 ns of 10.0 ns
+     - 10.0 - 5.0 - 0.3 = 4.7 ns
+   * - ring inputs and outputs
+     - 20 ns of 40 ns
+     - 40 - 20 - 1.2 = 18.8 ns
+   * - crossings
+     - none
+     - 10.0 ns (``set_max_delay``)
+
+With 5% OCV on a clock tree of about 4 ns, the launch and capture clocks of
+a port path differ by about 0.4 ns at ss, which the inside figures must also
+hold.
+
+RTL changes
+-----------
+
+Each change removes a path that missed 10.0 ns in the trial of A1's RTL (run
+r21) or after its clock tree, and each keeps the cycle behaviour at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - Unit
+     - Change
+     - Cause
+   * - sample writer
+     - Each write is taken into registers beside the port and reaches the
+       registers at the RAM pins a cycle later, with the window count one
+       cycle later to match. A frame's record is written one cycle after its
+       start from copies of the waiting configuration.
+     - port paths to registers 0.7 to 1.4 mm away
+   * - correction port
+     - The next word is chosen from registers, and ``corr_ready`` only
+       selects between it and the word held.
+     - ``corr_ready`` through the choice of word
+   * - lanes
+     - The complex multiply sums radix-4 Booth rows of both products of a
+       component in carry-save form, and the next stage resolves the carry.
+       The bin step takes Booth rows of the offset, the accumulators clear a
+       cycle ahead of a pass, and the adders are prefix networks.
+     - one-cycle 13 x 10 multiplies and the add behind them
+   * - interpolator
+     - The tap products are signed-digit rows of the taps, reduced in a
+       carry-save tree over one more stage, with the fraction decoded a stage
+       early. The erased mark is registered at the RAM output with its pair
+       (finding ECO-2 of the respin review).
+     - the four-tap products and their sum in one stage
+   * - block control
+     - A sample read is decided from the current slot, with window bases in
+       steps of eight words, the frame step and shift are copied from the
+       live record every cycle, and ``drained`` reads only the registered
+       busy copies.
+     - ``start`` and the slot adders on the read address, and the frame
+       release path
+   * - peak search
+     - The axis terms are formed in two register stages, the divider is
+       non-restoring, and the result registers run on the free clock.
+     - the axis select into the divider, and a gated tree that reached the
+       west edge
+   * - energy unit
+     - The sums are squared as magnitudes in 6-bit digits and added in two
+       halves.
+     - the square and its add in one stage
+
+The interpolator's extra stage and the writer's extra write stage add two
+cycles: the latency from the last pilot sample to ``corr_valid`` is 2,377
+cycles at 8 lanes, against 2,375 in A1, and a block still takes 2,304 cycles.
+
+Floorplan, scan and clocks
+--------------------------
+
+B0 keeps A0's outline (351 rows of 6,493 sites, a 3,026.3 x 992.8 um die),
+its pin edges and orders, its macro places and its power grid. Scan keeps
+eight core chains on ``clk`` and one ring chain. Each core chain is a loop
+across the block: west along the south half of a band and back east along its
+north half, so that it starts and ends near the scan ports at the east edge.
+A0's strips along the block put the westmost chain's ends 2.9 mm from those
+ports, which 10.0 ns does not allow.
+
+The clock tree is the tree builder's. A clock port whose root the builder
+places within 50 um of the pin gets no port buffer. Designed tops with a
+trunk and copies of clock gates were tried and are recorded in run r25.
+Moving the peak search's result registers to the free clock took its gated
+tree out of the west end, which set the tree's depth in A0 and A1.
+
+A last stage on the routed database gives the driver of every net within
+20% of the slew limit the next larger cell and routes the changed nets
+again, because sign-off's extraction reads some long nets up to 16% slower
+than the flow's (run r24).
