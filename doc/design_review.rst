@@ -307,9 +307,11 @@ commit, where the erased mark's read path of ECO-2 keeps +1.73 ns and the half-c
        routed), while run r23 without the lane, interpolator and control patches signed off at
        +0.148 ns.
      - serious
-     - Open. Copy the fraction flops per component and tap beside their rows, write the sum
-       stage's add and the peak's subtractions as prefix networks as in the lane, and keep the
-       patches only if the routed slack gains on r23.
+     - The routed repairs now keep 0.1 ns in hand and a last stage resizes drivers near the
+       slew limit (run r24). On the final layout the interpolator's worst path
+       (``capture_bank`` to ``taps``) has +0.428 ns and the peak's term stage +0.527 ns at
+       sign-off, and the block's worst is the port path to ``record_enable`` at +0.195 ns. The
+       fraction flops were not copied.
      - routed timing of ``make b0-final``; sign-off slack
    * - B0-2
      - The interpolator's clock gate is clocked at 2.39 to 2.64 ns and its 916 registers at 4.43 to
