@@ -331,9 +331,12 @@ commit, where the erased mark's read path of ECO-2 keeps +1.73 ns and the half-c
        The four frames that follow give the right words, because their held loads overwrite the
        stray pair and its mark, but no bench run would show it if they did not.
      - minor
-     - Open. Add the probe's case as a directed run when the bench is next opened, or restore A1's
-       unregistered ``interp_busy`` term if its path allows.
-     - nothing (probe only)
+     - Block control keeps its own copies of the slot and held-pair valids of the previous cycle
+       and reads them in ``drained`` in place of the live ``interp_busy``. The interpolator turns
+       busy only in the cycle after one of them, so the term equals A1's, without the path across
+       the block. The probe then releases the abandoned frames at A1's times, none with the
+       interpolator busy.
+     - the probe (not in the locked bench)
    * - B0-4
      - Three changes pass all twelve bench runs: a sample read also at symbol 35, a read also at
        symbol 0 of delay indices 0 to 7, and ``window_fraction`` reset to 0 with the erased mark
