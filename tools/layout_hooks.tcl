@@ -23,6 +23,10 @@ proc keep_nets_below {nets top_layer} {
     set_net_routing -layers $::env(MIN_ROUTING_LAYER)-$top_layer [get_nets $nets]
 }
 
+proc keep_nets_above {nets bottom_layer} {
+    set_net_routing -layers $bottom_layer-$::env(MAX_ROUTING_LAYER) [get_nets $nets]
+}
+
 # Repairs setup and hold on extracted wires, routes the changes and extracts again.
 proc repair_extracted {setup_margin hold_margin rules} {
     repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
