@@ -2,6 +2,7 @@ set design_start $env(ROUTED_DB)
 set clock_tree_built 1
 source [file join [file dirname [info script]] setup_corners.tcl]
 source [file join [file dirname [info script]] antenna_views.tcl]
+source [file join [file dirname [info script]] geometry.tcl]
 
 # Sign-off's extraction has read some long routed nets up to 13% slower than the flow's. Nets that the
 # antenna rounds routed again after the last repair can therefore end just under the slew limit here
@@ -81,9 +82,21 @@ proc drivers_over {target} {
     return [dict values $drivers]
 }
 
+# Master and place of every cell, to find the ones that a repair changed.
+proc cell_states {} {
+    set states [dict create]
+    foreach inst [$::block getInsts] {
+        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    return $states
+}
+
 # Every net on a new, resized or moved cell loses its wires and is routed again.
-proc route_changes {cells_before} {
+proc route_changes {cells_before {nets {}}} {
     set changed_nets [dict create]
+    foreach net $nets {
+        dict set changed_nets [$net getName] $net
+    }
     set changed_cells 0
     foreach inst [$::block getInsts] {
         set name [$inst getName]
@@ -110,17 +123,131 @@ proc route_changes {cells_before} {
         -output_drc $::env(STAGE_DIR)/eco_drc.rpt -verbose 1
 }
 
+# Legalization in a crowded channel can push a spare cluster's tie cell far from the cluster, and the
+# repairs then buffer its constant on long wires that sign-off finds slow. Such a tie moves back to its
+# loads, buffers on tie nets are taken out, and the touched nets are routed again with the first round.
+proc is_buffer {inst} {
+    regexp {__(clk)?buf(buf)?_[0-9]+$} [[$inst getMaster] getName]
+}
+
+proc tie_outputs {} {
+    set outputs {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] ne $::env(TIE_CELL)} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend outputs $iterm
+            }
+        }
+    }
+    return $outputs
+}
+
+proc mend_ties {reach} {
+    set nets [dict create]
+    set removed 0
+    foreach output [tie_outputs] {
+        set net [$output getNet]
+        set buffers {}
+        foreach load [$net getITerms] {
+            if {![$load isOutputSignal] && [is_buffer [$load getInst]]} {
+                lappend buffers [$load getInst]
+            }
+        }
+        while {[llength $buffers] > 0} {
+            set buffers [lassign $buffers buffer]
+            set buffered [[$buffer findITerm X] getNet]
+            # A buffer with an open output stands there for the antenna rule.
+            if {$buffered eq "NULL"} {
+                continue
+            }
+            foreach load [$buffered getITerms] {
+                if {[$load isOutputSignal]} {
+                    continue
+                }
+                if {[is_buffer [$load getInst]]} {
+                    lappend buffers [$load getInst]
+                }
+                $load disconnect
+                $load connect $net
+            }
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $buffered
+            incr removed
+            dict set nets [$net getName] $net
+        }
+    }
+    set moved 0
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] ne $::env(TIE_CELL)} {
+            continue
+        }
+        lassign [$inst getLocation] tie_x tie_y
+        set load_x {}
+        set load_y {}
+        set far 0
+        foreach output [$inst getITerms] {
+            set net [$output getNet]
+            if {![$output isOutputSignal] || $net eq "NULL"} {
+                continue
+            }
+            foreach load [$net getITerms] {
+                set load_inst [$load getInst]
+                if {[$load isOutputSignal] || [[$load_inst getMaster] isBlock]} {
+                    continue
+                }
+                lassign [$load_inst getLocation] x y
+                lappend load_x $x
+                lappend load_y $y
+                if {abs($x - $tie_x) + abs($y - $tie_y) > [dbu $reach]} {
+                    set far 1
+                }
+            }
+        }
+        if {$far} {
+            $inst setLocation [expr {round([tcl::mathop::+ {*}$load_x] / double([llength $load_x]))}] \
+                [expr {round([tcl::mathop::+ {*}$load_y] / double([llength $load_y]))}]
+            incr moved
+        }
+    }
+    puts "eco: $removed buffers taken off tie nets, $moved tie cells moved back to their loads"
+    return [dict values $nets]
+}
+
+# As after routing, nets that break an antenna rule keep to met1 to met3 and are routed again.
+proc route_antenna_nets {stage} {
+    set nets [platform_antenna_nets $stage]
+    puts "eco: $stage, [llength $nets] nets break an antenna rule"
+    if {[llength $nets] > 0} {
+        keep_nets_below $nets met3
+        global_route -start_incremental
+        foreach name $nets {
+            set net [$::block findNet $name]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental
+        detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+            -output_drc $::env(STAGE_DIR)/eco_drc.rpt -verbose 1
+    }
+    return $nets
+}
+
 # ROUNDS
 # A round resizes, repairs setup and hold where they miss, and routes the changes. Routing them again
 # lengthens some other nets, and a larger cell loads its own driver more, so rounds go on until no
 # driver is left to grow.
 for {set round 1} {$round <= 8} {incr round} {
     set drivers [drivers_over $slew_target]
-    set cells_before [dict create]
-    foreach inst [$block getInsts] {
-        dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-    }
+    set cells_before [cell_states]
     global_route -start_incremental
+    set tie_nets {}
+    if {$round == 1} {
+        set tie_nets [mend_ties 40]
+    }
     set resized 0
     foreach inst $drivers {
         set larger [larger_master [$inst getMaster]]
@@ -136,28 +263,41 @@ for {set round 1} {$round <= 8} {incr round} {
     repair_timing -hold -hold_margin $env(HOLD_MARGIN)
     detailed_placement
     check_placement -verbose
-    route_changes $cells_before
+    route_changes $cells_before $tie_nets
 
-    # As after routing, nets that now break an antenna rule keep to met1 to met3 and are routed again.
-    set nets [platform_antenna_nets eco$round]
-    puts "eco: round $round, [llength $nets] nets break an antenna rule"
-    if {[llength $nets] > 0} {
-        keep_nets_below $nets met3
-        global_route -start_incremental
-        foreach name $nets {
-            set net [$block findNet $name]
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-        global_route -end_incremental
-        detailed_route -bottom_routing_layer $env(MIN_ROUTING_LAYER) -top_routing_layer $env(MAX_ROUTING_LAYER) \
-            -output_drc $env(STAGE_DIR)/eco_drc.rpt -verbose 1
-    }
+    set nets [route_antenna_nets eco$round]
     read_extracted
     if {$resized == 0 && [llength $nets] == 0} {
         break
     }
+}
+
+# THICKER LAYERS
+# A net that is still over the limit itself has a driver with no larger cell, and here the repair finds
+# no place for a buffer: such nets run a long way round a macro, in the margin between the macros and
+# the die edge, to pins on the die side. They are routed again on met3 and met4, whose resistance is a
+# third of met1's and met2's.
+set over_nets [dict create]
+foreach row [slew_rows -violators -no_line_splits] {
+    set pin [get_pins -quiet [lindex $row 0]]
+    if {$pin ne ""} {
+        set name [get_full_name [get_nets -of_objects $pin]]
+        dict set over_nets $name [$block findNet $name]
+    }
+}
+if {[dict size $over_nets] > 0} {
+    puts "eco: [dict size $over_nets] nets over the slew limit after resizing go to met3 and met4"
+    keep_nets_above [dict keys $over_nets] met3
+    global_route -start_incremental
+    foreach net [dict values $over_nets] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $env(MIN_ROUTING_LAYER) -top_routing_layer $env(MAX_ROUTING_LAYER) \
+        -output_drc $env(STAGE_DIR)/eco_drc.rpt -verbose 1
+    read_extracted
 }
 
 write_db $env(STAGE_DIR)/$env(DESIGN_TOP)_eco.odb
