@@ -190,8 +190,8 @@ and east edges. The static IR limit of 3% per rail (54 mV at 1.8 V) is the
 block's own, measured from those strap ends, and the chip's drop up to them
 is not part of it. Each rail carries up to about 50 mA, with 5 mW assumed per
 SRAM macro. This current is an estimate. B0 keeps the same grid and feed
-points, with 5.7 mW assumed per macro at 100 MHz. Its static drop is 0.48%
-(8.7 mV) and its power in the workload run at tt is 123.7 mW, of which
+points, with 5.7 mW assumed per macro at 100 MHz. Its static drop is 0.47%
+(8.5 mV) and its power in the workload run at tt is 123.9 mW, of which
 83.2 mW is in the SRAMs (run r24), against 106.1 mW for A0 at 88 MHz.
 
 Hand-off views
@@ -365,13 +365,13 @@ takes A1's slot. It differs from A1 in these points.
      - 3.95 and 1.45 ns
    * - setup and hold slack at sign-off
      - +0.151 and +0.080 ns
-     - +0.195 and +0.115 ns
+     - +0.237 and +0.092 ns
    * - power, workload run at tt
      - 106.1 mW
-     - 123.7 mW
+     - 123.9 mW
    * - standard-cell utilization (own definition)
      - 46.0%
-     - 46.7%
+     - 46.5%
    * - spare cells
      - 1,014 left after the respin
      - 1,140, none taken

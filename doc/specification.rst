@@ -1174,9 +1174,11 @@ The clock tree is the tree builder's. A clock port whose root the builder
 places within 50 um of the pin gets no port buffer. Designed tops with a
 trunk and copies of clock gates were tried and are recorded in run r25.
 Moving the peak search's result registers to the free clock took its gated
-tree out of the west end, which set the tree's depth in A0 and A1.
+tree out of the west end, which had set the depth of B0's first trees.
 
 A last stage on the routed database gives the driver of every net within
 20% of the slew limit the next larger cell and routes the changed nets
 again, because sign-off's extraction reads some long nets up to 16% slower
-than the flow's (run r24).
+than the flow's. It also moves spare tie cells that legalization pushed far
+from their clusters back to them, and routes a net that stays over the limit
+again on met3 and met4 (run r24).

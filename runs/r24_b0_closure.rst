@@ -37,6 +37,15 @@ f10    resizing in three rounds                         +0.19 ns    two nets 10 
                                                                     driver more
 f11    rounds until no driver is left to grow (seven)   +0.195 ns   every check passes but the
                                                                     record
+f12    block control's drained term as A1's (4d17e35)   +0.2 ns     a spare tie cell pushed
+                                                                    830 um from its cluster,
+                                                                    0.59 ns on the buffered tie net
+f14    tie cells moved back, buffers off tie nets       +0.24 ns    ``din0[22]`` of RAM e0 at
+                                                                    0.59 ns: a 1.1 mm net round
+                                                                    the macro in the die margin,
+                                                                    with a scan link on it
+f16    such nets routed again on met3 and met4          +0.237 ns   SIGNOFF PASS with --record
+                                                                    (commit bdba595)
 =====  ===============================================  ==========  ==============================
 
 Causes and fixes
@@ -57,6 +66,16 @@ the scan ports at the east edge. A0 met that at 11.36 ns; B0 missed by 1.26 ns. 
 across the block (``SCAN_CHAIN_SHAPE = loops``, B0 only): west along the south half of a band and
 back east along its north half.
 
+*Spare tie cells.* In a crowded channel, legalization pushed three spare clusters' tie cells 800 um and
+more from their clusters, and the repair buffered the constants. The routed stage now moves such ties
+back to their loads and takes the buffers off tie nets.
+
+*Nets round the macros.* The sample RAMs' write pins face the die edge, and the margin between a macro
+and the die edge holds no rows. One write data net of RAM e0 ran 1.1 mm through that margin, with a
+scan link to a spare flop on the same net, and neither a larger driver nor a buffer could help. Nets
+that stay over the limit after resizing are routed again on met3 and met4, whose resistance is about a
+third of met1's and met2's.
+
 *Slew after routing.* The antenna rounds route some nets again after the routed repair, and sign-off's
 extraction reads long nets up to 16% slower than the flow's. The new stage ``flow/eco_routed.tcl``
 (``make b0-routed-eco``, B0 only) gives the driver of every net within 20% of the limit the next
@@ -65,32 +84,30 @@ first form that let the repair add buffers made things worse: legalization moved
 nets routed again reached 0.65 ns. Resizing alone left one net over the limit, which the stage had
 routed again itself, so it now repeats until no driver is left to grow.
 
-The final run f11 is commit d5d23ec's flow on the RTL of 878bebc. Its stage ended after seven rounds,
-the last resizing nothing: 17 drivers stay over 0.4 ns with no larger cell of their kind, and all are
-under the limit at sign-off.
-
-::
+The final run f16 is the flow of commit bdba595. Its routed stage moved 9 tie cells, took one buffer
+off a tie net, resized in five rounds until no driver could grow (12 stay over 0.4 ns with no larger
+cell of their kind), and routed one net again on met3 and met4. Sign-off with ``--record``::
 
     PASS  electrical   28 of 28 items passed
     PASS  slack        66 of 66 items passed
     PASS  clocks       24 of 24 items passed
     PASS  drc          3 of 3 items passed
-    ERROR record       0 of 1 items passed
-    SIGNOFF FAIL pte_b0 (not signed off): 29 passed; failed: record
+    SIGNOFF PASS pte_b0: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-=====================================  ================  ================
-Figure (sign-off)                      r23               f11
-=====================================  ================  ================
-setup slack at ss                      +0.148 ns         +0.195 ns
-hold slack at ff                       +0.062 ns         +0.115 ns
-``clk`` mean arrival at ss             4.64 ns           3.95 ns
-clock skew / port skew                 0.116 / 0.073 ns  0.247 / 0.109 ns
-placed cells                           44,674            44,311
-latency                                2,375 cycles      2,377 cycles
-=====================================  ================  ================
+=====================================  ================  ================  ================
+Figure (sign-off)                      r23               f11               f16
+=====================================  ================  ================  ================
+setup slack at ss                      +0.148 ns         +0.195 ns         +0.237 ns
+hold slack at ff                       +0.062 ns         +0.115 ns         +0.092 ns
+``clk`` mean arrival at ss             4.64 ns           3.95 ns           4.20 ns
+clock skew / port skew                 0.116 / 0.073 ns  0.247 / 0.109 ns  0.188 / 0.061 ns
+placed cells                           44,674            44,311            44,262
+latency                                2,375 cycles      2,377 cycles      2,377 cycles
+=====================================  ================  ================  ================
 
 The setup margin no longer rests on repair of long arithmetic: after placement every unit met with at
-least +1.0 ns on ideal clocks. The skew rose with the tree's new shape, within sign-off's limits.
+least +1.0 ns on ideal clocks. The tree's insertion moves by about 0.25 ns between placements of
+nearly the same netlist (f11 and f16).
 
 Not run on the intermediate layouts: the own checks, and sign-off's DRC and mutants on f8. The own
 checks on the final layout run in ``make signoff``.
