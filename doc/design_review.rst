@@ -288,6 +288,11 @@ flop. The timing figures are at ss on the flow's extraction of ``make b0-final T
 commit, where the erased mark's read path of ECO-2 keeps +1.73 ns and the half-cycle sample reads
 +0.60 ns.
 
+A second reading at commit 630e3e7 covered the four changes made since then, and the writer's RAM
+writes taken beside the port, the peak search's result registers on the free clock, the drained term
+on block control's own copies of the slot and held-pair valids and the scan loops held in every case
+worked through, while the routed ECO stage gave findings B0-5 and B0-6.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 30 22
@@ -346,3 +351,31 @@ commit, where the erased mark's read path of ECO-2 keeps +1.73 ns and the half-c
      - Open. An assertion in the interpolator, like the bank port-0 assertion, that every sample
        read feeds the tap window or a held pair, and the other two recorded as equivalent.
      - nothing
+   * - B0-5
+     - In round 1 of ``flow/eco_routed.tcl`` the drivers over the target slew are listed before
+       ``mend_ties`` takes the repair buffers off the tie nets, so a buffer that is taken off stays in
+       the list when its own output net was within 20% of the limit. A probe of that round on a small
+       block, with a spare tie 830 um from its gates and one buffer on the constant, stops the
+       router's run with an error on the destroyed instance, which ends the stage on just the case it
+       was written for. OpenROAD, whose commands the flow keeps to, reads the freed instance without
+       an error and resizes a cell with a garbled name.
+     - minor
+     - Open. Mend the ties in a pass of their own ahead of the rounds, or keep the drivers by name
+       and look each one up again after the ties are mended.
+     - the probe (not in the flow)
+   * - B0-6
+     - In run f16 the last step of the routed ECO stage routed one net again on met3 and met4, by run
+       r24's account ``din0[22]`` of RAM e0, which f14 had found over the limit. That net goes into an
+       SRAM input, and ``flow/route_global.tcl`` keeps such nets to met1 to met3 because all the met4 of
+       a net into an SRAM pin counts against that pin's small gate area. No antenna check or hold
+       repair follows the step, and the stage ends without an error whatever its last report shows,
+       so a lifted net that breaks the antenna rule or hold is first seen by finish's antenna count or
+       by sign-off. The antenna rounds would then pull it back under met3 and over the slew limit
+       again. On f16 the net passed both. The stage's header also says that it only resizes, but every
+       round calls the setup and hold repair, which may add buffers, the form that run r24 found to
+       make slew worse.
+     - minor
+     - Open. Lift nets into SRAM inputs to met3 alone, run the antenna rounds and the slack report
+       after the step, and stop the stage when a slew, antenna or slack violation remains. Correct the
+       header, or keep the repair from buffering.
+     - finish's antenna count; sign-off antenna, slack and electrical
