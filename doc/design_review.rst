@@ -360,8 +360,9 @@ worked through, while the routed ECO stage gave findings B0-5 and B0-6.
        was written for. OpenROAD, whose commands the flow keeps to, reads the freed instance without
        an error and resizes a cell with a garbled name.
      - minor
-     - Open. Mend the ties in a pass of their own ahead of the rounds, or keep the drivers by name
-       and look each one up again after the ties are mended.
+     - The rounds keep the drivers by name and look each one up again after the ties are mended,
+       skipping a cell that is gone. On the final layout no listed driver was taken off, so the
+       layout is unchanged.
      - the probe (not in the flow)
    * - B0-6
      - In run f16 the last step of the routed ECO stage routed one net again on met3 and met4, by run
@@ -375,7 +376,8 @@ worked through, while the routed ECO stage gave findings B0-5 and B0-6.
        round calls the setup and hold repair, which may add buffers, the form that run r24 found to
        make slew worse.
      - minor
-     - Open. Lift nets into SRAM inputs to met3 alone, run the antenna rounds and the slack report
-       after the step, and stop the stage when a slew, antenna or slack violation remains. Correct the
-       header, or keep the repair from buffering.
-     - finish's antenna count; sign-off antenna, slack and electrical
+     - The stage now runs the antenna check after the step and stops when a net breaks a rule, and
+       stops when a pin is still over the slew limit at its end. Slack stays with finish's report
+       and sign-off. The header now says that setup and hold repair may buffer and slew repair only
+       resizes.
+     - the stage's own stops; finish's antenna count; sign-off antenna, slack and electrical

@@ -4,12 +4,12 @@ source [file join [file dirname [info script]] setup_corners.tcl]
 source [file join [file dirname [info script]] antenna_views.tcl]
 source [file join [file dirname [info script]] geometry.tcl]
 
-# Sign-off's extraction has read some long routed nets up to 13% slower than the flow's. Nets that the
+# Sign-off's extraction has read some long routed nets up to 16% slower than the flow's. Nets that the
 # antenna rounds routed again after the last repair can therefore end just under the slew limit here
 # and over it at sign-off. This stage gives the drivers of nets within ECO_SLEW_MARGIN percent of the
 # limit the next larger cell of their kind, repairs setup and hold if they miss, and routes only the
-# nets whose pins changed. Buffers placed by a repair here were moved by legalization onto longer
-# wires than it had planned, so the stage only resizes.
+# nets whose pins changed. Slew is mended by resizing alone: buffers that a slew repair placed here
+# were moved by legalization onto longer wires than it had planned.
 
 # EXTRACTED WIRES
 proc read_extracted {} {
@@ -61,7 +61,8 @@ if {$worst eq ""} {
 set slew_limit [lindex $worst 1]
 set slew_target [expr {$slew_limit * (1.0 - $env(ECO_SLEW_MARGIN) / 100.0)}]
 
-# Drivers of the nets with a pin over the target slew.
+# Names of the drivers of the nets with a pin over the target slew. Names, since a later step may
+# remove one of the cells.
 proc drivers_over {target} {
     set_max_transition $target [current_design]
     set drivers [dict create]
@@ -79,7 +80,7 @@ proc drivers_over {target} {
     }
     read_sdc $::env(LAYOUT_SDC)
     unset_case_analysis [get_ports {scan_en test_mode}]
-    return [dict values $drivers]
+    return [dict keys $drivers]
 }
 
 # Master and place of every cell, to find the ones that a repair changed.
@@ -249,7 +250,11 @@ for {set round 1} {$round <= 8} {incr round} {
         set tie_nets [mend_ties 40]
     }
     set resized 0
-    foreach inst $drivers {
+    foreach name $drivers {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            continue
+        }
         set larger [larger_master [$inst getMaster]]
         if {$larger eq "" || [$inst isDoNotTouch]} {
             puts "eco: [$inst getName] ([[$inst getMaster] getName]) has no larger cell to take"
@@ -298,6 +303,18 @@ if {[dict size $over_nets] > 0} {
     detailed_route -bottom_routing_layer $env(MIN_ROUTING_LAYER) -top_routing_layer $env(MAX_ROUTING_LAYER) \
         -output_drc $env(STAGE_DIR)/eco_drc.rpt -verbose 1
     read_extracted
+
+    # Taking these nets back under met3 for the antenna rule would undo the step, so a break stops here.
+    set antenna_nets [platform_antenna_nets eco_layers]
+    if {[llength $antenna_nets] > 0} {
+        error "eco: nets on met3 and met4 break an antenna rule: $antenna_nets"
+    }
+}
+
+# A pin still over the limit would fail sign-off's electrical check, so the stage stops.
+set over [slew_rows -violators -no_line_splits]
+if {[llength $over] > 0} {
+    error "eco: [llength $over] pins are still over the slew limit, such as [lindex $over 0]"
 }
 
 write_db $env(STAGE_DIR)/$env(DESIGN_TOP)_eco.odb
