@@ -92,7 +92,14 @@ proc stitch {chain index} {
             [$flop findITerm Q] connect $previous
         }
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2] scan_out_${index}_buffer]
+    # A loop may end on any flop, some of which stay unknown after a reset in functional mode, so its
+    # scan output is gated by scan_en and reads 0 outside shift.
+    if {$::env(SCAN_CHAIN_SHAPE) eq "loops"} {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__and2_2] scan_out_${index}_gate]
+        [$buffer findITerm B] connect [$block findNet scan_en]
+    } else {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2] scan_out_${index}_buffer]
+    }
     [$buffer findITerm A] connect $previous
     [$buffer findITerm X] connect [scan_output_net "scan_out\[$index\]"]
     set last [lindex $chain end]

@@ -182,7 +182,36 @@ foreach {side patterns} [list west $env(WEST_PORTS) east $env(EAST_PORTS)] {
 
 # SCAN CHAINS
 # Chains are followed from scan_in to scan_out through the buffers and inverter pairs that repair
-# puts on the links. A link with an odd number of inverters would invert the shifted data.
+# puts on the links, and through an AND gate whose other input is scan_en, which holds a chain's
+# output at 0 outside shift. A link with an odd number of inverters would invert the shifted data.
+# The AND gate's other input must be scan_en itself or a buffer of it.
+proc scan_enable_gate {inst data_pin} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || $iterm eq $data_pin || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set net [$iterm getNet]
+        for {set depth 0} {$depth < 16} {incr depth} {
+            foreach port [$net getBTerms] {
+                if {[$port getName] eq "scan_en"} {
+                    return 1
+                }
+            }
+            set driver ""
+            foreach candidate [$net getITerms] {
+                if {[$candidate isOutputSignal]} {
+                    set driver [$candidate getInst]
+                }
+            }
+            if {$driver eq "" || ![regexp {__(buf_|bufbuf_|clkbuf_)} [[$driver getMaster] getName]]} {
+                return 0
+            }
+            set net [[$driver findITerm A] getNet]
+        }
+    }
+    return 0
+}
+
 proc scan_sinks {net} {
     set sinks {}
     set ports {}
@@ -203,6 +232,11 @@ proc scan_sinks {net} {
                 if {[[$iterm getMTerm] getName] eq "SCD"} {
                     lappend sinks $inst $inversions
                 } elseif {[regexp {__(buf_|bufbuf_|clkbuf_|clkdlybuf|dlygate|dlymetal)} $master]} {
+                    set output [$inst findITerm X]
+                    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                        lappend next_nets [list [$output getNet] $inversions]
+                    }
+                } elseif {[regexp {__and2_} $master] && [scan_enable_gate $inst $iterm]} {
                     set output [$inst findITerm X]
                     if {$output ne "NULL" && [$output getNet] ne "NULL"} {
                         lappend next_nets [list [$output getNet] $inversions]

@@ -11,6 +11,7 @@ CHAIN_CLOCKS = ["clk"] * CORE_CHAINS + ["ring_clk"]
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "HI", "LO", "SUM", "COUT", "dout0", "dout1"}
 BUFFER = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|bufbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
 INVERTER = re.compile(r"sky130_fd_sc_hd__(inv|clkinv|clkinvlp|bufinv)_\d+$")
+AND_GATE = re.compile(r"sky130_fd_sc_hd__and2_\d+$")
 CLOCK_GATE = re.compile(r"sky130_fd_sc_hd__(s?dlclkp)_\d+$")
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
@@ -62,8 +63,9 @@ def is_scan_flop(cell, pins):
 
 
 # CHAIN TRACE
-def next_links(net, cells, loads):
-    """Scan inputs and scan outputs reached from a net through buffers and inverters, with the inversion count."""
+def next_links(net, cells, drivers, loads):
+    """Scan inputs and scan outputs reached from a net through buffers, inverters and AND gates whose other input
+    is scan_en, with the inversion count."""
     found = []
     pending = [(net, 0)]
     seen = set()
@@ -83,14 +85,18 @@ def next_links(net, cells, loads):
                 pending.append((pins["X"], inversions))
             elif pin == "A" and INVERTER.match(cell) and "Y" in pins:
                 pending.append((pins["Y"], inversions + 1))
+            elif pin in ("A", "B") and AND_GATE.match(cell) and "X" in pins:
+                other = pins.get("B" if pin == "A" else "A")
+                if describe(*source(other, cells, drivers, False)) == "scan_en":
+                    pending.append((pins["X"], inversions))
     return found
 
 
-def trace_chain(index, cells, loads):
+def trace_chain(index, cells, drivers, loads):
     flops = []
     net = f"scan_in[{index}]"
     while True:
-        links = next_links(net, cells, loads)
+        links = next_links(net, cells, drivers, loads)
         where = f"after {flops[-1]}" if flops else "at scan_in"
         if not links:
             return flops, f"broken {where}: nothing takes the scan data"
@@ -144,7 +150,7 @@ def trace(netlist):
     lengths = []
     owner = {}
     for index in range(len(CHAIN_CLOCKS)):
-        flops, fault = trace_chain(index, cells, loads)
+        flops, fault = trace_chain(index, cells, drivers, loads)
         if fault:
             faults.append(f"chain {index} {fault}")
             lengths.append(-1)

@@ -37,7 +37,7 @@ def reconnect(text, name, pin, net):
 # PLANT
 def plant(source_path, faulty_path):
     cells, drivers, loads = scan_shift.read_netlist(source_path)
-    chains = {k: scan_shift.trace_chain(k, cells, loads)[0] for k in (1, 2, 4, 5, 6)}
+    chains = {k: scan_shift.trace_chain(k, cells, drivers, loads)[0] for k in (1, 2, 4, 5, 6)}
     with open(source_path) as handle:
         text = handle.read()
 
