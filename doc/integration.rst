@@ -380,7 +380,8 @@ The ring register map, the ID register and the reset behaviour are A1's.
 Software sees B0 as A1 at a higher clock; only the correction word's latency
 in ``clk`` cycles grows by two. Scan keeps nine chains on the same ports, but
 their order of flops differs from A1's, so test patterns must be made for B0
-anew.
+anew. Each core chain's ``scan_out`` is gated by ``scan_en`` and reads 0
+outside shift, where A0's and A1's show the last flop of the chain.
 
 Status
 ======

@@ -1168,7 +1168,9 @@ eight core chains on ``clk`` and one ring chain. Each core chain is a loop
 across the block: west along the south half of a band and back east along its
 north half, so that it starts and ends near the scan ports at the east edge.
 A0's strips along the block put the westmost chain's ends 2.9 mm from those
-ports, which 10.0 ns does not allow.
+ports, which 10.0 ns does not allow. A loop may end on a flop that stays
+unknown after a reset, so each core chain's scan output passes an AND gate
+with ``scan_en`` and reads 0 outside shift.
 
 The clock tree is the tree builder's. A clock port whose root the builder
 places within 50 um of the pin gets no port buffer. Designed tops with a
