@@ -313,10 +313,9 @@ worked through, while the routed ECO stage gave findings B0-5 and B0-6.
        +0.148 ns.
      - serious
      - The routed repairs now keep 0.1 ns in hand and a last stage resizes drivers near the
-       slew limit (run r24). On the final layout the interpolator's worst path
-       (``capture_bank`` to ``taps``) has +0.428 ns and the peak's term stage +0.527 ns at
-       sign-off, and the block's worst is the port path to ``record_enable`` at +0.195 ns. The
-       fraction flops were not copied.
+       slew limit (run r24). On the final layout the block's worst paths at sign-off are port
+       paths (``s_axis_tuser[0]`` to ``record_load``, +0.168 ns), and on the layout of run f11 the
+       interpolator's worst was +0.428 ns. The fraction flops were not copied.
      - routed timing of ``make b0-final``; sign-off slack
    * - B0-2
      - The interpolator's clock gate is clocked at 2.39 to 2.64 ns and its 916 registers at 4.43 to

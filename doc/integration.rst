@@ -101,9 +101,12 @@ builds up. The difference of about 2.8 ns between the corners follows the cell
 delays of the tree.
 
 B0's trees are its own. The figures below are from the extracted final
-layout of B0 (run r24), on the same terms. The peak search's result registers
-run on the free clock in B0, so no gated branch reaches across the block, and
-the tree is about 0.45 ns shorter at ss than A0's.
+layout of B0 (run r24, as rebuilt by the clean ``make signoff`` of the
+release), on the same terms. The peak search's result registers run on the
+free clock in B0, so no gated branch reaches across the block. The builder's
+tree still varies with placement: over three placements of nearly the same
+netlist its mean at ss was 3.95, 4.20 and 4.67 ns, and the last is the one
+that ships.
 
 .. list-table::
    :header-rows: 1
@@ -112,27 +115,27 @@ the tree is about 0.45 ns shorter at ss than A0's.
      - Corner
      - Registers
      - Insertion (ns)
-     - Mean (ns)
+     - Skew (ns)
    * - ``clk``
      - ss_100C_1v60
-     - 5,798
-     - 3.87 to 4.03
-     - 3.95
+     - 5,784
+     - 4.59 to 4.83, mean 4.67
+     - 0.235
    * - ``clk``
      - ff_n40C_1v95
-     - 5,798
-     - 1.40 to 1.48
-     - 1.45
+     - 5,784
+     - 1.66 to 1.76, mean 1.70
+     - 0.098
    * - ``ring_clk``
      - ss_100C_1v60
-     - 146
-     - about 1.45
-     - 1.45
+     - 145
+     - 1.46 to 1.48, mean 1.47
+     - 0.017
    * - ``ring_clk``
      - ff_n40C_1v95
-     - 146
-     - about 0.54
-     - 0.54
+     - 145
+     - 0.54 to 0.55, mean 0.55
+     - 0.013
 
 Port budgets count from the mean clock arrival at the block's port registers,
 so the input and output delays of the interface specification are relative to
@@ -140,7 +143,7 @@ a clock edge at those registers, not at the pin. The Liberty view of each
 corner carries the insertion delay of that corner in its arcs. The chip's
 clock tree should therefore balance each clock pin with the insertion delay
 of the same corner, for example 4.36 ns at ss and 1.59 ns at ff for ``clk``
-of A0 and A1, and 3.95 ns and 1.45 ns for B0.
+of A0 and A1, and 4.67 ns and 1.70 ns for B0.
 
 Register ring
 =============
@@ -191,7 +194,7 @@ block's own, measured from those strap ends, and the chip's drop up to them
 is not part of it. Each rail carries up to about 50 mA, with 5 mW assumed per
 SRAM macro. This current is an estimate. B0 keeps the same grid and feed
 points, with 5.7 mW assumed per macro at 100 MHz. Its static drop is 0.47%
-(8.5 mV) and its power in the workload run at tt is 123.9 mW, of which
+(8.4 mV) and its power in the workload run at tt is 123.5 mW, of which
 83.2 mW is in the SRAMs (run r24), against 106.1 mW for A0 at 88 MHz.
 
 Hand-off views
@@ -362,19 +365,19 @@ takes A1's slot. It differs from A1 in these points.
      - 2,377 cycles (a block still takes 2,304)
    * - ``clk`` insertion, mean at ss and ff
      - 4.36 and 1.59 ns
-     - 3.95 and 1.45 ns
+     - 4.67 and 1.70 ns
    * - setup and hold slack at sign-off
      - +0.151 and +0.080 ns
-     - +0.237 and +0.092 ns
+     - +0.168 and +0.118 ns
    * - power, workload run at tt
      - 106.1 mW
-     - 123.9 mW
+     - 123.5 mW
    * - standard-cell utilization (own definition)
      - 46.0%
-     - 46.5%
+     - 48.1%
    * - spare cells
      - 1,014 left after the respin
-     - 1,140, none taken
+     - 1,150, none taken
 
 The ring register map, the ID register and the reset behaviour are A1's.
 Software sees B0 as A1 at a higher clock; only the correction word's latency

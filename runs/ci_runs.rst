@@ -13,4 +13,6 @@ f288695     12 passed, 0 failed  its later commits up to 88a2db6 change document
 cf084d9     12 passed, 0 failed  landing of release 1.0's records; 958 s
 423d733     14 passed, 0 failed  B0's lock, design and bench checks added (function-b0, 148 s);
                                  594 s in all, beside a sign-off run of B0
+656dbdd     14 passed, 0 failed  after B0's scan gating and the trace changes; 552 s, beside the
+                                 clean make signoff; later commits change documents only
 ==========  ===================  ==================================================================

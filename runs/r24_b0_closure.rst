@@ -45,7 +45,13 @@ f14    tie cells moved back, buffers off tie nets       +0.24 ns    ``din0[22]``
                                                                     the macro in the die margin,
                                                                     with a scan link on it
 f16    such nets routed again on met3 and met4          +0.237 ns   SIGNOFF PASS with --record
-                                                                    (commit bdba595)
+                                                                    (commit bdba595); the clean
+                                                                    run's own check found
+                                                                    ``scan_out`` unknown after
+                                                                    reset
+f20    each loop's scan output gated by ``scan_en``     +0.168 ns   SIGNOFF PASS with --record
+       (1cfc30e), with the ECO stage's stops                        (commit 1cfc30e), every own
+                                                                    check passes
 =====  ===============================================  ==========  ==============================
 
 Causes and fixes
@@ -76,6 +82,12 @@ scan link to a spare flop on the same net, and neither a larger driver nor a buf
 that stay over the limit after resizing are routed again on met3 and met4, whose resistance is about a
 third of met1's and met2's.
 
+*Scan outputs.* A loop may end on a flop that stays unknown after a reset in functional mode, which the
+four-state check found at ``scan_out[1]`` to ``scan_out[5]`` of f16 (A0's strips happened to end on
+known flops). Ending each loop on a flop with a reset was not enough: such a flop can still load an
+unknown value once its clock runs. Each loop's output now passes an AND gate with ``scan_en``, so it
+reads 0 outside shift; the floorplan check and the scan shift trace follow a chain through that gate.
+
 *Slew after routing.* The antenna rounds route some nets again after the routed repair, and sign-off's
 extraction reads long nets up to 16% slower than the flow's. The new stage ``flow/eco_routed.tcl``
 (``make b0-routed-eco``, B0 only) gives the driver of every net within 20% of the limit the next
@@ -84,9 +96,9 @@ first form that let the repair add buffers made things worse: legalization moved
 nets routed again reached 0.65 ns. Resizing alone left one net over the limit, which the stage had
 routed again itself, so it now repeats until no driver is left to grow.
 
-The final run f16 is the flow of commit bdba595. Its routed stage moved 9 tie cells, took one buffer
-off a tie net, resized in five rounds until no driver could grow (12 stay over 0.4 ns with no larger
-cell of their kind), and routed one net again on met3 and met4. Sign-off with ``--record``::
+The final run f20 is the flow of commit 1cfc30e. Its routed stage moved the far tie cells back, resized in
+rounds until no driver could grow, and routed one net again on met3 and met4. Sign-off with
+``--record``::
 
     PASS  electrical   28 of 28 items passed
     PASS  slack        66 of 66 items passed
@@ -95,19 +107,20 @@ cell of their kind), and routed one net again on met3 and met4. Sign-off with ``
     SIGNOFF PASS pte_b0: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 =====================================  ================  ================  ================
-Figure (sign-off)                      r23               f11               f16
+Figure (sign-off)                      r23               f16               f20
 =====================================  ================  ================  ================
-setup slack at ss                      +0.148 ns         +0.195 ns         +0.237 ns
-hold slack at ff                       +0.062 ns         +0.115 ns         +0.092 ns
-``clk`` mean arrival at ss             4.64 ns           3.95 ns           4.20 ns
-clock skew / port skew                 0.116 / 0.073 ns  0.247 / 0.109 ns  0.188 / 0.061 ns
-placed cells                           44,674            44,311            44,262
+setup slack at ss                      +0.148 ns         +0.237 ns         +0.168 ns
+hold slack at ff                       +0.062 ns         +0.092 ns         +0.118 ns
+``clk`` mean arrival at ss             4.64 ns           4.20 ns           4.74 ns
+clock skew / port skew                 0.116 / 0.073 ns  0.188 / 0.061 ns  0.267 / 0.093 ns
+placed cells                           44,674            44,262            44,136
 latency                                2,375 cycles      2,377 cycles      2,377 cycles
 =====================================  ================  ================  ================
 
 The setup margin no longer rests on repair of long arithmetic: after placement every unit met with at
-least +1.0 ns on ideal clocks. The tree's insertion moves by about 0.25 ns between placements of
-nearly the same netlist (f11 and f16).
+least +1.0 ns on ideal clocks, and the worst paths at sign-off are port paths (``s_axis_tuser[0]`` to
+``record_load``, +0.168 ns). The tree's insertion moved between 3.95 and 4.74 ns at ss over the
+placements of nearly the same netlist (f11, f16, f20), with the builder's tree on each.
 
 Not run on the intermediate layouts: the own checks, and sign-off's DRC and mutants on f8. The own
 checks on the final layout run in ``make signoff``.

@@ -22,5 +22,5 @@ r20,88a2db6,release,0.151,0.000,0.080,,0,437485,42853,46.0,signoff --release of 
 r21,1563e2d,detailed placement,0.719,0.000,0.301,,,418792,,,B0 trial: A1 RTL at 10.0 ns on A0 outline; synthesis estimate -1.510 ns before repair (lane and interpolator products); placed worst units lanes +0.719 peak +0.864 interp +0.920 energy +0.920 block control +0.949
 r22,20d2b45,ECO routed,0.030,0.000,0.080,,0,,,,A1 with its six taps found from named pins and registers: DEF and netlist equal to the previous build byte for byte; GDS differs in dates only and XORs clean on all 51 layers; a1-equivalence EQUIVALENT
 r23,d536d54,signoff,0.148,0.000,0.062,,0,432661,44674,,B0 with the writer and correction port fixes alone (make b0-gds THREADS=4): sign-off passed every check but record; clk arrival 4.64 ns ss 1.70 ns ff; skew 0.116 ns
-r24,bdba595,signoff,0.237,0.000,0.092,,0,442230,44262,46.5,B0 closure: RAM writes pipelined beside the port; scan chains as loops; routed ECO stage (resizing in rounds; spare ties moved back; nets still over the slew limit on met3 and met4); SIGNOFF PASS with --record; clk mean arrival 4.20 ns ss 1.53 ns ff; latency 2377 cycles
+r24,1cfc30e,signoff,0.168,0.000,0.118,,0,441704,44136,46.5,B0 closure: RAM writes pipelined beside the port; scan chains as loops with outputs gated by scan_en; routed ECO stage (resizing in rounds; spare ties moved back; nets still over the slew limit on met3 and met4); SIGNOFF PASS with --record; clk mean arrival 4.74 ns ss 1.74 ns ff; latency 2377 cycles
 r25,3910735,clock tree,-1.06,-11.13,0.08,,,,,,B0 designed clock tops on one placement: trunks later in every form; peak gate copy 0.88 ns earlier but fragile; no port buffer 0.21 ns earlier; peak results moved to the free clock instead
