@@ -202,8 +202,9 @@ Hand-off views
 
 The Makefile builds these views from the routed database of each revision:
 ``make views`` for A0 into ``build/views/``, ``make a1-views`` for A1 into
-``build/a1/views/`` and ``make b0-views`` for B0 into ``build/b0/views/``. Each corner's Liberty and SPEF come from a session of
-their own, with that corner's library alone.
+``build/a1/views/`` and ``make b0-views`` for B0 into ``build/b0/views/``.
+Each corner's Liberty and SPEF come from a session of their own, with that
+corner's library alone.
 
 .. list-table::
    :header-rows: 1
