@@ -567,15 +567,27 @@ still be opened, and it is abandoned at the fourth.
 An abandoned frame keeps its buffer until the clear of its set starts, and a
 block of it that is running ends first. A frame start that needs that buffer
 is refused until then, as for any frame start whose other buffer is taken
-(see Unexpected marks). A frame opened on the first or second edge takes a
-buffer like any other frame, so the next frame start needs the buffer of the
-frame that was open before it. Both buffers are free at most 2,500 ``clk``
-cycles after ``ring_rst_n`` falls (at 8 lanes), so the first frame start with
-an enabled set from then on is opened. The bound is a block that starts on the
-third edge and runs for 2,304 cycles, about 35 cycles until its last write
-lands, and the 128-cycle clear of its set, after which the other buffer is
-released within a few cycles. At 6 or 7 lanes it is the block length plus
-200 cycles.
+(see Unexpected marks). In two cases the release can be placed from the
+sample stream alone, counting from the last sample of the frame's last stored
+window.
+
+* The blocks of the earlier windows have ended, and the frame start that
+  abandons the frame is accepted 3 to 5 cycles after that sample. The clear
+  starts on the fifth ``clk`` edge after the abandoning frame start, so a
+  frame start that needs the buffer is refused up to that edge and opened
+  from the next.
+* The block of that window is running when the frame is abandoned. A frame
+  start that needs the buffer is refused up to 2,304 cycles after that sample
+  and opened from 2,400 cycles after it (at 8 lanes).
+
+A frame opened on the first or second edge takes a buffer like any other
+frame, so the next frame start needs the buffer of the frame that was open
+before it. Both buffers are free at most 2,500 ``clk`` cycles after
+``ring_rst_n`` falls (at 8 lanes), so the first frame start with an enabled
+set from then on is opened. The bound is a block that starts on the third edge
+and runs for 2,304 cycles, about 35 cycles until its last write lands, and the
+128-cycle clear of its set, after which the other buffer is released within a
+few cycles. At 6 or 7 lanes it is the block length plus 200 cycles.
 
 The ring side also resets its copy of the held set and drops its request at
 once. A set transfer that the ring reset meets ends in one of three ways,

@@ -1203,6 +1203,89 @@ module pte_tb;
     end
   endtask
 
+  // ABANDONED FRAMES
+  localparam int RELEASE_EDGE = 5;                    // after the abandoning frame start, with the blocks idle
+  localparam int BLOCK_FREE_CYCLES = 2400;            // after the last sample of the window of a running block
+
+  // Returns on the falling edge from which put_sample is accepted on the given edge
+  task automatic wait_edge(input longint target);
+    if (cycle > target - 2)
+      fail($sformatf("bench schedule: edge %0d is already past at edge %0d", target, cycle));
+    while (cycle < target - 2)
+      @(negedge clk);
+  endtask
+
+  // The frame start that abandons the frame comes lead cycles after the last sample of its last window, when the
+  // blocks of its earlier windows have ended. Its buffer is released on RELEASE_EDGE after that frame start, so a
+  // frame start on that edge is refused and a whole frame that starts on the next edge gives a word.
+  task automatic abandon_idle(input config_t cfg, input int windows, input int lead);
+    longint last_sample;
+    longint abandon_edge;
+    int words;
+    random_frame(cfg, 400.0, 150.0);
+    send_frame(windows, CLOSE_SPACING, 0, 1'b1, 0, -1, NO_ACTION, WINDOW_CYCLES);
+    last_sample = window_end[windows - 1];
+    abandon_edge = last_sample + lead;
+    wait_edge(abandon_edge);
+    put_sample(0, 0, 4'b0011);
+    $display("frame %0d abandoned at %0d of %0d windows, %0d cycles after the last sample", frame_starts - 1,
+             windows, WINDOWS, cycle - last_sample);
+
+    // Back to back, the refused frame start and then the frame that takes the released buffer
+    random_frame(cfg, 400.0, 150.0);
+    words = words_checked;
+    wait_edge(abandon_edge + RELEASE_EDGE);
+    @(negedge clk);
+    s_axis_tdata = pack_sample(0, 0);
+    s_axis_tuser = 4'b0011;
+    s_axis_tvalid = 1'b1;
+    other_buffer_live = 1'b1;
+    @(posedge clk);
+    send_frame();
+    drain(0);
+    if (words_checked != words + 1)
+      fail($sformatf("abandoned at %0d windows: no word from the frame start on edge %0d, release not on edge %0d",
+                     windows, RELEASE_EDGE + 1, RELEASE_EDGE));
+    else
+      $display("frame start on edge %0d after it refused, frame on edge %0d opened", RELEASE_EDGE, RELEASE_EDGE + 1);
+  endtask
+
+  task automatic test_abandon();
+    config_t cfg;
+    longint last_sample;
+    int words;
+    cfg = make_config(27, 57, 4);
+    apply(cfg);
+
+    // A frame start three cycles after the last sample leaves B0 one held read of that window's block in flight.
+    // Five cycles after it A0 and A1 have issued all four, and one cycle later their block would start.
+    abandon_idle(cfg, 5, 3);
+    abandon_idle(cfg, 1, 5);
+
+    // The block of the eleventh window runs when the frame is abandoned, and its buffer is held past the block
+    random_frame(cfg, 400.0, 150.0);
+    send_frame(WINDOWS - 1, CLOSE_SPACING, 0, 1'b1, 0, -1, NO_ACTION, WINDOW_CYCLES);
+    last_sample = window_end[WINDOWS - 2];
+    wait_edge(last_sample + BLOCK_CYCLES / 2);
+    put_sample(0, 0, 4'b0011);
+    $display("frame %0d abandoned at %0d of %0d windows, %0d cycles after the last sample", frame_starts - 1,
+             WINDOWS - 1, WINDOWS, cycle - last_sample);
+    wait_edge(last_sample + BLOCK_CYCLES);
+    other_buffer_live = 1'b1;
+    put_sample(0, 0, 4'b0011);
+    random_frame(cfg, 400.0, 150.0);
+    words = words_checked;
+    wait_edge(last_sample + BLOCK_FREE_CYCLES);
+    send_frame();
+    drain(0);
+    if (words_checked != words + 1)
+      fail($sformatf("abandoned in a block: no word for the frame start %0d cycles after the last sample",
+                     BLOCK_FREE_CYCLES));
+    else
+      $display("frame start %0d cycles after the last sample refused, frame %0d cycles after it opened", BLOCK_CYCLES,
+               BLOCK_FREE_CYCLES);
+  endtask
+
   task automatic test_registers();
     config_t cfg;
     config_t next;
@@ -1360,6 +1443,7 @@ module pte_tb;
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
       "ring_edges": test_ring_edges();
+      "abandon": test_abandon();
       "marks": test_marks();
       "edges": test_edges();
       "output": test_output();
