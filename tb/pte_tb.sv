@@ -1102,6 +1102,89 @@ module pte_tb;
     drain(0);
   endtask
 
+  // BIN AND DELAY SWEEP
+  // Bins 1, 9 and 25 and their neighbours are swept at steps 68, 145 and 114, where the adder that forms the bin
+  // step in revision B0 carries from bits 2 to 5 through bits 6 to 9. Step 57 gives these bins no such carry.
+  localparam int SHORT_SPACING = 2400;
+
+  // The simulator cannot wait on a task variable inside a fork, so the frame count to wait for is kept here
+  int frames_wanted = 0;
+
+  function automatic int sweep_step(input int bin);
+    if (bin <= 2)
+      return 68;
+    if (bin >= 8 && bin <= 10)
+      return 145;
+    if (bin >= 24 && bin <= 26)
+      return 114;
+    return 57;
+  endfunction
+
+  task automatic test_bins();
+    config_t cfg;
+    expected_t placed;
+    bit bin_hit [BINS];
+    bit delay_hit [DELAYS];
+    int delay_index;
+    real delay;
+    real frequency;
+
+    // Above about 0.1 turns a symbol the peak leaves an odd delay index for its even neighbour, so the odd
+    // indices go to bins 13 to 20. Bins at 0.2 turns a symbol or more take multiples of 4, which need no
+    // interpolation.
+    int delay_of [BINS] = '{4, 8, 12, 14, 2, 0, 12, 8, 0, 4, 8, 14, 6, 9, 3, 13,
+                            1, 15, 5, 11, 7, 10, 12, 8, 0, 12, 4, 14, 6, 0, 12, 10};
+    real bin_offset [4] = '{0.2, -0.2, 0.1, -0.1};
+    watchdog_ns = 16.0e6;
+
+    for (int bin = 0; bin < BINS; bin++) begin
+      if (bin == 0 || sweep_step(bin) != sweep_step(bin - 1)) begin
+        drain(0);
+        cfg = make_config(13, sweep_step(bin), 4);
+        apply(cfg);
+      end
+
+      // One frame for each bin, 0.01 symbol early or late on odd delay indices
+      delay_index = delay_of[bin];
+      delay = real'(delay_index - 8) / 8.0;
+      if (delay_index % 4 == 1)
+        delay += 0.01;
+      else if (delay_index % 4 == 3)
+        delay -= 0.01;
+      frequency = bin_frequency(real'(bin) + bin_offset[bin % 4], int'(cfg.step));
+      stim.tone(cfg.seed, delay, frequency, 500.0, 30.0);
+
+      // The scoreboard's entry of the frame carries the model's peak
+      frames_wanted = frames_completed + 1;
+      fork
+        begin
+          wait (frames_completed == frames_wanted);
+          placed = expected[$];
+        end
+      join_none
+      send_frame(WINDOWS, SHORT_SPACING);
+      if (frames_completed != frames_wanted) begin
+        fail($sformatf("bench schedule: the frame for bin %0d was not stored", bin));
+        continue;
+      end
+      $display("bin %0d at step %0d: model word %08h, peak at delay index %0d bin %0d", bin, cfg.step, placed.word,
+               placed.peak_delay, placed.peak_bin);
+      if (placed.peak_bin != bin || placed.peak_delay != delay_index)
+        fail($sformatf("bench stimulus: frame %0d does not place the peak on bin %0d at delay index %0d",
+                       placed.frame, bin, delay_index));
+      bin_hit[placed.peak_bin] = 1'b1;
+      delay_hit[placed.peak_delay] = 1'b1;
+    end
+
+    // Peak coverage
+    for (int bin = 0; bin < BINS; bin++)
+      if (!bin_hit[bin])
+        fail($sformatf("no frame put the peak on bin %0d", bin));
+    for (int index = 0; index < DELAYS; index++)
+      if (!delay_hit[index])
+        fail($sformatf("no frame put the peak on delay index %0d", index));
+  endtask
+
   task automatic test_edges();
     config_t cfg;
     cfg = make_config(2, 57, 4);
@@ -1445,6 +1528,7 @@ module pte_tb;
       "ring_edges": test_ring_edges();
       "abandon": test_abandon();
       "marks": test_marks();
+      "bins": test_bins();
       "edges": test_edges();
       "output": test_output();
       "registers": test_registers();

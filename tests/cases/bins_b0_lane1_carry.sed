@@ -1,0 +1,2 @@
+# Deliberately planted fault for build/b0/rtl/pte_lane.sv: lane 1's bin_step loses the carry term group_propagate[9] & group_generate[5] at span 4 of prefix_add (mutant 27 of B0), which flips bit 10 when bits 6 to 9 propagate a carry generated in bits 2 to 5
+s/^    bin_step <= 12'(prefix_add(step_sum, step_carry));$/    bin_step <= 12'(prefix_add(step_sum, step_carry)) ^ {1'b0, INDEX == 1 \&\& \&(step_sum[9:6] ^ step_carry[9:6]) \&\& ({1'b0, step_sum[5:2]} + {1'b0, step_carry[5:2]}) > 5'd15, 10'd0};/
