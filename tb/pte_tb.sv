@@ -173,7 +173,7 @@ module pte_tb;
       fail("bench schedule: frame start on the first edges of a ring reset that meets a set transfer");
     if (next_pending) begin
       age = $realtime - next_time;
-      if (age >= SETTLE_NS) begin
+      if (age >= SETTLE_NS || (next_prompt && age >= TAKEN_NS)) begin
         core_set = next_set;
         next_pending = 1'b0;
       end else if (age > EARLY_NS && (next_set.enable || core_set.enable) && next_set != core_set) begin
@@ -943,6 +943,73 @@ module pte_tb;
     end
   endtask
 
+  task automatic test_control();
+    config_t cfg;
+    config_t faint;
+    cfg = make_config(19, 57, 4);
+    apply(cfg);
+
+    // One idle cycle after every window, so the windows of a frame lie an odd number of cycles apart
+    random_frame(cfg, 400.0, 150.0);
+    stream_frame++;
+    for (int j = 0; j < WINDOWS; j++) begin
+      stream_window = j;
+      for (int n = 0; n < WINDOW_SAMPLES; n++)
+        put_sample(stim.i[j][n], stim.q[j][n], {1'($urandom), 1'b0, n == 0 && j == 0, n == 0});
+      filler((CLOSE_SPACING - WINDOW_CYCLES) / 2);
+      idle(1);
+    end
+    stream_window = -1;
+
+    // Peak in the last pass of a block
+    stim.tone(cfg.seed, 0.875, bin_frequency(27.4, 57), 800.0, 0.0);
+    expect_peak(cfg, 15, 27, 1'b0, "peak at delay +7 in the last bin group");
+    send_frame();
+    drain(0);
+
+    // Faint peaks at large shifts, where the low bits of every neighbour energy reach the fine estimate
+    for (int f = 0; f < 3; f++) begin
+      faint = make_config(19, 57, 8 + 2 * f);
+      apply(faint);
+      stim.tone(faint.seed, -0.3 + 0.25 * f, bin_frequency(6.3 + 8.6 * f, 57), 2.0 * (1 << f), 0.3);
+      expect_peak(faint, -1, -1, 1'b0, $sformatf("faint peak at shift %0d", faint.shift));
+      send_frame();
+    end
+    drain(0);
+
+    // A full frame is stored far ahead of its blocks and a short frame then waits in the other buffer. Every
+    // block of the full frame must still run. The next frame start abandons the short frame. The second pass
+    // puts the two frames in the other buffers.
+    apply(cfg);
+    for (int pass = 0; pass < 2; pass++) begin
+      random_frame(cfg, 400.0, 150.0);
+      send_frame(WINDOWS, WINDOW_CYCLES + 40);
+      random_frame(cfg, 400.0, 150.0);
+      send_frame(3, WINDOW_CYCLES + 40);
+      for (int waited = 0; expected.size() != 0 && waited < WINDOWS * 2400; waited++)
+        @(posedge clk);
+      drain(0);
+      random_frame(cfg, 400.0, 150.0);
+      send_frame();
+    end
+
+    // Sets committed with no transfer running, each followed by a frame start as soon as it must have reached
+    // the core
+    for (int trial = 0; trial < 3; trial++) begin
+      cfg = make_config(23 + trial, 61 + 20 * trial, 4);
+      reg_write(2, cfg.step);
+      reg_write(3, cfg.seed[7:0]);
+      reg_write(4, cfg.seed[15:8]);
+      reg_write(5, {6'h00, cfg.seed[17:16]});
+      repeat (trial) @(posedge ring_clk);
+      reg_write(6, 8'h01);
+      while ($realtime < next_time + TAKEN_NS + 20.0)
+        @(negedge clk);
+      random_frame(cfg, 400.0, 150.0);
+      send_frame();
+    end
+  endtask
+
   task automatic test_ring_reset();
     config_t cfg;
     logic [7:0] value;
@@ -1527,6 +1594,7 @@ module pte_tb;
       "ring_reset": test_ring_reset();
       "ring_edges": test_ring_edges();
       "abandon": test_abandon();
+      "control": test_control();
       "marks": test_marks();
       "bins": test_bins();
       "edges": test_edges();
