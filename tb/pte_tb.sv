@@ -1558,6 +1558,47 @@ module pte_tb;
     send_frame();
   endtask
 
+  task automatic test_datapath();
+    config_t cfg;
+    real bin;
+    int carry_steps [5] = '{114, 71, 126, 116, 136};
+    real carry_bins [5] = '{25.3, 9.3, 1.3, 25.3, 1.0};
+    cfg = make_config(19, 57, 4);
+    apply(cfg);
+
+    // Delay index 15 of group 3 is the last pass of a block, and at the close spacing no block follows it
+    // for about 200 cycles. Its sums cross the lanes and the energy unit while the symbol bus is idle.
+    for (int f = 0; f < 3; f++) begin
+      bin = 24.3 + 2.9 * f;
+      stim.tone(cfg.seed, 0.875, bin_frequency(bin, 57), 700.0, 30.0);
+      expect_peak(cfg, 15, $rtoi(bin), 1'b0, $sformatf("peak at delay +7 and bin %0d", $rtoi(bin)));
+      send_frame();
+    end
+    drain(0);
+
+    // Pilots near full scale give symbols of more than 1,024 in magnitude, which reach the top bits of the
+    // rotation products. The peaks lie on the bins of lane 5.
+    cfg = make_config(19, 57, 6);
+    apply(cfg);
+    for (int f = 0; f < 3; f++) begin
+      bin = 13.3 + 8.0 * f;
+      stim.tone(cfg.seed, -0.35 + 0.3 * f, bin_frequency(bin, 57), 1900.0, 0.0);
+      expect_peak(cfg, -1, $rtoi(bin), 1'b0, $sformatf("strong pilots on bin %0d", $rtoi(bin)));
+      send_frame();
+    end
+
+    // Lane 1 forms the phase step of its bins in a carry-save product and a prefix adder. With these steps
+    // its bins need a carry through most cells of that adder.
+    for (int f = 0; f < 5; f++) begin
+      cfg = make_config(19, carry_steps[f], 4);
+      apply(cfg);
+      stim.tone(cfg.seed, 0.2 - 0.15 * f, bin_frequency(carry_bins[f], carry_steps[f]), 700.0, 30.0);
+      expect_peak(cfg, -1, $rtoi(carry_bins[f]), 1'b0,
+                  $sformatf("step %0d, peak on bin %0d", carry_steps[f], $rtoi(carry_bins[f])));
+      send_frame();
+    end
+  endtask
+
   task automatic test_random();
     config_t cfg;
     int frames;
@@ -1597,6 +1638,7 @@ module pte_tb;
       "control": test_control();
       "marks": test_marks();
       "bins": test_bins();
+      "datapath": test_datapath();
       "edges": test_edges();
       "output": test_output();
       "registers": test_registers();
