@@ -103,7 +103,8 @@ module pte_tb;
   // EXPECTED CONFIGURATION
   // The bench follows the register file from the ring traffic and the set that the core holds from the
   // commits and resets. A frame start that meets a set still in flight would have two outcomes, so the
-  // schedule keeps frame starts clear of that and any that is not counts as a bench error.
+  // schedule keeps frame starts clear of that and any that is not counts as a bench error. A run that sets
+  // either_set scores such a frame against the words of both sets instead.
   logic [7:0] work [16];
   config_t held;
   config_t core_set;
@@ -115,6 +116,9 @@ module pte_tb;
   int commits = 0;
   int register_writes = 0;
   int status_expect = -1;                             // -1: only the zero bits of STATUS are checked
+  bit either_set = 1'b0;                              // a frame start that meets a set in flight may take either
+  config_t other_set;                                 // the set in flight at the last frame start
+  bit other_set_valid = 1'b0;
 
   function automatic config_t config_of(input logic [7:0] registers [16]);
     config_t cfg;
@@ -139,6 +143,9 @@ module pte_tb;
   endfunction
 
   function automatic void send_set(input config_t cfg, input bit commit = 1'b0);
+    // A set sent this long ago has reached the core, although no frame start has taken it yet
+    if (next_pending && $realtime - next_time >= SETTLE_NS)
+      core_set = next_set;
     next_prompt = commit && (!next_pending || $realtime - next_time >= SETTLE_NS);
     next_set = cfg;
     next_pending = 1'b1;
@@ -169,6 +176,7 @@ module pte_tb;
   function automatic config_t set_at_frame_start();
     config_t cfg;
     real age;
+    other_set_valid = 1'b0;
     if (ring_reset_pending && set_in_doubt && (next_set.enable || core_set.enable))
       fail("bench schedule: frame start on the first edges of a ring reset that meets a set transfer");
     if (next_pending) begin
@@ -177,7 +185,13 @@ module pte_tb;
         core_set = next_set;
         next_pending = 1'b0;
       end else if (age > EARLY_NS && (next_set.enable || core_set.enable) && next_set != core_set) begin
-        fail($sformatf("bench schedule: frame start %0.1f ns after a register set was sent", age));
+        // Both sets must be enabled, since a frame start that opens no frame gives no word to score
+        if (either_set && next_set.enable && core_set.enable && !ring_forced) begin
+          other_set = next_set;
+          other_set_valid = 1'b1;
+        end else begin
+          fail($sformatf("bench schedule: frame start %0.1f ns after a register set was sent", age));
+        end
       end
     end
     cfg = core_set;
@@ -216,6 +230,7 @@ module pte_tb;
   // FRAME TRACKER
   typedef struct {
     logic [31:0] word;
+    logic [31:0] other;                               // also accepted, from the set in flight at the frame start
     int          frame;
     longint      last_cycle;
     int          peak_delay;
@@ -244,6 +259,12 @@ module pte_tb;
     result = capture.evaluate(frame_cfg);
     entry.word = result.word;
     entry.frame = frame_starts;
+    entry.other = result.word;
+    if (other_set_valid) begin
+      entry.other = capture.evaluate(other_set).word;
+      $display("frame %0d started with a set in flight: expect %08h, or %08h from seed %05h step %0d shift %0d",
+               frame_starts, result.word, entry.other, other_set.seed, other_set.step, other_set.shift);
+    end
     entry.last_cycle = cycle;
     entry.peak_delay = result.peak_delay;
     entry.peak_bin = result.peak_bin;
@@ -393,6 +414,17 @@ module pte_tb;
                        corr_valid, corr_data));
       if (corr_valid && !valid_before)
         word_since = cycle;
+
+      // A frame start that met a set in flight may have taken either set, never a mix of the two
+      if (corr_valid === 1'b1 && expected.size() != 0 && expected[0].other !== expected[0].word) begin
+        if (corr_data === expected[0].other) begin
+          $display("frame %0d took the set in flight", expected[0].frame);
+          expected[0].word = expected[0].other;
+        end else if (corr_ready) begin
+          $display("frame %0d: the set in flight would give %08h", expected[0].frame, expected[0].other);
+        end
+      end
+
       if (corr_valid === 1'b1 && corr_ready) begin
         if (expected.size() == 0) begin
           fail($sformatf("unexpected correction word %08h", corr_data));
@@ -1313,6 +1345,158 @@ module pte_tb;
     send_frame();
   endtask
 
+  // LIVE CONFIGURATION
+  frame_data second = new();
+
+  // Bit 0 of pick takes the seed from next, bit 1 the step and bit 2 the shift
+  function automatic config_t mixed_set(input config_t cfg, input config_t next, input int pick);
+    config_t mix;
+    mix = cfg;
+    if (pick[0])
+      mix.seed = next.seed;
+    if (pick[1])
+      mix.step = next.step;
+    if (pick[2])
+      mix.shift = next.shift;
+    return mix;
+  endfunction
+
+  // Weak pilots of both sets in one frame, so that each set finds its own pilots and the low bits of the
+  // energies carry the shift into the word. The words of the picked mixes must all differ and none may carry,
+  // and a frame that fails this is drawn again.
+  function automatic void two_set_frame(input config_t cfg, input config_t next, input bit every_mix,
+                                        input string what);
+    result_t result;
+    int picks [$];
+    string words;
+    logic [31:0] seen [$];
+    bit apart;
+    picks = every_mix ? '{0, 1, 2, 3, 4, 5, 6, 7} : '{0, 6, 7};
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      stim.tone(cfg.seed, -0.9 + 1.8 * uniform(), bin_frequency(2.0 + 27.0 * uniform(), int'(cfg.step)), 15.0, 6.0);
+      second.tone(next.seed, -0.9 + 1.8 * uniform(), bin_frequency(2.0 + 27.0 * uniform(), int'(next.step)), 15.0,
+                  6.0);
+      for (int j = 0; j < window_count; j++)
+        for (int n = 0; n < sample_count; n++) begin
+          stim.i[j][n] += second.i[j][n];
+          stim.q[j][n] += second.q[j][n];
+        end
+      apart = 1'b1;
+      words = "";
+      seen.delete();
+      foreach (picks[p]) begin
+        result = stim.evaluate(mixed_set(cfg, next, picks[p]));
+        if (result.overflow)
+          fail($sformatf("bench stimulus: %s carries with mix %0d", what, picks[p]));
+        foreach (seen[w])
+          if (seen[w] == result.word)
+            apart = 1'b0;
+        seen.push_back(result.word);
+        words = $sformatf("%s %0d:%08h", words, picks[p], result.word);
+      end
+      $display("%s: mix words%s", what, words);
+      if (apart)
+        return;
+    end
+    fail($sformatf("bench stimulus: no frame for %s separates the mixes", what));
+  endfunction
+
+  // Sends the COMMIT of next and returns so that a frame start presented at once is accepted lead_ns after
+  // the edge that samples the COMMIT data byte
+  task automatic commit_ahead(input config_t next, input real lead_ns);
+    int sent;
+    sent = commits;
+    fork
+      configure(next);
+    join_none
+    wait (commits != sent);
+    while ($realtime + 1.5 * period_ns < next_time + lead_ns)
+      @(negedge clk);
+  endtask
+
+  task automatic test_live_config();
+    config_t cfg;
+    config_t next;
+    config_t swap;
+    real leads [4];
+    int starts;
+    int words;
+    longint first_window;
+    cfg = make_config(40, 57, 3);
+    next = make_config(41, 83, 15);
+    apply(cfg);
+
+    // A commit between the windows of a frame applies from the next frame
+    two_set_frame(cfg, next, 1'b0, "commit after window 4");
+    fork
+      begin
+        wait (stored == 5);
+        configure(next);
+      end
+    join_none
+    send_frame();
+
+    // A commit while the last block of a frame runs, just after the next frame has started in the other
+    // buffer. Both frames keep their set and the frame after them takes the new one.
+    two_set_frame(next, cfg, 1'b0, "frame after the commit");
+    send_frame(WINDOWS, CLOSE_SPACING, 0, 1'b1, 0, -1, NO_ACTION, WINDOW_CYCLES + 20);
+    two_set_frame(next, cfg, 1'b0, "commit after the frame start");
+    fork
+      begin
+        automatic int count = frame_starts;
+        automatic int delivered = words_checked;
+        wait (frame_starts != count);
+        configure(cfg);
+        if (words_checked != delivered)
+          fail("bench schedule: the commit comes after the word of the frame in process");
+      end
+    join_none
+    send_frame();
+    two_set_frame(cfg, next, 1'b0, "frame after the commit");
+    send_frame();
+
+    // A frame start 120 to 200 ns after the COMMIT data byte may find the waiting set changed or not. The
+    // leads put frame starts on both sides of the cycle in which the core takes the set.
+    leads = '{125.0, 140.0, 150.0, 175.0};
+    either_set = 1'b1;
+    foreach (leads[l]) begin
+      two_set_frame(cfg, next, 1'b1, $sformatf("frame start %0.0f ns after a commit", leads[l]));
+      commit_ahead(next, leads[l]);
+      send_frame();
+      swap = cfg;
+      cfg = next;
+      next = swap;
+    end
+    either_set = 1'b0;
+    drain(0);
+
+    // Two frames stored back to back, so that the second waits for the blocks of the first, and a commit
+    // after both. A train of frame starts then crosses the release of the first frame. The first start after
+    // the release opens the freed buffer, which leaves the waiting frame in the older buffer until its first
+    // block, and the next starts are refused. That block waits for the peak search and the clear, which
+    // outlast the first word, so a train that starts while both words wait is early enough.
+    for (int f = 0; f < 2; f++) begin
+      two_set_frame(cfg, next, 1'b0, $sformatf("back-to-back frame %0d", f));
+      send_frame(WINDOWS, WINDOW_CYCLES + 40);
+      if (f == 0)
+        first_window = window_end[0];
+    end
+    configure(next);
+    while (cycle < first_window + WINDOWS * BLOCK_CYCLES - 400)
+      @(negedge clk);
+    if (expected.size() != 2)
+      fail($sformatf("bench schedule: %0d words wait when the frame starts begin, not 2", expected.size()));
+    words = words_checked;
+    starts = frame_starts;
+    while (words_checked == words && cycle < first_window + WINDOWS * BLOCK_CYCLES + DRAIN_CYCLES) begin
+      other_buffer_live = 1'b1;
+      put_sample($urandom_range(200) - 100, $urandom_range(200) - 100, 4'b0011);
+    end
+    $display("%0d frame starts up to the word of back-to-back frame 0", frame_starts - starts);
+    for (int waited = 0; expected.size() != 0 && waited < 2 * WINDOWS * 2400; waited++)
+      @(posedge clk);
+  endtask
+
   task automatic test_output();
     config_t cfg;
     cfg = make_config(8, 57, 4);
@@ -1640,6 +1824,7 @@ module pte_tb;
       "bins": test_bins();
       "datapath": test_datapath();
       "edges": test_edges();
+      "live_config": test_live_config();
       "output": test_output();
       "registers": test_registers();
       "random": test_random();
