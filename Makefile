@@ -298,11 +298,12 @@ $(SRAM_PATHS_DIR)/sram_paths_%.rpt: $(SRAM_PATHS_DB) $(SRAM_PATHS_LIBS) flow/rep
 # A0's final database, with its synthesized patched RTL, GDS and views. The own checks then run on
 # each routed revision, with their failing cases, and the sign-off command on each level.
 SIGNOFF_A0_CHECKS := check-routed check-clocks-routed check-scan check-scan-case check-xprop check-xprop-case \
-	check-lanes check-lanes-case check-xor-case
-SIGNOFF_A1_CHECKS := a1-equivalence a1-check-routed a1-check-clocks a1-check-scan a1-check-xprop check-xor
+	check-lanes check-lanes-case check-xor-case bench-extra bench-extra-case
+SIGNOFF_A1_CHECKS := a1-equivalence a1-check-routed a1-check-clocks a1-check-scan a1-check-xprop check-xor \
+	a1-bench-extra a1-bench-extra-case
 # B0 is a base stepping: its own checks are A0's, on its own build.
 SIGNOFF_B0_CHECKS := $(foreach check,check-routed check-clocks-routed check-scan check-scan-case check-xprop \
-	check-xprop-case check-lanes check-lanes-case sram-paths,b0-$(check))
+	check-xprop-case check-lanes check-lanes-case sram-paths bench-extra bench-extra-case,b0-$(check))
 
 signoff: gds views a1-synth a1-cones a1-gds a1-views b0-gds b0-views
 	status=0; \
@@ -437,6 +438,27 @@ check-lanes-case:
 	@cat $(BUILD)/lanes_case.log
 	@grep -q "correction word" $(BUILD)/lanes_case.log && echo "check-lanes-case: PASS" || \
 		{ echo "check-lanes-case: FAIL, the run did not fail on a correction word"; exit 1; }
+
+# ---------------------------------------------------------------------------------------------------
+# EXTRA BENCH RUNS
+# The level's extra runs, which the sign-off bench check does not run, and the planted faults of
+# tests/cases/bench_faults.txt, each of which must fail its run. B0 runs them as b0-bench-extra and
+# b0-bench-extra-case, A1 as a1-bench-extra and a1-bench-extra-case.
+.PHONY: bench-extra bench-extra-case a1-bench-extra a1-bench-extra-case
+BENCH_LEVEL = signoff/$(DESIGN_TOP)$(REVISION_TAG).toml
+BENCH_FAULTS := tests/cases/bench_faults.txt
+
+bench-extra:
+	scripts/bench_runs.py $(BENCH_LEVEL) --work $(BUILD)/bench_extra/runs
+
+bench-extra-case:
+	scripts/bench_runs.py $(BENCH_LEVEL) --work $(BUILD)/bench_extra/cases --cases $(BENCH_FAULTS)
+
+a1-bench-extra: a1-sources
+	scripts/bench_runs.py signoff/$(DESIGN_TOP)_a1.toml --work $(A1_DIR)/bench_extra/runs
+
+a1-bench-extra-case: a1-sources
+	scripts/bench_runs.py signoff/$(DESIGN_TOP)_a1.toml --work $(A1_DIR)/bench_extra/cases --cases $(BENCH_FAULTS)
 
 # ---------------------------------------------------------------------------------------------------
 # REVISION A1 SOURCES
