@@ -42,16 +42,19 @@ mkdir -p build/ci
 
 # FUNCTION
 step function signoff_step build/ci/function.log signoff/pte.toml --only lock,design,bench,coverage,mutants
+step bench-extra make bench-extra
 
 # REVISION A1 FUNCTION
 # The patched copy of the RTL and bench under build/a1, with both changes.
 step a1-sources make a1-sources
 step function-a1 signoff_step build/ci/function_a1.log signoff/pte_a1.toml --only lock,design,bench,coverage,mutants
+step bench-extra-a1 make a1-bench-extra
 
 # REVISION B0 FUNCTION
 # The patched copy under build/b0: both changes of A1 and B0's own patches, judged by A1's bench.
 step b0-sources make b0-sources
 step function-b0 signoff_step build/ci/function_b0.log signoff/pte_b0.toml --only lock,design,bench
+step bench-extra-b0 make b0-bench-extra
 
 # FLOW TO GLOBAL PLACEMENT
 step flow make ci-flow
