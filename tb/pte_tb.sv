@@ -1745,8 +1745,8 @@ module pte_tb;
   task automatic test_datapath();
     config_t cfg;
     real bin;
-    int carry_steps [5] = '{114, 71, 126, 116, 136};
-    real carry_bins [5] = '{25.3, 9.3, 1.3, 25.3, 1.0};
+    int carry_steps [8] = '{114, 71, 126, 116, 136, 142, 58, 116};
+    real carry_bins [8] = '{25.3, 9.3, 1.3, 25.3, 1.0, 9.3, 25.3, 1.3};
     cfg = make_config(19, 57, 4);
     apply(cfg);
 
@@ -1771,9 +1771,9 @@ module pte_tb;
       send_frame();
     end
 
-    // Lane 1 forms the phase step of its bins in a carry-save product and a prefix adder. With these steps
-    // its bins need a carry through most cells of that adder.
-    for (int f = 0; f < 5; f++) begin
+    // Lane 1 forms the phase step of its bins in a carry-save product and a prefix adder. With these steps,
+    // and those of test=bins, its bins need every cell of that adder that can change the step.
+    for (int f = 0; f < 8; f++) begin
       cfg = make_config(19, carry_steps[f], 4);
       apply(cfg);
       stim.tone(cfg.seed, 0.2 - 0.15 * f, bin_frequency(carry_bins[f], carry_steps[f]), 700.0, 30.0);
