@@ -338,18 +338,31 @@ worked through, while the routed ECO stage gave findings B0-5 and B0-6.
      - Block control keeps its own copies of the slot and held-pair valids of the previous cycle
        and reads them in ``drained`` in place of the live ``interp_busy``. The interpolator turns
        busy only in the cycle after one of them, so the term equals A1's, without the path across
-       the block. The probe then releases the abandoned frames at A1's times, none with the
-       interpolator busy.
-     - the probe (not in the locked bench)
+       the block. Counted from the window count, B0 then releases abandoned frames at A1's times,
+       none with the interpolator busy. Counted from the sample stream B0 is one cycle later,
+       because its writer counts a window a cycle later, so with a frame start two cycles after
+       the last sample B0 has no held read in flight, and the single held read of the finding
+       needs three. The interface now states the release cycle that the sample stream shows.
+     - the bench run ``test=abandon``, which fails on the earlier term
+       (``tests/cases/abandon_b0_drained.sed``)
    * - B0-4
      - Three changes pass all twelve bench runs: a sample read also at symbol 35, a read also at
        symbol 0 of delay indices 0 to 7, and ``window_fraction`` reset to 0 with the erased mark
        captured on held reads only. The extra reads fetch pairs that the tap window takes from the
        held registers, and they only cost a read and a free slot for held loads.
      - minor
-     - Open. An assertion in the interpolator, like the bank port-0 assertion, that every sample
-       read feeds the tap window or a held pair, and the other two recorded as equivalent.
-     - nothing
+     - An assertion in block control, beside the read enables that the interpolator does not see,
+       that every sample read feeds the tap window or a held pair: a read issued with a slot
+       request at a symbol whose window takes the captured pair, or with a held request, on the
+       buffer that the capture stage selects. The first two changes fail it in all twelve runs.
+       The third is equivalent. ``window_fraction`` loads on every gated edge together with
+       ``window_valid``, and its value reaches the sums only behind ``reduce_valid``, two edges
+       after a valid window, so its reset value is never read. The erased mark is read only through
+       ``held_erased`` on the edge after a held read, where both versions load the same value. The
+       equivalence checker proved the erased half on the interpolator alone and gave no answer on
+       the reset half within 900 s.
+     - the read assertion in every bench run (``tests/cases/reads_b0_symbol35.sed``,
+       ``reads_b0_symbol0.sed``); ``reads_b0_fraction.sed`` holds the equivalent change
    * - B0-5
      - In round 1 of ``flow/eco_routed.tcl`` the drivers over the target slew are listed before
        ``mend_ties`` takes the repair buffers off the tie nets, so a buffer that is taken off stays in

@@ -45,3 +45,76 @@ line numbers of the patched files. The fifth is new to this draw.
 
 No survivor is left that a test of the specified behaviour could catch, so no check was added for this
 draw.
+
+Further draws
+-------------
+
+As for A0 (``runs/mutants_a0.rst``, Further draws), we ran seeds 2, 3 and 4 on ``pte_a1``, first on the
+bench of commit 015e5a3 and then with the extra runs from commit b591762, on the RTL of release 1.1.
+The default draw above stays the sign-off figure.
+
+=====  =========================  =========================  ===================================
+Seed   bench of 015e5a3             with the extra runs          by the own bench alone
+=====  =========================  =========================  ===================================
+2      26 of 30, 18 of 20         27 of 30, 18 of 20           86.7%, 90%
+3      23 of 30, 17 of 20         not run                      not run
+4      29 of 30, 18 of 20         not run                      not run
+=====  =========================  =========================  ===================================
+
+Each cell gives all modules, then control logic. On the bench of 015e5a3 seed 3 missed the bar over all
+modules (23 of 30, 26 needed). The second round of seeds 3 and 4 was stopped to leave the machine to the
+release runs, so their verdicts below rest on the first round and on each caught mutant run alone: the
+mutant check's mutated bench, rebuilt with the new bench, fails on 22 of seed 3 and 92 of seed 4 and passes
+with no mutant on. Seed 3 then catches 24 of 30 by count, and with the six equivalent survivors among the
+rest it would meet the bar only if the check proved some of them.
+
+Most survivors sit at the same places as A0's and have the same verdicts there. The table gives A1's
+numbers and the verdicts of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 56
+
+   * - Seed, no.
+     - Place and change
+     - Verdict
+   * - 2, 2; 2, 22; 2, 100; 2, 109
+     - lane 1's ``rotate_valid`` reset; lane 0's ``lane_active``; ``axis_used``; lane 7's
+       ``term_valid``
+     - Equivalent, as A0's 2, 22, 100 and 108 of seed 2.
+   * - 2, 4
+     - ``pte_cdc.sv:142``, ``acknowledge`` loses its reset
+     - Not equivalent, and no run can fail it, as A0's no. 4: the resent set may arrive a
+       ``ring_clk`` cycle later, which the interface leaves free.
+   * - 2, 28
+     - ``pte_sample_writer.sv:87``, ``windows_done[2]`` inverted
+     - Caught by ``test=control``, as A0's.
+   * - 3, 4
+     - ``pte_sample_writer.sv:159``, ``!ring_in_reset && accept && frame_mark`` stuck at 1 for
+       ``record_seed``
+     - Equivalent. ``open_new`` needs the other buffer free of a live frame, so only a record that
+       no live frame uses is written, and at a frame start it takes the same value. The seed is read
+       only at the scrambler load, from a live buffer.
+   * - 3, 7; 3, 10; 3, 13; 3, 17; 3, 102; 3, 103; 3, 107
+     - ``held_bank``; bank 1's ``pin_write``; the energy gate; ``sum_q[7]``; ``search_set``;
+       ``negative``; bank 0's ``chip_select_n``
+     - Equivalent, as A0's 7, 10, 13, 17, 101, 102 and 105 of seed 3.
+   * - 3, 22
+     - ``peak_data[1]`` inverted into ``bin_minus``
+     - Caught by ``test=control``, as A0's.
+   * - 3, 26
+     - ``pte_energy.sv:128``, ``write_erased`` loses its reset
+     - Equivalent. It is read only in the next state of ``captured_valid``, which matters only with
+       ``sampled_valid`` high. The first sums after any reset belong to delay index 0 of a new block,
+       and the first of them loads ``write_erased`` from ``slot_erased`` two edges before it reaches
+       the sampled stage.
+   * - 4, 30; 4, 108
+     - ``read_group`` reset; ``next_window < 12``
+     - Equivalent, as A0's 29 and 107 of seed 4.
+   * - 4, 92
+     - ``pte_cdc.sv:59``, ``pending`` never cleared
+     - Caught by ``test=control``, as A0's.
+
+With the extra runs the survivors of seed 2 are 2, 4, 22, 100 and 109, the equivalent ones above and
+no. 4. Coverage with the extra runs is 100% of lines (1,053 of 1,053) and 99.76% of branches (420 of
+421).

@@ -25,3 +25,4 @@ r23,d536d54,signoff,0.148,0.000,0.062,,0,432661,44674,,B0 with the writer and co
 r24,1cfc30e,signoff,0.168,0.000,0.118,,0,441704,44136,46.5,B0 closure: RAM writes pipelined beside the port; scan chains as loops with outputs gated by scan_en; routed ECO stage (resizing in rounds; spare ties moved back; nets still over the slew limit on met3 and met4); SIGNOFF PASS with --record; clk mean arrival 4.74 ns ss 1.74 ns ff; latency 2377 cycles
 r25,3910735,clock tree,-1.06,-11.13,0.08,,,,,,B0 designed clock tops on one placement: trunks later in every form; peak gate copy 0.88 ns earlier but fragile; no port buffer 0.21 ns earlier; peak results moved to the free clock instead
 r26,656dbdd,release,0.168,0.000,0.118,,0,441704,44136,48.1,release 1.1: clean make signoff beside the lock (2485 s) rebuilt A0 and A1 to release 1.0's DEF and B0 to f20's; every own check passed; SIGNOFF PASS for pte (30 checks) pte_a1 (31) and pte_b0 (30); --release runs passed on all three
+r27,b591762,bench,,,,,,,,,bench runs for the gaps of B0 mutants 27 and 104 and review findings B0-3 and B0-4 (bins live_config abandon) and for the survivors of the further draws (datapath control) in each level extra bench; read assertion in B0 block control; every planted fault fails its run; DEFs unchanged
