@@ -45,3 +45,108 @@ change B0's new logic and are not equivalent: the locked bench does not observe 
 
 The two survivors that are not equivalent are gaps of the bench, not faults of the RTL; the design
 review of B0 (finding B0-4) lists two more changes of block control that no run observes.
+
+Runs for the two gaps
+---------------------
+
+Both survivors that are not equivalent now have a run in the extra bench (run r27). ``test=bins``
+puts the peak on every bin and delay index, with lane 1's bins at steps that carry through the adder,
+and fails on mutant 27 (``tests/cases/bins_b0_lane1_carry.sed``, and the mutant check's own mutated
+netlist). ``test=live_config`` commits sets while frames are live and fails on mutant 104
+(``tests/cases/live_b0_record_load.sed``).
+
+The release run of ``pte_b0`` on the clean build of commit b591762 (``runs/signoff_release_b591762.txt``)
+drew the same mutants and counts the level's own bench alone, as every release run does, so its figure
+and its four survivors are those above (96.7%, 29 of 30, and 85%, 17 of 20). The same run's mutated bench
+holds the extra runs, since they are tests of the same bench file, and run by hand it fails on both::
+
+    +test=bins +seed=13 +signoff_mutant=27
+    ERROR at 580805.0 ns: frame 2: correction word 8004f000, model 8000f0e2 (delay index 8, bin 1)
+    +test=live_config +seed=14 +signoff_mutant=104
+    ERROR at 2083375.0 ns: frame 7: correction word f9a004ef, model f95b06fc (delay index 1, bin 23)
+
+With no mutant on, both runs pass on that bench. A sign-off run that counts the extra runs, which
+would give the default draw's figure with them, was stopped before its mutant check to leave the
+machine to the release runs.
+
+Further draws
+-------------
+
+As for A0 (``runs/mutants_a0.rst``, Further draws), we ran seeds 2, 3 and 4 on ``pte_b0``, first on the
+bench of commit 015e5a3 and then with the extra runs from commit b591762, on the RTL of release 1.1
+(with the read assertion of finding B0-4, which the mutant check does not read).
+
+=====  =========================  =========================  ===================================
+Seed   bench of 015e5a3             with the extra runs          by the own bench alone
+=====  =========================  =========================  ===================================
+2      27 of 30, 18 of 20         28 of 30, 18 of 20           90.0%, 90%
+3      24 of 30, 17 of 20         not run                      not run
+4      29 of 30, 18 of 20         29 of 30, 19 of 20           96.7%, 90%
+=====  =========================  =========================  ===================================
+
+Each cell gives all modules, then control logic. On the bench of 015e5a3 seed 3 missed the bar over all
+modules (24 of 30, 26 needed). Its second round was not run, to leave the machine to the release runs, so
+its verdicts rest on the first round and on each caught mutant run alone (the mutated bench rebuilt with
+the new bench): 25, 29 and 96 fail, which gives 27 of 30 by count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 56
+
+   * - Seed, no.
+     - Place and change
+     - Verdict
+   * - 2, 2; 2, 103; 2, 112
+     - lane 1's ``rotate_valid`` reset; ``axis_used``; lane 7's ``term_valid``
+     - Equivalent, as A0's 2, 100 and 108 of seed 2. In B0 the accumulator is cleared on
+       ``product_first``, one edge before a pass's first term, so the extra loads of no. 112 are
+       overwritten too.
+   * - 2, 4
+     - ``pte_cdc.sv:142``, ``acknowledge`` loses its reset
+     - Not equivalent, and no run can fail it, as A0's no. 4.
+   * - 2, 8
+     - ``pte_sample_writer.sv:92``, ``windows_done[2]`` inverted
+     - Caught by ``test=control``, as A0's no. 28.
+   * - 3, 10; 3, 13; 3, 28; 3, 32; 3, 103; 3, 109
+     - bank 1's ``pin_write``; the energy gate; ``held_bank``; ``write_erased`` reset;
+       ``search_set``; bank 0's ``chip_select_n``
+     - Equivalent, as A0's 10, 13, 7, 101 and 105 of seed 3 and A1's 26 of seed 3.
+   * - 3, 25
+     - ``pte_lane.sv:116``, bit 20 of ``a & b`` stuck at 0 in a carry-save cell of lane 5's
+       ``rotated_i_sum``
+     - Caught by ``test=datapath``: ``frame 4: correction word fcedfd2d, model fcc0fd3a (delay index
+       5, bin 13)``. A carry into bit 21 is lost, which moves the term by 4,096, and needs symbols of
+       more than 1,024 in magnitude, which the run's pilots near full scale give.
+   * - 3, 29
+     - ``peak_data[1]`` inverted into ``bin_minus``
+     - Caught by ``test=control``, as A0's no. 22.
+   * - 3, 96
+     - ``pte_sample_writer.sv:241``, the select of bit 2 of ``window_count`` stuck at 1
+     - Caught by ``test=control``: ``1 correction words missing, the first for frame 9``. Each window
+       stored in buffer 1 copies bit 2 of its count into buffer 0's, so a full frame in buffer 0 reads
+       8 and stalls behind a short frame in the other buffer.
+   * - 4, 29
+     - ``pte_lane.sv:160``, a carry term ``group_propagate[k] & group_generate[k - span]`` stuck at 0
+       in lane 1's ``bin_step``
+     - Caught by ``test=datapath`` from commit ddad96e: ``frame 12: correction word 841304bd, model
+       fbd6f8ff (delay index 4, bin 9)`` (the draw's mutated bench rebuilt with that bench, which
+       passes with no mutant on). The mutated cell is the first level of the adder at bit 7
+       (``group_generate[7]`` loses ``group_propagate[7] & group_generate[6]``), so a carry out of
+       bit 6 across bit 7 is lost. A model of the digit rows and the adder, which gives the product for
+       every step and offset and reproduces mutant 27's steps exactly, finds lane 1's bin step wrong
+       only for bin 9 at steps 106, 142, 216 and 252 and bin 25 at steps 30, 58, 172 and 200, which no
+       run of release 1.2's commit used. The run now has bin 9 at step 142 and bin 25 at step 58, and
+       bin 1 at step 116 for the one other cell that no run needed; with ``test=bins`` it needs every
+       one of the 16 cells that can change lane 1's step. The draw was not run again on that bench.
+   * - 4, 91
+     - ``pte_cdc.sv:59``, ``pending`` never cleared
+     - Caught by ``test=control``, as A0's no. 92 of seed 4. The catch is narrow: whether the
+       COMMIT meets the back-to-back transfers depends on where it falls, and one of the run's three
+       trials fails at B0.
+   * - 4, 105
+     - ``pte_block_ctrl.sv:89``, ``next_window < 12`` stuck at 1
+     - Equivalent, as A0's no. 107 of seed 4.
+
+With the extra runs of commit b591762 the survivors of seed 2 are 2, 4, 103 and 112, and of seed 4 29 and
+105. Coverage
+with the extra runs is 100% of lines (1,214 of 1,214) and 99.76% of branches (424 of 425).
