@@ -79,7 +79,7 @@ B0::
     bench_runs: 5 of 5 extra runs passed
 
 B0's 7-lane check with its failing case, its SRAM path report and the planted faults of its extra runs
-(``make b0-bench-extra-case``) had not finished when the session's time ran out. The planted faults of
+(``make b0-bench-extra-case``) had not finished when this record was written. The planted faults of
 B0's bins, abandon and read cases had passed with the same runner at commit 543708b, each run failing
 on its fault::
 

@@ -18,7 +18,7 @@ Release 1.2 is commit `b591762`, revisions A0 (`pte`), A1 (`pte_a1`) and B0 (`pt
 the bench gained five runs and B0's RTL an assertion that synthesis does not read, and every layout is release
 1.1's. One later commit (`ddad96e`) adds three frames to the run `test=datapath`; the others change documents only.
 Its sign-off is not complete: `pte` and `pte_b0` passed their release runs, and `pte_a1`'s release run and
-B0's last own checks had not finished when the session's time ran out.
+B0's last own checks had not finished when this release was recorded.
 
 - `make signoff` from a clean clone of `b591762`, beside the lock and with an empty build folder, rebuilt all three
   revisions to GDS and views. A0, A1 and B0 rebuilt to release 1.1's DEF, byte for byte, and B0's synthesized
@@ -28,7 +28,7 @@ B0's last own checks had not finished when the session's time ran out.
   runs had not finished. The planted faults of B0's bins, abandon and read cases passed on the same runs at commit
   `543708b` (each run failed on its fault), and B0's record fault was seen to fail `test=live_config` when the run
   was written.
-- To fit the session the make was stopped before its own sign-off runs, and the sign-off command ran on the same
+- To fit the time the make was stopped before its own sign-off runs, and the sign-off command ran on the same
   build as the release runs, `signoff run signoff/NAME.toml --release`, each with its own output folder: **SIGNOFF
   PASS** for `pte` (30 checks) and `pte_b0` (30 checks); the run of `pte_a1` had not ended
   (`runs/signoff_release_b591762.txt`). A release run counts each level's own bench alone, so its coverage and
@@ -123,8 +123,8 @@ found from named objects (r22).
 Open items:
 
 - Release 1.2's sign-off is not complete. `pte_a1`'s release run on the clean build of `b591762` had not ended, and
-  B0's 7-lane check, SRAM path report and planted faults of the extra runs had not finished, when the session's
-  time ran out. The make's own sign-off runs, which count the extra runs, were stopped to leave the machine to the
+  B0's 7-lane check, SRAM path report and planted faults of the extra runs had not finished when this release
+  was recorded. The make's own sign-off runs, which count the extra runs, were stopped to leave the machine to the
   release runs. The further draws' second round of A1's seeds 3 and 4 and B0's seed 3 was not run (their caught
   mutants were shown one by one), and A1's seed 3 misses the 85% bar even with the extra runs, because the
   survivors left are equivalent ones that the check did not prove.
