@@ -1,6 +1,6 @@
 --- a/tb/pte_tb.sv
 +++ b/tb/pte_tb.sv
-@@ -191,6 +191,7 @@
+@@ -205,6 +205,7 @@
    class frame_data;
      frame_t i;
      frame_t q;
@@ -8,7 +8,7 @@
  
      function void tone(input logic [17:0] seed, input real delay, input real frequency, input real amplitude,
                         input real noise);
-@@ -206,7 +207,7 @@
+@@ -220,7 +221,7 @@
      endfunction
  
      function result_t evaluate(input config_t cfg);
@@ -17,7 +17,7 @@
      endfunction
    endclass
  
-@@ -286,6 +287,7 @@
+@@ -307,6 +308,7 @@
        stored = 0;
        in_window = frame_cfg.enable;
        position = 0;
@@ -25,7 +25,7 @@
        if (frame_open)
          store_sample(si, sq);
        else
-@@ -293,8 +295,10 @@
+@@ -314,8 +316,10 @@
      end else if (user[0]) begin
        in_window = frame_open && stored < WINDOWS;
        position = 0;
@@ -37,7 +37,7 @@
      end else if (in_window) begin
        store_sample(si, sq);
      end
-@@ -595,6 +599,7 @@
+@@ -627,6 +631,7 @@
    int stream_frame = 0;
    int stream_window = -1;
    bit junk_marks = 1'b0;                              // frame marks and erasures on samples that do not count
@@ -45,7 +45,7 @@
  
    function automatic logic [31:0] pack_sample(input int si, input int sq);
      logic [3:0] junk_low;
-@@ -783,7 +788,7 @@
+@@ -815,7 +820,7 @@
              ABORT: return;
              RESTART_WINDOW: begin
                n = 0;
@@ -54,7 +54,7 @@
              end
              RESTART_FRAME: begin
                n = 0;
-@@ -902,6 +907,172 @@
+@@ -934,6 +939,172 @@
      $display("FIGURE latency_cycles %0d", latency_max);
    endtask
  
@@ -227,11 +227,26 @@
    task automatic test_core_reset();
      config_t cfg;
      cfg = make_config(3, 57, 4);
-@@ -1357,6 +1528,7 @@
+@@ -1820,6 +1991,7 @@
  
      case (test_name)
-       "workload": test_workload();
-+      "erased": test_erased();
-       "core_reset": test_core_reset();
-       "ring_reset": test_ring_reset();
-       "ring_edges": test_ring_edges();
+       "workload",
++      "erased",
+       "core_reset",
+       "ring_reset",
+       "ring_edges",
+@@ -1854,6 +2026,14 @@
+       test_finished = 1'b1;
+     end
+   end
++
++  initial begin
++    wait (test_started);
++    if (test_name == "erased") begin
++      test_erased();
++      test_finished = 1'b1;
++    end
++  end
+ 
+   initial begin
+     wait (test_started);

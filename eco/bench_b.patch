@@ -1,6 +1,6 @@
 --- a/tb/pte_tb.sv
 +++ b/tb/pte_tb.sv
-@@ -220,6 +220,7 @@
+@@ -235,6 +235,7 @@
      longint      last_cycle;
      int          peak_delay;
      int          peak_bin;
@@ -8,7 +8,7 @@
    } expected_t;
  
    expected_t expected [$];
-@@ -247,6 +248,7 @@
+@@ -268,6 +269,7 @@
      entry.last_cycle = cycle;
      entry.peak_delay = result.peak_delay;
      entry.peak_bin = result.peak_bin;
@@ -16,7 +16,7 @@
      expected.push_back(entry);
      frames_completed++;
      if (!quiet)
-@@ -354,6 +356,126 @@
+@@ -375,6 +377,126 @@
        take_sample(s_axis_tdata, s_axis_tuser);
    end
  
@@ -143,7 +143,7 @@
    // SCOREBOARD
    bit stalled = 1'b0;
    logic [31:0] stalled_word;
-@@ -398,6 +520,8 @@
+@@ -430,6 +552,8 @@
            fail($sformatf("unexpected correction word %08h", corr_data));
          end else begin
            entry = expected.pop_front();
@@ -152,7 +152,7 @@
            last_latency = word_since - entry.last_cycle;
            words_checked++;
            if (corr_data !== entry.word)
-@@ -493,6 +617,7 @@
+@@ -525,6 +649,7 @@
          ring_byte = 0;
        end else if (ring_byte == 0) begin
          ring_header = ring_in_data;
@@ -160,7 +160,7 @@
          ring_byte = 1;
        end else begin
          ring_byte = 0;
-@@ -505,6 +630,9 @@
+@@ -537,6 +662,9 @@
              if (ring_header[3:0] == 4'h7) begin
                ring_expect_data = (status_expect >= 0) ? 8'(status_expect) : 8'h00;
                ring_expect_mask = (status_expect >= 0) ? 8'hFF : 8'hFC;
@@ -170,7 +170,7 @@
              end
              last_read = ring_expect_data;
            end
-@@ -1340,6 +1468,387 @@
+@@ -1798,6 +1926,387 @@
      end
    endtask
  
@@ -556,13 +556,29 @@
 +  endtask
 +
    // RUN
-   initial begin
-     int seed;
-@@ -1365,6 +1874,7 @@
-       "output": test_output();
-       "registers": test_registers();
-       "random": test_random();
-+      "overflow": test_overflow();
-       default: fail($sformatf("unknown test %s", test_name));
-     endcase
+   // Each test runs in an initial process of its own, so that the simulator compiles each test apart. With every
+   // test in one process, the compiler spent six minutes on that one function.
+@@ -1832,7 +2341,8 @@
+       "live_config",
+       "output",
+       "registers",
+-      "random": begin
++      "random",
++      "overflow": begin
+         test_started = 1'b1;
+         wait (test_finished);
+       end
+@@ -1958,5 +2468,13 @@
+       test_finished = 1'b1;
+     end
+   end
++
++  initial begin
++    wait (test_started);
++    if (test_name == "overflow") begin
++      test_overflow();
++      test_finished = 1'b1;
++    end
++  end
  
+ endmodule

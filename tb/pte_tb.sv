@@ -1799,6 +1799,11 @@ module pte_tb;
   endtask
 
   // RUN
+  // Each test runs in an initial process of its own, so that the simulator compiles each test apart. With every
+  // test in one process, the compiler spent six minutes on that one function.
+  bit test_started = 1'b0;
+  bit test_finished = 1'b0;
+
   initial begin
     int seed;
     if (!$value$plusargs("test=%s", test_name))
@@ -1814,20 +1819,23 @@ module pte_tb;
     start_up();
 
     case (test_name)
-      "workload": test_workload();
-      "core_reset": test_core_reset();
-      "ring_reset": test_ring_reset();
-      "ring_edges": test_ring_edges();
-      "abandon": test_abandon();
-      "control": test_control();
-      "marks": test_marks();
-      "bins": test_bins();
-      "datapath": test_datapath();
-      "edges": test_edges();
-      "live_config": test_live_config();
-      "output": test_output();
-      "registers": test_registers();
-      "random": test_random();
+      "workload",
+      "core_reset",
+      "ring_reset",
+      "ring_edges",
+      "abandon",
+      "control",
+      "marks",
+      "bins",
+      "datapath",
+      "edges",
+      "live_config",
+      "output",
+      "registers",
+      "random": begin
+        test_started = 1'b1;
+        wait (test_finished);
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -1836,6 +1844,119 @@ module pte_tb;
     $display("%0d frame starts, %0d frames complete, %0d abandoned, %0d refused, %0d words checked, %0d register commits",
              frame_starts, frames_completed, frames_abandoned, frames_refused, words_checked, commits);
     finish_run();
+  end
+
+  // TESTS
+  initial begin
+    wait (test_started);
+    if (test_name == "workload") begin
+      test_workload();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "core_reset") begin
+      test_core_reset();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "ring_reset") begin
+      test_ring_reset();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "ring_edges") begin
+      test_ring_edges();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "abandon") begin
+      test_abandon();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "control") begin
+      test_control();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "marks") begin
+      test_marks();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "bins") begin
+      test_bins();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "datapath") begin
+      test_datapath();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "edges") begin
+      test_edges();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "live_config") begin
+      test_live_config();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "output") begin
+      test_output();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "registers") begin
+      test_registers();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "random") begin
+      test_random();
+      test_finished = 1'b1;
+    end
   end
 
 endmodule
