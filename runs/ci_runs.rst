@@ -15,11 +15,11 @@ cf084d9     12 passed, 0 failed  landing of release 1.0's records; 958 s
                                  594 s in all, beside a sign-off run of B0
 656dbdd     14 passed, 0 failed  after B0's scan gating and the trace changes; 552 s, beside the
                                  clean make signoff; later commits change documents only
+c5bff87     17 passed, 0 failed  bench tests in processes of their own and the steps in four
+                                 groups side by side (run r29); 1,192 s, beside the clean make
+                                 signoff of the same commit
 ==========  ===================  ==================================================================
 
-The landing of release 1.2 was not run through ``.ci/run`` here before it landed. A run of ``ddad96e``
-was begun beside the clean ``make signoff`` of ``b591762`` and stopped in its first step, to leave the
-machine to the sign-off runs. Its new steps had run on their own before: ``make bench-extra`` at each
-level passed on the bench of ``b591762``, and ``test=datapath`` of ``ddad96e`` passed on A0, A1 and B0.
-The extra runs make the coverage and mutant steps of A0 and A1 longer, so the run may exceed the
-20 minutes that CI aims at.
+The landing of release 1.2 (commit a3b9826) was not run through ``.ci/run`` here before it landed, and
+its CI took 5,764 s. A run of a3b9826 here, stopped in its second step, took 1,049 s for A0's
+function checks alone, most of it in bench builds and mutant runs (run r29).

@@ -183,7 +183,9 @@ copy that `make a1-sources` writes under `build/a1`) and the lock, design and be
 (`make b0-sources`, under `build/b0`), the extra bench runs of each level (`make bench-extra`, `a1-bench-extra`,
 `b0-bench-extra`), the flow through global placement, the equivalence of that netlist with the
 RTL, the early sign-off of the placed constraints and taps, the floorplan check, the scan shift check and the
-four-state reset check, each with its failing case, and ends with one count line.
+four-state reset check, each with its failing case, and ends with one count line. The steps run in four groups
+side by side (A0, A1, B0 and the flow), each with its log under `build/ci/`; a clean clone of `c5bff87` passed
+in 1,192 s beside a clean `make signoff` (run r29).
 
 `make signoff` rebuilds the three revisions from a clean checkout: A0 to GDS and views, A1 by the ECO script on
 A0's final database, with its synthesized patched RTL, GDS and views, and B0 from its patched RTL to GDS and views.
