@@ -57,16 +57,16 @@ The default draw above stays the sign-off figure.
 Seed   bench of 015e5a3             with the extra runs          by the own bench alone
 =====  =========================  =========================  ===================================
 2      26 of 30, 18 of 20         27 of 30, 18 of 20           86.7%, 90%
-3      23 of 30, 17 of 20         not run                      not run
-4      29 of 30, 18 of 20         not run                      not run
+3      23 of 30, 17 of 20         24 of 30, 17 of 20           76.7%, 85%
+4      29 of 30, 18 of 20         29 of 30, 19 of 20           96.7%, 90%
 =====  =========================  =========================  ===================================
 
-Each cell gives all modules, then control logic. On the bench of 015e5a3 seed 3 missed the bar over all
-modules (23 of 30, 26 needed). The second round of seeds 3 and 4 was stopped to leave the machine to the
-release runs, so their verdicts below rest on the first round and on each caught mutant run alone: the
-mutant check's mutated bench, rebuilt with the new bench, fails on 22 of seed 3 and 92 of seed 4 and passes
-with no mutant on. Seed 3 then catches 24 of 30 by count, and with the six equivalent survivors among the
-rest it would meet the bar only if the check proved some of them.
+Each cell gives all modules, then control logic. Seed 2's second round ran on the bench of b591762, and
+seeds 3 and 4 on that of c5bff87, which adds the three frames of ``test=datapath`` from commit ddad96e and
+whose runs otherwise print the same lines (run r29). Seed 3 misses the bar over all modules (24 of 30, 26
+needed) in both rounds. Its six survivors with the extra runs (4, 7, 10, 13, 17 and 26) are all equivalent,
+with the reasons below, but the check did not prove them, so they count against the bench. Seed 4's
+survivors are 30 and 108, both equivalent.
 
 Most survivors sit at the same places as A0's and have the same verdicts there. The table gives A1's
 numbers and the verdicts of its own.

@@ -80,14 +80,14 @@ bench of commit 015e5a3 and then with the extra runs from commit b591762, on the
 Seed   bench of 015e5a3             with the extra runs          by the own bench alone
 =====  =========================  =========================  ===================================
 2      27 of 30, 18 of 20         28 of 30, 18 of 20           90.0%, 90%
-3      24 of 30, 17 of 20         not run                      not run
-4      29 of 30, 18 of 20         29 of 30, 19 of 20           96.7%, 90%
+3      24 of 30, 17 of 20         26 of 30, 18 of 20           80.0%, 85%
+4      29 of 30, 18 of 20         30 of 30, 19 of 20           96.7%, 90%
 =====  =========================  =========================  ===================================
 
-Each cell gives all modules, then control logic. On the bench of 015e5a3 seed 3 missed the bar over all
-modules (24 of 30, 26 needed). Its second round was not run, to leave the machine to the release runs, so
-its verdicts rest on the first round and on each caught mutant run alone (the mutated bench rebuilt with
-the new bench): 25, 29 and 96 fail, which gives 27 of 30 by count.
+Each cell gives all modules, then control logic. Seed 2's second round ran on the bench of b591762, and
+seeds 3 and 4 on that of c5bff87, which adds the three frames of ``test=datapath`` from commit ddad96e and
+whose runs otherwise print the same lines (run r29). On the bench of 015e5a3 seed 3 missed the bar over all
+modules (24 of 30, 26 needed). With the extra runs it catches 25 and 29 too, and in control logic 96.
 
 .. list-table::
    :header-rows: 1
@@ -147,6 +147,7 @@ the new bench): 25, 29 and 96 fail, which gives 27 of 30 by count.
      - ``pte_block_ctrl.sv:89``, ``next_window < 12`` stuck at 1
      - Equivalent, as A0's no. 107 of seed 4.
 
-With the extra runs of commit b591762 the survivors of seed 2 are 2, 4, 103 and 112, and of seed 4 29 and
-105. Coverage
+With the extra runs the survivors of seed 2 are 2, 4, 103 and 112, of seed 3 10, 13, 28, 32, 103 and
+109, all equivalent, and of seed 4 only 105, since 29 now fails ``test=datapath`` (frames 12 and 13) in
+the check itself. Coverage
 with the extra runs is 100% of lines (1,214 of 1,214) and 99.76% of branches (424 of 425).
