@@ -29,7 +29,7 @@ A0::
 
 A1::
 
-    eqcheck Verdict: EQUIVALENT (exit 0)                       (A1 netlist against the whole synthesized patched RTL)
+    a1-equivalence: equivalent, exit 0                         (A1 netlist against the whole synthesized patched RTL)
     check_floorplan: pass
     clock_report: clk slow insertion 4.305 to 4.424 ns, mean 4.361, skew 0.119, port registers (331) within 0.052 of the mean, SRAM pins within 0.347
     clock_report: clk fast insertion 1.568 to 1.619 ns, mean 1.593, skew 0.052, port registers (331) within 0.023 of the mean, SRAM pins within 0.141
