@@ -18,6 +18,9 @@ cf084d9     12 passed, 0 failed  landing of release 1.0's records; 958 s
 c5bff87     17 passed, 0 failed  bench tests in processes of their own and the steps in four
                                  groups side by side (run r29); 1,192 s, beside the clean make
                                  signoff of the same commit
+0c7cad8     17 passed, 0 failed  the same code as c5bff87, with the records of release 1.2; 943 s,
+                                 alone on the machine (A1's group the longest: function-a1 812 s,
+                                 bench-extra-a1 131 s)
 ==========  ===================  ==================================================================
 
 The landing of release 1.2 (commit a3b9826) was not run through ``.ci/run`` here before it landed, and

@@ -80,5 +80,6 @@ A clean clone of commit c5bff87 passed ``.ci/run`` in 1,192 s (17 passed, 0 fail
      - 313
 
 A1's mutant check is now the longest step. Most of its time goes into the runs of mutants that survive or
-are set aside, since each of them runs the whole bench with the extra runs. We did not measure CI alone
-on this machine after the change.
+are set aside, since each of them runs the whole bench with the extra runs. A clean clone of 0c7cad8, with
+the same code and the records of release 1.2, passed in 943 s alone on the machine: function 660 s and
+bench-extra 105 s for A0, function-a1 812 s and bench-extra-a1 131 s for A1.

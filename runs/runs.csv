@@ -28,3 +28,4 @@ r26,656dbdd,release,0.168,0.000,0.118,,0,441704,44136,48.1,release 1.1: clean ma
 r27,b591762,bench,,,,,,,,,bench runs for the gaps of B0 mutants 27 and 104 and review findings B0-3 and B0-4 (bins live_config abandon) and for the survivors of the further draws (datapath control) in each level extra bench; read assertion in B0 block control; every planted fault fails its run; DEFs unchanged
 r28,b591762,release,0.168,0.000,0.118,,0,441704,44136,48.1,release 1.2 (test release): clean make signoff beside the lock rebuilt A0 A1 and B0 to release 1.1 DEF byte for byte; A0 and A1 own checks passed with the extra runs and planted faults; --release runs SIGNOFF PASS for pte (30 checks) and pte_b0 (30); pte_a1 release run and B0 last own checks not finished when recorded
 r29,c5bff87,ci,,,,,,,,,bench build and CI time: each bench test in an initial process of its own (A0 bench compile about 360 s to 70 s; every run prints the same lines at A0 A1 and B0); CI steps in four groups side by side; .ci/run 1192 s beside a clean make signoff (5764 s at the landing of a3b9826)
+r30,c5bff87,release,0.168,0.000,0.118,,0,441704,44136,48.1,release 1.2: clean make signoff beside the lock from an empty build folder (exit 0 in 10228 s) rebuilt A0 A1 and B0 to release 1.1 DEF byte for byte; every own check and failing case passed; SIGNOFF PASS for pte (30 checks) pte_a1 (31) and pte_b0 (30); --release runs SIGNOFF PASS on all three; B0 mutants with the extra runs 30 of 30 and 18 of 20

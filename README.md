@@ -14,26 +14,37 @@ The routed layout of A0 and A1 is in `runs/pte_route.png`.
 
 ## Release 1.2
 
-Release 1.2 is commit `b591762`, revisions A0 (`pte`), A1 (`pte_a1`) and B0 (`pte_b0`). It is a test release:
-the bench gained five runs and B0's RTL an assertion that synthesis does not read, and every layout is release
-1.1's. One later commit (`ddad96e`) adds three frames to the run `test=datapath`; the others change documents only.
-Its sign-off is not complete: `pte` and `pte_b0` passed their release runs, and `pte_a1`'s release run and
-B0's last own checks had not finished when this release was recorded.
+Release 1.2 is commit `c5bff87`, revisions A0 (`pte`), A1 (`pte_a1`) and B0 (`pte_b0`). It is a test release.
+The bench gained five runs, each of its tests now runs in an initial process of its own, which cut the bench's
+build from minutes to about a minute (run r29), and B0's RTL gained an assertion that synthesis does not read.
+Every layout is release 1.1's. The later commits change documents only. An earlier record named commit
+`b591762` as release 1.2, but its sign-off did not finish (`runs/own_checks_b591762.rst`,
+`runs/signoff_release_b591762.txt`), and `c5bff87` replaces it.
 
-- `make signoff` from a clean clone of `b591762`, beside the lock and with an empty build folder, rebuilt all three
-  revisions to GDS and views. A0, A1 and B0 rebuilt to release 1.1's DEF, byte for byte, and B0's synthesized
-  netlist with the assertion is the same file. Every own check of A0 and A1 passed, the extra runs and their planted
-  faults among them (`runs/own_checks_b591762.rst`). B0's floorplan, clock, scan, four-state and 6-lane checks with
-  their failing cases and its extra runs passed; its 7-lane check, SRAM path report and planted faults of the extra
-  runs had not finished. The planted faults of B0's bins, abandon and read cases passed on the same runs at commit
-  `543708b` (each run failed on its fault), and B0's record fault was seen to fail `test=live_config` when the run
-  was written.
-- To fit the time the make was stopped before its own sign-off runs, and the sign-off command ran on the same
-  build as the release runs, `signoff run signoff/NAME.toml --release`, each with its own output folder: **SIGNOFF
-  PASS** for `pte` (30 checks) and `pte_b0` (30 checks); the run of `pte_a1` had not ended
-  (`runs/signoff_release_b591762.txt`). A release run counts each level's own bench alone, so its coverage and
-  mutant figures are those of release 1.1's bench; the extra runs' figures come from the further draws.
-- Open at the release: the items under "Open items" below.
+- `make signoff` from a clean clone of `c5bff87`, beside the lock, with an empty build folder and an empty HOME,
+  rebuilt all three revisions to GDS and views and ended with exit status 0 after 10,228 s, with the further
+  draws and the release runs beside it for most of that time (run r30). A0, A1 and B0 rebuilt to release
+  1.1's DEF, byte for byte. Every own check of the three levels passed with its failing case, the extra runs and
+  their planted faults among them (`runs/own_checks_c5bff87.rst`). The sign-off command gave **SIGNOFF PASS**
+  for `pte` (30 checks), `pte_a1` (31) and `pte_b0` (30) (`runs/signoff_clean_c5bff87.txt`).
+- The release runs on the same build, `signoff run signoff/NAME.toml --release`, each with its own output
+  folder, gave **SIGNOFF PASS** for `pte`, `pte_a1` and `pte_b0` (`runs/signoff_release_c5bff87.txt`). A release
+  run counts each level's own bench alone, so its coverage and mutant figures are the same as release 1.1's.
+- Coverage and mutants, default draw (the sign-off figure), from these runs:
+
+| level | coverage, lines and branches | mutants, own bench (release run) | mutants with the extra runs (make signoff) |
+|---|---|---|---|
+| A0 (`pte`) | 100%, 99.75% | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 |
+| A1 (`pte_a1`) | 100%, 99.76% | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 |
+| B0 (`pte_b0`) | 100%, 99.76% | 29 of 30, 17 of 20 | 30 of 30, 18 of 20 |
+
+- The further draws with seeds 2, 3 and 4, with the extra runs (`runs/mutants_a0.rst`, `mutants_a1.rst`,
+  `mutants_b0.rst`): A0 27 of 30 and 18 of 20, 26 and 16, 29 and 19; A1 27 and 18, 24 and 17, 29 and 19; B0 28
+  and 18, 26 and 18, 30 and 19. A1's seed 3 misses the 85% bar, since its six survivors are equivalent ones that
+  the check did not prove. Every survivor of the four draws at each level has a run that catches it or a stated
+  reason.
+- CI passed on a clean clone of `c5bff87` in 1,192 s beside the clean `make signoff`, and on one of `0c7cad8`,
+  which holds the same code, in 943 s alone on the machine (`runs/ci_runs.rst`).
 
 Release 1.1 (commit `656dbdd`) stands: its runs are in `runs/signoff_clean_656dbdd.txt` and
 `runs/signoff_release_656dbdd.txt`, release 1.0's in `runs/signoff_clean_4f5a082.txt` and
@@ -42,10 +53,10 @@ Release 1.1 (commit `656dbdd`) stands: its runs are in `runs/signoff_clean_656db
 ## Targets and results
 
 A0's and A1's figures come from the clean `make signoff` of release 1.0 (commit `4f5a082`), which the clean runs of
-`656dbdd` and `b591762` reproduced; B0's come from the clean run of `656dbdd`, whose layout equals that of run r24's
-final run f20 (commit `1cfc30e`) and of the clean run of `b591762`. The coverage and mutant figures come from the
-release runs of `b591762` and from the further draws (run r27). `runs/runs.csv` holds every run, `runs/signoff.csv` the recorded sign-off figures of the three
-levels.
+`656dbdd`, `b591762` and `c5bff87` reproduced; B0's come from the clean run of `656dbdd`, whose layout equals that
+of run r24's final run f20 (commit `1cfc30e`) and of the clean runs of `b591762` and `c5bff87`. The coverage and
+mutant figures come from the clean and release runs of `c5bff87` and from the further draws. `runs/runs.csv` holds
+every run, `runs/signoff.csv` the recorded sign-off figures of the three levels.
 
 | target | limit | A0 (`pte`) | A1 (`pte_a1`) | B0 (`pte_b0`) |
 |---|---|---|---|---|
@@ -65,7 +76,7 @@ levels.
 | block length at 8 lanes | at most 2,304 cycles | 2,304 | 2,304 | 2,304 |
 | latency, last pilot sample to `corr_valid` | at most 2,600 cycles | 2,375 | 2,375 | 2,377 |
 | coverage | 90% of lines and branches | 100% of lines, 99.75% of branches, by the own bench and with the extra runs | 100% of lines, 99.76% of branches, the same with the extra runs | 100% of lines, 99.76% of branches, the same with the extra runs |
-| mutants (default draw, the sign-off figure; then seeds 2, 3 and 4 with the extra runs) | 85% of 30, 70% of 20 in control | 90% (27 of 30), 95% (19 of 20) by the own bench (release run); the same draw was not run again with the extra runs; seeds 2 to 4: 27 of 30 and 18 of 20, 26 and 16, 29 and 19; survivors in `runs/mutants_a0.rst` | 90% (27 of 30), 90% (18 of 20) at release 1.1 (the release run of `b591762` had not ended); the same draw was not run again with the extra runs; seed 2: 27 of 30 and 18 of 20; seeds 3 and 4 on release 1.1's bench only: 23 and 17, 29 and 18; survivors in `runs/mutants_a1.rst` | 96.7% (29 of 30), 85% (17 of 20) by the own bench (release run); its survivors 27 and 104 fail `test=bins` and `test=live_config` in the same draw's mutated bench; seeds 2 and 4: 28 of 30 and 18 of 20, 29 and 19; seed 3 on release 1.1's bench only: 24 and 17; survivors in `runs/mutants_b0.rst` |
+| mutants (default draw, the sign-off figure; then seeds 2, 3 and 4 with the extra runs) | 85% of 30, 70% of 20 in control | 90% (27 of 30), 95% (19 of 20), by the own bench and with the extra runs; seeds 2 to 4: 27 of 30 and 18 of 20, 26 and 16, 29 and 19; survivors in `runs/mutants_a0.rst` | 90% (27 of 30), 90% (18 of 20), by the own bench and with the extra runs; seeds 2 to 4: 27 and 18, 24 and 17, 29 and 19; survivors in `runs/mutants_a1.rst` | 96.7% (29 of 30), 85% (17 of 20) by the own bench (release run), 100% (30 of 30), 90% (18 of 20) with the extra runs; seeds 2 to 4: 28 and 18, 26 and 18, 30 and 19; survivors in `runs/mutants_b0.rst` |
 | respin rule | no cell added, removed, moved or resized; layers through li1 unchanged | | 0, 0, 0, 0; layer XOR clean on 32 layers below mcon; 173 nets rerouted (goal at most 200) | not a respin: every mask is new |
 | equivalence | proved | synthesized and routed netlists equal to the RTL | routed netlist equal to the synthesized patched RTL (equivalence checker), and to A0's synthesis with the changed cones (sign-off) | synthesized and routed netlists equal to B0's patched RTL (sign-off) |
 | DRC, LVS, antennas | clean | clean (SRAMs checked as black boxes) | clean | clean |
@@ -74,10 +85,10 @@ levels.
 
 ## What is closed and what is open
 
-A0 and B0 are signed off at release 1.2 by their release runs on the clean build of `b591762`, and A1 stands
-signed off at release 1.1 with the same layout; its release run of `b591762` had not ended (see Release 1.2). Neither `signoff/pending` nor `tb/pending` holds a row.
+A0, A1 and B0 are signed off at release 1.2 (commit `c5bff87`) by the clean `make signoff` and the release runs on
+its build (see Release 1.2). Neither `signoff/pending` nor `tb/pending` holds a row.
 
-Release 1.2 (run record r27, `runs/mutants_a0.rst`, `mutants_a1.rst`, `mutants_b0.rst`):
+Release 1.2 (run records r27 and r29, `runs/mutants_a0.rst`, `mutants_a1.rst`, `mutants_b0.rst`):
 
 - Five bench runs stand in every level's extra bench and pass on A0, A1 and B0: `test=bins` (peaks on each of the
   32 bins and 16 delay indices), `test=live_config` (sets committed while frames are live, either set accepted
@@ -88,10 +99,13 @@ Release 1.2 (run record r27, `runs/mutants_a0.rst`, `mutants_a1.rst`, `mutants_b
   finding B0-3 (`test=abandon`), and the two extra reads of finding B0-4, which B0's new read assertion stops in
   every run; the third change of B0-4 is equivalent (`doc/design_review.rst`). `make bench-extra-case` repeats
   every one of these.
-- The further draws with seeds 2, 3 and 4 ran on all three levels, first on release 1.1's bench and then, where
-  time allowed, with the extra runs. Every survivor has a verdict: an equivalent one its reason, the others the
-  run that catches them, but for one that the interface leaves free (below). One of B0's got its run after
-  the release.
+- The further draws with seeds 2, 3 and 4 ran on all three levels, first on release 1.1's bench and then with the
+  extra runs. Every survivor has a verdict: an equivalent one its reason, the others the run that catches them,
+  but for one that the interface leaves free (below). With the extra runs, B0's default draw catches 30 of 30,
+  mutants 27 and 104 among them.
+- Each bench test runs in an initial process of its own, so the simulator compiles the tests apart. A0's bench
+  now builds in about a minute, against six, and every run prints the same lines as before (run r29). CI runs
+  its steps in four groups side by side.
 - The design is unchanged: A0, A1 and B0 rebuild to release 1.1's DEF, byte for byte, B0 with the read assertion
   in its RTL, which synthesis does not read.
 
@@ -122,12 +136,9 @@ found from named objects (r22).
 
 Open items:
 
-- Release 1.2's sign-off is not complete. `pte_a1`'s release run on the clean build of `b591762` had not ended, and
-  B0's 7-lane check, SRAM path report and planted faults of the extra runs had not finished when this release
-  was recorded. The make's own sign-off runs, which count the extra runs, were stopped to leave the machine to the
-  release runs. The further draws' second round of A1's seeds 3 and 4 and B0's seed 3 was not run (their caught
-  mutants were shown one by one), and A1's seed 3 misses the 85% bar even with the extra runs, because the
-  survivors left are equivalent ones that the check did not prove.
+- A1's further draw with seed 3 catches 24 of 30 over all modules, under the 85% bar, also with the extra runs.
+  Its six survivors are equivalent, with the reasons in `runs/mutants_a1.rst`, but the check did not prove them.
+  The default draw, which is the sign-off figure, passes.
 - Timing through the SRAMs rests on their typical-only views with a 10% derate, so those figures are estimates.
 - Sign-off takes at most twelve runs in a design's bench, and A1's and B0's hold twelve, so the five runs of
   release 1.2 stand in each level's extra bench. Sign-off's coverage and mutant checks count them, but its bench
@@ -136,11 +147,10 @@ Open items:
   prints each coverage and mutant figure also by the level's own bench alone, which is what a release run binds.
 - The further mutant draws (seeds 2, 3 and 4) leave one survivor that is not equivalent and that no run can fail:
   `acknowledge` without its reset delays the set resent after a core reset by a `ring_clk` cycle, which the
-  interface leaves free. B0's survivor 29 of seed 4, a carry cell of lane 1's bin-step adder that no run of
-  release 1.2 needed, is caught by three frames added to `test=datapath` after the release (commit `ddad96e`),
-  which CI runs but no clean `make signoff` has.
-- The new run `test=bins` takes about 0.9 million cycles (each of its 32 words needs twelve blocks), so the runs
-  of each level take longer than sign-off's 40 s guide: A1's and B0's own twelve runs took 42 s and 82 s before.
+  interface leaves free.
+- The run `test=bins` takes about 0.9 million cycles (each of its 32 words needs twelve blocks). The sign-off
+  bench check notes its own runs against a 40 s guide: in the clean run of `c5bff87` A0's took 40 s, A1's 45 s
+  and B0's 86 s.
 - B0's worst paths at sign-off are port paths (+0.168 ns); the fraction flops of review finding B0-1 were not
   copied. B0's `clk` insertion (4.67 ns mean at ss) is 0.31 ns more than A0's, and its mean varied between 3.95
   and 4.74 ns by sign-off's figure over three placements of nearly the same netlist (r24).
@@ -184,8 +194,8 @@ copy that `make a1-sources` writes under `build/a1`) and the lock, design and be
 `b0-bench-extra`), the flow through global placement, the equivalence of that netlist with the
 RTL, the early sign-off of the placed constraints and taps, the floorplan check, the scan shift check and the
 four-state reset check, each with its failing case, and ends with one count line. The steps run in four groups
-side by side (A0, A1, B0 and the flow), each with its log under `build/ci/`; a clean clone of `c5bff87` passed
-in 1,192 s beside a clean `make signoff` (run r29).
+side by side (A0, A1, B0 and the flow), each with its log under `build/ci/`; a clean clone of `0c7cad8` passed
+in 943 s (run r29, `runs/ci_runs.rst`).
 
 `make signoff` rebuilds the three revisions from a clean checkout: A0 to GDS and views, A1 by the ECO script on
 A0's final database, with its synthesized patched RTL, GDS and views, and B0 from its patched RTL to GDS and views.
