@@ -84,3 +84,13 @@ max = 2600
 [[goal]]
 figure = "die_area_um2"         # the outline of A0: the same slot on the chip
 max = 3.02e6
+
+# POWER RECOVERY
+# Workload power at tt, with the 5.7 mW per macro of the [power] table included (45.6 mW in all).
+[[goal]]
+figure = "power_mw"
+max = 88
+
+[[goal]]
+figure = "clock_power_mw"       # the clock network: tree buffers and clock gates
+max = 9.0
