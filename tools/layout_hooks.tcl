@@ -8,9 +8,20 @@ proc estimate_by_rules {rules} {
 
 # laypnr spends skew on timing unless -max_skew bounds it. The trees get no non-default rule, which
 # the repairs after the tree and the router handled badly on this block.
-proc build_clock_trees {buffers root_buffer max_skew max_slew} {
+# Leaf settings left empty keep the tree builder's own choice.
+proc build_clock_trees {buffers root_buffer max_skew max_slew {leaf_buffer ""} {leaf_sinks ""} {leaf_span ""}} {
+    set leaf_args {}
+    if {$leaf_buffer ne ""} {
+        lappend leaf_args -sink_clustering_buffer $leaf_buffer
+    }
+    if {$leaf_sinks ne ""} {
+        lappend leaf_args -sink_clustering_size $leaf_sinks
+    }
+    if {$leaf_span ne ""} {
+        lappend leaf_args -sink_clustering_max_diameter $leaf_span
+    }
     clock_tree_synthesis -buf_list $buffers -root_buf $root_buffer -max_skew $max_skew -max_slew $max_slew \
-        -apply_ndr none
+        -apply_ndr none {*}$leaf_args
 }
 
 # Without -few_cells the repair sizes every cell of the block together before routing (RSZ-9969),
