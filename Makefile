@@ -5,7 +5,7 @@ BUILD ?= build
 export TMPDIR := /tmp
 
 .DELETE_ON_ERROR:
-.PHONY: clock-paths all ci synth floorplan place-global place cts check-clocks global-route route routed-eco final final-timing gds picture-route views check-routed check-clocks-routed sram-paths signoff ci-flow ci-equivalence check-floorplan check-placed check-floorplan-case picture FORCE
+.PHONY: check-clocks-case power-estimate clock-paths all ci synth floorplan place-global place cts check-clocks global-route route routed-eco final final-timing gds picture-route views check-routed check-clocks-routed sram-paths signoff ci-flow ci-equivalence check-floorplan check-placed check-floorplan-case picture FORCE
 all: place
 
 ci:
@@ -109,7 +109,7 @@ $(PLACE_DIR)/timing_%.rpt: $(PLACE_DIR)/$(DESIGN_TOP)_placed.odb flow/report_tim
 
 # CLOCK TREE
 CTS_DIR := $(BUILD)/cts
-CTS_VARS := PADDED_CELLS SPARE_REACH SLEW_MARGIN CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW CTS_SETUP_MARGIN HOLD_MARGIN SRAM_CLOCK_REACH CORE_RESET_PORT PORT_BUFFER RC_RULES_SLOW \
+CTS_VARS := PADDED_CELLS SPARE_REACH SLEW_MARGIN CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW CTS_LEAF_BUFFER CTS_LEAF_SINKS CTS_LEAF_SPAN CTS_SETUP_MARGIN HOLD_MARGIN SRAM_CLOCK_REACH CORE_RESET_PORT PORT_BUFFER RC_RULES_SLOW \
 	CLOCK_ROOT_REACH
 export FAST_LIB $(CTS_VARS)
 
@@ -127,6 +127,17 @@ check-clocks: $(CTS_DIR)/$(DESIGN_TOP)_cts.odb
 	STAGE_DIR=$(CTS_DIR) CLOCK_DB=$< LAYOUT_SDC=$(SDC_FUNC) \
 	$(call run_layout,flow/clock_report.tcl,$(CTS_DIR)/clock_report.log) || { grep "^clock_report" $(CTS_DIR)/clock_report.log; exit 1; }
 	@grep "^clock_report" $(CTS_DIR)/clock_report.log
+
+# POWER ESTIMATE
+# Power of the clock tree database on the workload activity of an earlier sign-off run of the same
+# revision (POWER_ACTIVITY: that run's activity/activity.tcl), to judge a change before routing.
+POWER_ESTIMATE_DB ?= $(CTS_DIR)/$(DESIGN_TOP)_cts.odb
+power-estimate:
+	@test -f "$(POWER_ACTIVITY)" || { echo "power-estimate: POWER_ACTIVITY names no activity file"; exit 1; }
+	STAGE_DIR=$(dir $(POWER_ESTIMATE_DB)) POWER_DB=$(POWER_ESTIMATE_DB) POWER_CLOCKS=propagated POWER_ACTIVITY=$(POWER_ACTIVITY) \
+	LAYOUT_SDC=$(SDC_FUNC) TYPICAL_LIB=$(TYPICAL_LIB) RC_RULES_TYPICAL=$(RC_RULES_TYPICAL) \
+	$(call run_layout,flow/report_power.tcl,$(dir $(POWER_ESTIMATE_DB))power.log)
+	@grep -E "^(power:|Sequential|Combinational|Clock|Macro|Pad|Total)" $(dir $(POWER_ESTIMATE_DB))power.log
 
 # ROUTING
 ROUTE_DIR := $(BUILD)/route
@@ -164,10 +175,10 @@ $(ROUTE_DIR)/eco.sha: $(ROUTE_DIR)/$(DESIGN_TOP)_routed.odb $(LAYOUT_MACRO_LEFS)
 	$(call stamp,$(ROUTE_DIR)/$(DESIGN_TOP)_routed.odb $(SDC_FILES) $(LAYOUT_MACRO_LEFS) $(LAYOUT_HOOKS) flow/setup_corners.tcl \
 		flow/antenna_views.tcl flow/antenna_check.tcl flow/geometry.tcl flow/eco_routed.tcl,THREADS MIN_ROUTING_LAYER \
 		MAX_ROUTING_LAYER ECO_SLEW_MARGIN ROUTED_SETUP_MARGIN HOLD_MARGIN RC_RULES_SLOW RC_RULES_FAST ANTENNA_ROUNDS \
-		ANTENNA_TECH_LEF ANTENNA_CELL_LEF TIE_CELL)
+		ANTENNA_TECH_LEF ANTENNA_CELL_LEF TIE_CELL ECO_BUFFER)
 
 $(ROUTE_DIR)/$(DESIGN_TOP)_eco.odb: $(ROUTE_DIR)/eco.sha
-	$(LAYOUT_ENV) ROUTED_DB=$(ROUTE_DIR)/$(DESIGN_TOP)_routed.odb ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+	$(LAYOUT_ENV) ROUTED_DB=$(ROUTE_DIR)/$(DESIGN_TOP)_routed.odb ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_BUFFER=$(ECO_BUFFER) \
 	$(call run_layout,flow/eco_routed.tcl,$(ROUTE_DIR)/eco.log)
 
 FINISH_DB := $(ROUTE_DIR)/$(DESIGN_TOP)_$(if $(ECO_SLEW_MARGIN),eco,routed).odb
@@ -260,6 +271,20 @@ check-clocks-routed: $(FINAL_DIR)/$(DESIGN_TOP).odb
 	$(call run_layout,flow/clock_report.tcl,$(FINAL_DIR)/clock_report.log) || { grep "^clock_report" $(FINAL_DIR)/clock_report.log; exit 1; }
 	@grep "^clock_report" $(FINAL_DIR)/clock_report.log
 
+# The case moves an SRAM clock onto the tree's root net and must fail on the macro clocked early. Its
+# wires are estimated, since the extracted ones do not reach the moved pin.
+check-clocks-case: $(FINAL_DIR)/$(DESIGN_TOP).odb
+	@mkdir -p $(CHECKS_DIR)/clocks_case
+	CASE_DB_IN=$< CASE_DB_OUT=$(CHECKS_DIR)/clocks_case/case.odb \
+	$(call run_layout,tests/cases/clock_early_sram.tcl,$(CHECKS_DIR)/clocks_case/case.log)
+	@STAGE_DIR=$(CHECKS_DIR)/clocks_case CLOCK_DB=$(CHECKS_DIR)/clocks_case/case.odb LAYOUT_SDC=$(SDC_FUNC) \
+	$(LAYOUT_TOOL) -exit flow/clock_report.tcl > $(CHECKS_DIR)/clocks_case/clock_report.log 2>&1 \
+		&& { echo "check-clocks-case: FAIL, the clock report passed the moved SRAM clock"; exit 1; }; \
+	grep "^clock_report: FAIL" $(CHECKS_DIR)/clocks_case/clock_report.log; \
+	grep -q "^clock_report: FAIL clk .*u_sram/clk0 clocked .* before the mean" $(CHECKS_DIR)/clocks_case/clock_report.log \
+		|| { echo "check-clocks-case: FAIL, the report did not find the early SRAM clock"; exit 1; }; \
+	echo "check-clocks-case: PASS"
+
 # The path from the clock port to every clock gate, and the tree behind each gate.
 clock-paths: $(FINAL_DIR)/$(DESIGN_TOP).odb
 	STAGE_DIR=$(FINAL_DIR) CLOCK_DB=$< LAYOUT_SDC=$(SDC_FUNC) $(call run_layout,flow/clock_tree_paths.tcl,$(FINAL_DIR)/clock_paths.log)
@@ -297,12 +322,12 @@ $(SRAM_PATHS_DIR)/sram_paths_%.rpt: $(SRAM_PATHS_DB) $(SRAM_PATHS_LIBS) flow/rep
 # Both revisions are built first: A0 from synthesis to GDS and views, then A1 by the ECO script on
 # A0's final database, with its synthesized patched RTL, GDS and views. The own checks then run on
 # each routed revision, with their failing cases, and the sign-off command on each level.
-SIGNOFF_A0_CHECKS := check-routed check-clocks-routed check-scan check-scan-case check-xprop check-xprop-case \
+SIGNOFF_A0_CHECKS := check-routed check-clocks-routed check-clocks-case check-scan check-scan-case check-xprop check-xprop-case \
 	check-lanes check-lanes-case check-xor-case bench-extra bench-extra-case
 SIGNOFF_A1_CHECKS := a1-equivalence a1-check-routed a1-check-clocks a1-check-scan a1-check-xprop check-xor \
 	a1-bench-extra a1-bench-extra-case
 # B0 is a base stepping: its own checks are A0's, on its own build.
-SIGNOFF_B0_CHECKS := $(foreach check,check-routed check-clocks-routed check-scan check-scan-case check-xprop \
+SIGNOFF_B0_CHECKS := $(foreach check,check-routed check-clocks-routed check-clocks-case check-scan check-scan-case check-xprop \
 	check-xprop-case check-lanes check-lanes-case sram-paths bench-extra bench-extra-case,b0-$(check))
 
 signoff: gds views a1-synth a1-cones a1-gds a1-views b0-gds b0-views

@@ -58,6 +58,7 @@ foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_co
 }
 
 # FIGURES
+set sram_early_limit 0.3
 set report [open $env(STAGE_DIR)/clocks.rpt w]
 puts $report [format "%-9s %-5s %8s %8s %8s %8s %9s %9s %9s %6s" clock corner regs min_ns mean_ns max_ns skew_ns port_ns limit_ns sram]
 foreach clock_name {clk ring_clk} {
@@ -79,9 +80,16 @@ foreach clock_name {clk ring_clk} {
             lappend registers $pin
         }
     }
+    # A macro clock pin that is tied off has no clock to report.
     set srams {}
     if {$clock_name eq "clk"} {
-        set srams [get_pins -of_objects [get_cells -filter "ref_name =~ sky130_sram*"] -filter "name =~ clk*"]
+        foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ sky130_sram*"] -filter "name =~ clk*"] {
+            set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+            if {$driver ne "" && [get_property [get_cells -of_objects $driver] ref_name] eq $env(TIE_CELL)} {
+                continue
+            }
+            lappend srams $pin
+        }
     }
     if {[llength $registers] == 0} {
         fault "$clock_name reaches no register"
@@ -117,6 +125,8 @@ foreach clock_name {clk ring_clk} {
         foreach latency $port_latencies {
             set port_spread [expr {max($port_spread, abs($latency - $mean))}]
         }
+        # The SRAM views state no hold of the read data after a rising edge, so a macro clocked well
+        # before the registers that capture its data could lose them to its next read.
         set sram_spread 0.0
         foreach pin $srams {
             set latency [pin_latency $pin $clock_name $corner]
@@ -125,6 +135,10 @@ foreach clock_name {clk ring_clk} {
                 continue
             }
             set sram_spread [expr {max($sram_spread, abs($latency - $mean))}]
+            if {$mean - $latency > $sram_early_limit} {
+                fault [format "%s %s: %s clocked %.3f ns before the mean, limit %.3f" $clock_name $corner \
+                    [get_full_name $pin] [expr {$mean - $latency}] $sram_early_limit]
+            }
         }
         puts $report [format "%-9s %-5s %8d %8.3f %8.3f %8.3f %9.3f %9.3f %9.3f %6.3f" $clock_name $corner \
             [llength $latencies] $least $mean $most [expr {$most - $least}] $port_spread $port_limit $sram_spread]

@@ -112,7 +112,23 @@ detailed_placement
 # The tree builder would give the SRAM clock pins a tree of their own, balanced to the macros'
 # internal clock delay, which clocks them well ahead of their registers. They are taken off the
 # clock net here and joined to the register tree once it stands.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc is_clock_gate {inst} {
+    regexp {__s?dlclkp_} [[$inst getMaster] getName]
+}
+
+# A port behind a clock gate of its own keeps it. The gate moves beside the macro's pin, and its clock
+# pin takes the place of the macro's. A port whose clock is tied off stays so.
 set sram_clock_pins {}
+set moved_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -122,13 +138,37 @@ foreach inst [$block getInsts] {
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
             continue
         }
-        lappend sram_clock_pins [list $iterm [[$iterm getNet] getName]]
-        $iterm disconnect
+        set driver [net_driver [$iterm getNet]]
+        if {$driver eq ""} {
+            lappend sram_clock_pins [list $iterm [[$iterm getNet] getName]]
+            $iterm disconnect
+            continue
+        }
+        set gate [$driver getInst]
+        if {[[$gate getMaster] getName] eq $env(TIE_CELL)} {
+            puts "cts: [$inst getName]/$pin_name tied off"
+            continue
+        }
+        if {![is_clock_gate $gate] || [llength [[$iterm getNet] getITerms]] != 2} {
+            error "cts: [$inst getName]/$pin_name is driven by [$gate getName], which is not a clock gate of this pin alone"
+        }
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        $gate setLocation $pin_x $pin_y
+        $gate setPlacementStatus PLACED
+        lappend moved_gates $gate
+        set gate_clock [$gate findITerm CLK]
+        lappend sram_clock_pins [list $gate_clock [[$gate_clock getNet] getName]]
+        $gate_clock disconnect
     }
+}
+if {[llength $moved_gates] > 0} {
+    puts "cts: [llength $moved_gates] SRAM clock gates moved beside their macro pins"
+    detailed_placement
 }
 
 # CLOCK TREES
-build_clock_trees $env(CTS_BUFFERS) $env(CTS_ROOT_BUFFER) $env(CTS_MAX_SKEW) $env(CTS_MAX_SLEW)
+build_clock_trees $env(CTS_BUFFERS) $env(CTS_ROOT_BUFFER) $env(CTS_MAX_SKEW) $env(CTS_MAX_SLEW) $env(CTS_LEAF_BUFFER) \
+    $env(CTS_LEAF_SINKS) $env(CTS_LEAF_SPAN)
 
 # Every cell must stay within reach of a spare gate and a spare flop. The tree builder puts a leaf
 # buffer at the middle of its registers, which in the long gaps between macros can lie beyond that
@@ -227,7 +267,23 @@ proc ungated_leaf {net root} {
     return 0
 }
 
+# The builder clocks a leaf that feeds clock gates early, by the time behind the gates. An SRAM clock
+# gate joins only a leaf of registers, so its macro is clocked a gate's delay after them.
+proc drives_registers_only {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[is_clock_gate $inst] || [[$inst getMaster] isBlock]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 array set leaves {}
+array set register_leaves {}
 foreach net [$block getNets] {
     if {![string match clknet_leaf_* [$net getName]]} {
         continue
@@ -241,15 +297,37 @@ foreach net [$block getNets] {
     foreach root $clock_ports {
         if {[ungated_leaf $net $root]} {
             lappend leaves($root) [list {*}[$driver getAvgXY] $net]
+            if {[drives_registers_only $net]} {
+                lappend register_leaves($root) [list {*}[$driver getAvgXY] $net]
+            }
         }
     }
 }
+proc buffer_far_pin {pin_name from_x from_y x y} {
+    global env spare_gates spare_flops reach
+    foreach share {0.5 0.375 0.25 0.125 0.0} {
+        set buffer_x [expr {$from_x + $share * ($x - $from_x)}]
+        set buffer_y [expr {$from_y + $share * ($y - $from_y)}]
+        if {[spare_distance $buffer_x $buffer_y $spare_gates] < $reach &&
+            [spare_distance $buffer_x $buffer_y $spare_flops] < $reach} {
+            break
+        }
+    }
+    insert_buffer -buffer_cell $env(CTS_ROOT_BUFFER) -load_pins [get_pins $pin_name] \
+        -location [list [expr {$buffer_x / 1000.0}] [expr {$buffer_y / 1000.0}]] \
+        -buffer_name sram_clock_buffer -net_name sram_clock
+}
+
 foreach entry $sram_clock_pins {
     lassign $entry iterm root
     lassign [$iterm getAvgXY] found x y
     set best ""
     set best_distance 1e18
-    foreach leaf $leaves($root) {
+    set candidates $leaves($root)
+    if {[is_clock_gate [$iterm getInst]]} {
+        set candidates $register_leaves($root)
+    }
+    foreach leaf $candidates {
         lassign $leaf leaf_found leaf_x leaf_y net
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$distance < $best_distance} {
@@ -258,25 +336,47 @@ foreach entry $sram_clock_pins {
         }
     }
     lassign $best leaf_found leaf_x leaf_y net
+
+    # A gate delays its macro's clock about as much as the leaf buffer does, so it joins the net that
+    # feeds that buffer, at the pin of the net nearest to it, and the macro is clocked with the
+    # registers of the leaf.
+    if {[is_clock_gate [$iterm getInst]]} {
+        set net [[[[net_driver $net] getInst] findITerm A] getNet]
+        set best_distance 1e18
+        foreach net_iterm [$net getITerms] {
+            lassign [$net_iterm getAvgXY] net_found net_x net_y
+            set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+            if {$distance < $best_distance} {
+                set best_distance $distance
+                set leaf_x $net_x
+                set leaf_y $net_y
+            }
+        }
+    }
     $iterm connect $net
     set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    puts [format "cts: %s on %s, %.1f um from its buffer" $pin_name [$net getName] [expr {$best_distance / 1000.0}]]
+    puts [format "cts: %s on %s, %.1f um away" $pin_name [$net getName] [expr {$best_distance / 1000.0}]]
 
     # Pins on the die side of a macro lie far from every leaf, which would then drive a long wire over
     # the slew limit. Such a pin gets a buffer of its own halfway along, or nearer the leaf where the
     # halfway point is beyond the reach of spares.
     if {$best_distance > 1000 * $env(SRAM_CLOCK_REACH)} {
-        foreach share {0.5 0.375 0.25 0.125 0.0} {
-            set buffer_x [expr {$leaf_x + $share * ($x - $leaf_x)}]
-            set buffer_y [expr {$leaf_y + $share * ($y - $leaf_y)}]
-            if {[spare_distance $buffer_x $buffer_y $spare_gates] < $reach &&
-                [spare_distance $buffer_x $buffer_y $spare_flops] < $reach} {
-                break
+        buffer_far_pin $pin_name $leaf_x $leaf_y $x $y
+    }
+
+    # Rows end short of some macro pins, so a gate can stand far from its pin too.
+    if {[is_clock_gate [$iterm getInst]]} {
+        foreach macro_iterm [[[[$iterm getInst] findITerm GCLK] getNet] getITerms] {
+            if {[$macro_iterm isOutputSignal]} {
+                continue
+            }
+            lassign [$macro_iterm getAvgXY] found macro_x macro_y
+            set gate_distance [expr {abs($macro_x - $x) + abs($macro_y - $y)}]
+            if {$gate_distance > 1000 * $env(SRAM_CLOCK_REACH)} {
+                buffer_far_pin [[$macro_iterm getInst] getName]/[[$macro_iterm getMTerm] getName] $x $y $macro_x $macro_y
+                puts [format "cts: %s stands %.1f um from its macro pin" [[$iterm getInst] getName] [expr {$gate_distance / 1000.0}]]
             }
         }
-        insert_buffer -buffer_cell $env(CTS_ROOT_BUFFER) -load_pins [get_pins $pin_name] \
-            -location [list [expr {$buffer_x / 1000.0}] [expr {$buffer_y / 1000.0}]] \
-            -buffer_name sram_clock_buffer -net_name sram_clock
     }
 }
 

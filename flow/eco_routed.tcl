@@ -8,8 +8,9 @@ source [file join [file dirname [info script]] geometry.tcl]
 # antenna rounds routed again after the last repair can therefore end just under the slew limit here
 # and over it at sign-off. This stage gives the drivers of nets within ECO_SLEW_MARGIN percent of the
 # limit the next larger cell of their kind, repairs setup and hold if they miss, and routes only the
-# nets whose pins changed. Slew is mended by resizing alone: buffers that a slew repair placed here
-# were moved by legalization onto longer wires than it had planned.
+# nets whose pins changed. Slew is mended by resizing first: buffers that a slew repair placed here
+# were moved by legalization onto longer wires than it had planned. Only a pin that is still over the
+# limit at the end gets a buffer.
 
 # EXTRACTED WIRES
 proc read_extracted {} {
@@ -168,11 +169,17 @@ proc mend_ties {reach} {
                 if {[$load isOutputSignal]} {
                     continue
                 }
-                if {[is_buffer [$load getInst]]} {
-                    lappend buffers [$load getInst]
+                set load_inst [$load getInst]
+                if {[is_buffer $load_inst]} {
+                    lappend buffers $load_inst
                 }
+
+                # A spare keeps its dont_touch, which would refuse the move of its tied input.
+                set untouchable [$load_inst isDoNotTouch]
+                $load_inst setDoNotTouch 0
                 $load disconnect
                 $load connect $net
+                $load_inst setDoNotTouch $untouchable
             }
             odb::dbInst_destroy $buffer
             odb::dbNet_destroy $buffered
@@ -308,6 +315,50 @@ if {[dict size $over_nets] > 0} {
     set antenna_nets [platform_antenna_nets eco_layers]
     if {[llength $antenna_nets] > 0} {
         error "eco: nets on met3 and met4 break an antenna rule: $antenna_nets"
+    }
+}
+
+# BUFFERS
+# A pin still over the limit on met3 and met4 gets a buffer halfway between it and its driver, and the
+# changed nets are routed again.
+set over [slew_rows -violators -no_line_splits]
+if {[llength $over] > 0} {
+    set cells_before [cell_states]
+    global_route -start_incremental
+    set buffered 0
+    foreach row $over {
+        set pin [get_pins -quiet [lindex $row 0]]
+        if {$pin eq "" || [get_property $pin direction] ne "input"} {
+            continue
+        }
+        set load [$block findITerm [string map {\\ {}} [lindex $row 0]]]
+        if {$load eq "NULL"} {
+            continue
+        }
+        set driver ""
+        foreach iterm [[$load getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            continue
+        }
+        lassign [$driver getAvgXY] found driver_x driver_y
+        lassign [$load getAvgXY] found load_x load_y
+        insert_buffer -buffer_cell $env(ECO_BUFFER) -load_pins $pin \
+            -location [list [expr {($driver_x + $load_x) / 2000.0}] [expr {($driver_y + $load_y) / 2000.0}]] \
+            -buffer_name eco_slew_buffer -net_name eco_slew
+        incr buffered
+    }
+    puts "eco: $buffered buffers halfway along nets still over the slew limit"
+    detailed_placement
+    check_placement -verbose
+    route_changes $cells_before
+    read_extracted
+    set antenna_nets [platform_antenna_nets eco_buffers]
+    if {[llength $antenna_nets] > 0} {
+        error "eco: nets of the slew buffers break an antenna rule: $antenna_nets"
     }
 }
 

@@ -88,6 +88,10 @@ CTS_BUFFERS := sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_
 CTS_ROOT_BUFFER := sky130_fd_sc_hd__clkbuf_16
 CTS_MAX_SKEW := 0.15
 CTS_MAX_SLEW := 0.15
+# Cell, sink count and span in um of the leaf clusters; empty leaves them to the tree builder.
+CTS_LEAF_BUFFER :=
+CTS_LEAF_SINKS :=
+CTS_LEAF_SPAN :=
 CTS_SETUP_MARGIN := 0.1
 HOLD_MARGIN := 0.03
 # Percent of each slew limit kept in hand, since extraction at sign-off reads some long nets slower.
@@ -114,6 +118,8 @@ ROUTED_SETUP_MARGIN := 0.0
 # Percent of each slew and capacitance limit kept in hand by a last repair on the routed database;
 # empty leaves the stage out.
 ECO_SLEW_MARGIN :=
+# Cell that the last repair puts halfway along a net that resizing leaves over the slew limit.
+ECO_BUFFER := sky130_fd_sc_hd__buf_4
 
 # FINISH
 FILL_CELLS := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
@@ -149,4 +155,16 @@ ROUTED_SETUP_MARGIN := 0.1
 # The antenna rounds route nets again after the routed repair, and sign-off then read four of them
 # 3 to 30 ps over the 0.5 ns slew limit, where the flow's extraction gave 0.45 to 0.47 ns.
 ECO_SLEW_MARGIN := 20
+
+# The tree builder met 0.15 ns at ss with clkbuf_16 leaves of 13 sinks on average, which drew a sixth of
+# B0's power. Sign-off bounds clock-pin slew at 0.15 ns at tt, about 0.22 ns at ss, so the tree aims at
+# 0.20 ns there, with fewer and smaller buffers.
+CTS_MAX_SLEW := 0.20
+
+# Gated branches of a few registers are padded to the depth of the deep ones by chains of single-load
+# buffers, which toggle in every cycle. The two smallest buffers make such chains cheaper, and a looser
+# skew bound lets the builder pad less. Port registers keep their own bound at sign-off.
+CTS_BUFFERS := sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 \
+	sky130_fd_sc_hd__clkbuf_16
+CTS_MAX_SKEW := 0.30
 endif
