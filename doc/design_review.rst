@@ -393,3 +393,78 @@ worked through, while the routed ECO stage gave findings B0-5 and B0-6.
        and sign-off. The header now says that setup and hold repair may buffer and slew repair only
        resizes.
      - the stage's own stops; finish's antenna count; sign-off antenna, slack and electrical
+
+A third reading covered B0's power recovery before its first layout: the clock gates on the SRAM
+ports, the registers moved behind gates, the clock tree script's handling of the SRAM gates and the
+wider slew target of the tree. It ran the old and new units side by side in simulation with the kit's
+SRAM models, 200,000 cycles of random traffic without a difference, and read the clock tree database
+of a trial layout. Findings B0-7 to B0-13 came from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B0-7
+     - The energy banks' unused port 1 has its clock tied low. The clock report demands an arrival
+       at every SRAM clock pin and stops with "no arrival at u_energy_ram_0.u_sram/clk1", and the
+       timer lists the four pins as unclocked in ``func`` and ``capture``.
+     - serious
+     - The port stays unclocked, as the power goal asks. The clock report leaves out a macro clock
+       pin that a tie cell drives. Sign-off's ``constrained`` check judges the timer's list.
+     - ``make b0-check-clocks-routed``; sign-off ``constrained``
+   * - B0-8
+     - The first SRAM gate took ``enable && !scan_en`` as its enable. With ``scan_en`` held at 1 in
+       ``shift`` no macro clock pin had a clock, so the SRAM path report found no path in that mode
+       and the timer listed 16 unclocked macro pins and 517 unconstrained endpoints.
+     - serious
+     - The SRAM ports use ``pte_clock_gate``, whose test input passes the clock in shift, and each
+       port's ``csb`` is forced high while ``scan_en`` is 1. The macros keep their clock and timing
+       in every mode and are never selected while scan data shifts.
+     - ``make b0-sram-paths`` in ``shift``; sign-off ``constrained``
+   * - B0-9
+     - The tree script joined each SRAM gate to the net one level above the nearest leaf of the
+       free tree, and three of those leaves fed only clock gates, which the builder clocks early.
+       The read ports of e0 and o0 were clocked 1.46 ns (ss) before the registers that capture
+       their data, which the SRAM views do not time: the data may change after the next read's
+       rising edge.
+     - serious
+     - A gate now joins the nearest leaf that drives registers only, at the leaf itself. The clock
+       report fails when an SRAM clock pin arrives more than 0.3 ns before the registers' mean.
+     - the clock report and its failing case (``tests/cases/clock_early_sram.tcl``, ``make
+       check-clocks-case``)
+   * - B0-10
+     - The tree builder's slew target is not the register-pin slew: at 0.15 ns it already gave
+       0.20 ns at ss and 0.13 ns at tt on a register pin. Targets of 0.20 to 0.25 ns could break
+       sign-off's 150 ps at tt.
+     - serious
+     - The target is 0.20 ns. Its routed clock-pin slew at tt is judged by sign-off's ``clocks``
+       check on every layout (run r31).
+     - sign-off ``clocks`` (``clock_slew_ps``)
+   * - B0-11
+     - The distance rule of 40 um measured to the leaf buffer while the gate joined that buffer's
+       input net, and the gates of e0's and o0's write ports stand about 386 um from their pins,
+       which face the die edge with no rows beside them.
+     - minor
+     - The gate now joins the leaf net, so the distance is to its driver. A gate far from its pin
+       gets a buffer on its output, as the macro pin had before.
+     - the tree stage's log; ``make b0-sram-paths``
+   * - B0-12
+     - A gate that drives two macro pins stopped the tree script with an unreadable error, and a
+       buffer between a gate and its pin would have bypassed the gate without a word.
+     - minor
+     - The script stops with a message when a macro clock pin is driven by anything but a tie cell
+       or a clock gate of that pin alone.
+     - the tree stage's own stop
+   * - B0-13
+     - The new gates are clocked ahead of their registers, so their enables lose that time: the
+       scrambler's take gate and the correction port's waiting gate kept +1.2 ns at the tree stage.
+       A gate on the sample writer's port registers, whose enable comes from the sample port,
+       missed by 0.59 ns in a trial and was taken out.
+     - minor
+     - Watched in the routed timing. The port registers stay on the free clock.
+     - routed timing; sign-off ``slack``

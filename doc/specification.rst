@@ -651,7 +651,8 @@ Clock gates
 enable, ``SCE`` is ``scan_en``). Gates sit on the interpolator, the lanes
 (one shared gate or one per lane), the energy unit and the peak search. Each
 is enabled while its unit has work, which is only during blocks and at frame
-ends.
+ends. B0 adds gates on every SRAM port and on registers that load in few cycles
+(section "Revision B0").
 
 Test
 ====
@@ -1184,3 +1185,71 @@ again, because sign-off's extraction reads some long nets up to 16% slower
 than the flow's. It also moves spare tie cells that legalization pushed far
 from their clusters back to them, and routes a net that stays over the limit
 again on met3 and met4 (run r24).
+
+Power
+-----
+
+B0's workload power at tt must stay within 88 mW, the 5.7 mW that the power
+budget adds for each macro (45.6 mW in all) included, and its clock network
+within 9.0 mW. The first B0 layout drew 123.5 mW, and its macros alone drew
+37.6 mW of Liberty power, because each macro port charges a fixed energy on
+every clock edge whether it is selected or not (run r31).
+
+Every SRAM clock pin therefore has a clock gate of its own inside its wrapper,
+a ``pte_clock_gate`` whose enable is the port's select. A port is clocked only
+in the cycles that select it, so it still sees both edges of such a cycle, and
+the read data that the macro drives after the falling edge is captured at the
+next rising edge as before. In shift the gates' test input passes the clock,
+and ``scan_en`` forces every ``csb`` high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Port
+     - Clocked in ``func`` and ``capture``
+     - Selected
+     - Clocked in ``shift``
+   * - sample RAM port 0 (write)
+     - cycles with ``ram_write_enable`` of that RAM
+     - in those cycles only, write only
+     - every cycle, never selected
+   * - sample RAM port 1 (read)
+     - cycles with ``ram_read_enable`` of its pair
+     - in those cycles only
+     - every cycle, never selected
+   * - energy bank port 0
+     - cycles whose registered chip select is low
+     - in those cycles only, read or write by the registered write enable
+     - every cycle, never selected
+   * - energy bank port 1
+     - never: ``clk1`` is tied low and ``csb1`` high
+     - never
+     - never
+
+While scan data shifts through the macros' pin registers (the writer's RAM
+registers and the banks' chip select, write enable, address and data
+registers), every macro is clocked but none is selected, so none is read or
+written. The macros keep their clock in shift so that every path at their pins
+stays timed in every mode. In capture the macros are clocked as in ``func``, by
+the selects that the scan load left in those registers. The macros are not on
+the scan chains.
+
+Registers that load only in some cycles and ran on the free clock are gated
+too, each group by a ``pte_clock_gate`` on its load condition: the banks'
+address and data pin registers (a request) and read registers (the cycle
+after a read), the writer's RAM pin registers (a write to that RAM), the
+scrambler's collected and current values, and the correction port's data
+stages. The writer's port registers stay on the free clock, because the
+write valid comes from the sample port too late for a gate's enable. The
+frame records keep their enable on the free clock, since they are few.
+
+The tree builder aims at 0.20 ns of clock slew at ss in B0, against 0.15 ns in
+A0, which lets it use fewer and smaller leaf buffers. Its aim is not the slew
+at the register pins, which sign-off bounds at 0.15 ns at tt, so each layout's
+clock-pin slew is read from sign-off (finding B0-10). Each SRAM clock gate
+stands beside its macro's pin and hangs on the nearest leaf of the free tree
+that drives registers only, so the macro is clocked a gate's delay after the
+registers beside it. The clock report fails when an SRAM clock pin arrives more
+than 0.3 ns before the registers' mean, because the SRAM views do not time how
+long the read data holds after the next rising edge (finding B0-9).
