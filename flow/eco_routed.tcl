@@ -288,17 +288,22 @@ for {set round 1} {$round <= 8} {incr round} {
 # A net that is still over the limit itself has a driver with no larger cell, and here the repair finds
 # no place for a buffer: such nets run a long way round a macro, in the margin between the macros and
 # the die edge, to pins on the die side. They are routed again on met3 and met4, whose resistance is a
-# third of met1's and met2's.
+# third of met1's and met2's. Sign-off has read such a net 3% over the flow, so every net within 10%
+# of the limit goes.
+set_max_transition [expr {$slew_limit * 0.9}] [current_design]
+set near_rows [slew_rows -violators -no_line_splits]
+read_sdc $env(LAYOUT_SDC)
+unset_case_analysis [get_ports {scan_en test_mode}]
 set over_nets [dict create]
-foreach row [slew_rows -violators -no_line_splits] {
+foreach row $near_rows {
     set pin [get_pins -quiet [lindex $row 0]]
-    if {$pin ne ""} {
+    if {$pin ne "" && [get_property $pin clocks] eq ""} {
         set name [get_full_name [get_nets -of_objects $pin]]
         dict set over_nets $name [$block findNet $name]
     }
 }
 if {[dict size $over_nets] > 0} {
-    puts "eco: [dict size $over_nets] nets over the slew limit after resizing go to met3 and met4"
+    puts "eco: [dict size $over_nets] nets within 10% of the slew limit after resizing go to met3 and met4"
     keep_nets_above [dict keys $over_nets] met3
     global_route -start_incremental
     foreach net [dict values $over_nets] {

@@ -151,3 +151,28 @@ With the extra runs the survivors of seed 2 are 2, 4, 103 and 112, of seed 3 10,
 109, all equivalent, and of seed 4 only 105, since 29 now fails ``test=datapath`` (frames 12 and 13) in
 the check itself. Coverage
 with the extra runs is 100% of lines (1,214 of 1,214) and 99.76% of branches (424 of 425).
+
+Release 1.3
+-----------
+
+The power changes of B0 (run r31) added clock gates and their enables to the RTL, so the default draw
+now takes some of its mutants from them. On the layout of run r31 f10, with the extra runs, it caught
+29 of 30 over all modules and 18 of 20 in control (93.3% and 85% by the own bench alone). The control
+survivors are mutants 93 and 102, the reset mutants above. The new survivor is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 60
+
+   * - No.
+     - Place and change
+     - Verdict
+   * - 11
+     - ``pte_clock_gate.sv:9``, the test enable ``SCE`` stuck at 1 on the energy bank 1's read
+       capture gate (``u_energy_ram_1.u_capture_gate``)
+     - Equivalent at the ports. The read register then loads the macro's output in every cycle,
+       not only in the cycle after a read. The energy unit reads it only in that cycle (the
+       read-add-write's add, with ``captured_valid``, and the peak search's read, with
+       ``peak_data_valid``), when both versions hold the word just read. The check did not prove it,
+       and the locked bench cannot catch it. Release 1.2's draw caught 30 of 30, so release 1.3 is
+       one mutant under it.

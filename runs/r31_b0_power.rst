@@ -80,3 +80,91 @@ Causes
    sign-off's bound of 0.15 ns at tt, which is about 0.22 ns at ss.
 4. Review finding B0-2 (the interpolator's gate enable) bears on timing only: that gate is enabled
    in 39.5% of cycles, the same share as the lanes', and a flop ahead of it would not change it.
+
+Changes
+-------
+
+Each change went in at its cause and was judged after the tree stage with ``make b0-power-estimate``
+(``flow/report_power.tcl``). That session reads the tree database with placement estimates at tt and
+sets the workload's activity from a sign-off run of the same revision on every pin outside the clock
+network, and each clock gate's output from the share of cycles its enable is high. On the tree
+database of f9 it gave 10.24 mW for the clock network, where sign-off read 10.25 mW on the routed f9.
+It reads combinational power only where the synthesized cell names match, so that column is left to
+the sign-off runs.
+
+1. SRAM clocks (``b0/50_sram_clocks.patch``). Every SRAM clock pin has a ``pte_clock_gate`` of its own
+   in its wrapper, enabled by the port's select, and the banks' port 1 has its clock tied low. In
+   shift the gates pass the clock and ``scan_en`` holds every ``csb`` high. The tree script moves each
+   gate beside its macro pin and hangs it on a leaf of the free tree that drives registers only, one
+   level above the leaf buffer (``flow/cts.tcl``).
+2. Registers that load in few cycles (``b0/60_idle_registers.patch``): the banks' address and data pin
+   registers and read registers, the writer's RAM pin registers, the scrambler's two value registers
+   and the correction port's data stages, 736 flops in 17 groups behind a gate each. A gate on the
+   writer's port registers missed setup by 0.59 ns at the tree stage, since its enable comes from the
+   sample port, and was taken out. The frame records keep their enable.
+3. Tree slew: the builder aims at 0.20 ns at ss (``CTS_MAX_SLEW``, B0 only).
+4. Padding: the new gates on small groups were padded to the deep branches by single-load buffers
+   (122 of them in f9). With ``clkbuf_1`` and ``clkbuf_2`` among the tree's cells and a skew bound of
+   0.30 ns, f10 has 25.
+
+Tree stage estimates on the workload activity of f9, then the routed layouts at sign-off (mW, tt):
+
+==================================  =======  ========  =======  ===============  ==========
+layout                              clock    flops     macros   combinational    power_mw
+==================================  =======  ========  =======  ===============  ==========
+release 1.2 (sign-off)              11.95    15.87     37.57    12.53            123.5
+1: SRAM clocks (tree estimate)      12.27    15.99     2.61
+2: + idle registers (estimate)      10.89    12.99     2.61
+3: + slew 0.20 ns (estimate)        10.24    12.99     2.61
+3: f9 routed (sign-off)             10.25    12.95     2.61     11.96            83.4
+4: + small buffers, skew (estimate)  8.67    12.99     2.61
+4: f10 routed (sign-off)             8.73    13.00     2.61     12.20            82.1
+==================================  =======  ========  =======  ===============  ==========
+
+Clock is sign-off's ``clock_power_mw`` (the ``clk`` tree, its gates and the ``ring_clk`` tree);
+power_mw adds 45.6 mW for the macros. The other tree variants that were tried on the placement of the
+final RTL, all at the estimate: leaf clusters of ``clkbuf_8`` (24 sinks within 60 um: 13.9 mW before
+the register gates; 32 sinks: 12.2), a tree without ``clkbuf_16`` (9.63), without it but with the
+small buffers (10.01), the small buffers alone (9.58), slews of 0.22 and 0.25 ns (the latter put a
+register pin at 0.159 ns at tt, over sign-off's bound), and the final settings with a slew of 0.22 ns
+(8.86 mW, setup -0.35 ns at the tree stage).
+
+Where the power goes in f10
+---------------------------
+
+=========================  ==========  ========  ==================================================
+part                       release     f10       cause of the change
+=========================  ==========  ========  ==================================================
+SRAM macros                37.57       2.61      ports clocked only when selected, port 1 tied
+clock network of clk       11.83       8.60      390 leaf buffers (5.23 mW), 25 chain buffers
+flops                      15.87       13.00     736 flops behind new gates
+combinational logic        12.53       12.20
+netlist                    77.93       36.53
+=========================  ==========  ========  ==================================================
+
+The macros now draw what their selects ask: 0.63 mW for each read port of e0 and o0 (22.6% of
+cycles), 0.42 for e1 and o1 (15.1%), 0.09 for each bank (4.6%). Of the free-running flops, the 220
+spare flops (1.04 mW) stay on the clock, because they are links of the scan chains and an ECO takes
+them as they stand. The lanes, the interpolator and the energy unit sit behind gates that are enabled
+in 39.5% of cycles, while blocks run.
+
+Timing and clocks
+-----------------
+
+``make b0-check-clocks-routed`` and ``make b0-sram-paths`` on the routed layouts:
+
+==========================================  ==============  ==============  ==============
+figure                                      release 1.2     f9              f10
+==========================================  ==============  ==============  ==============
+``clk`` insertion, ss (min / mean / max)    4.59/4.67/4.83  3.82/3.91/4.15  3.79/3.88/4.16
+``clk`` insertion, ff (min / mean / max)    1.66/1.70/1.76  1.38/1.41/1.50  1.35/1.41/1.49
+skew ss / ff                                0.235 / 0.098   0.334 / 0.118   0.376 / 0.141
+port registers from the mean, ss            0.084           0.141           0.226
+SRAM read path setup, ss                    +0.394          +0.669          +1.163
+SRAM input hold, ff                         +0.119          +0.153          +0.137
+==========================================  ==============  ==============  ==============
+
+The tree is shorter by 0.8 ns at ss, since fewer and smaller leaves ask for fewer levels. Skew rose
+with the looser bound, and the port registers now stand 0.226 ns from the mean, within the 0.300 ns
+that the clock report and sign-off allow. The SRAM paths gained because each macro is now clocked a
+gate's delay after the registers beside it.
