@@ -248,7 +248,21 @@ proc route_antenna_nets {stage} {
 # A round resizes, repairs setup and hold where they miss, and routes the changes. Routing them again
 # lengthens some other nets, and a larger cell loads its own driver more, so rounds go on until no
 # driver is left to grow.
-for {set round 1} {$round <= 8} {incr round} {
+proc resize_rounds {first} {
+    global block env slew_target
+    for {set round $first} {$round < $first + 8} {incr round} {
+        resize_round $round
+        set nets [route_antenna_nets eco$round]
+        read_extracted
+        if {$::resized == 0 && [llength $nets] == 0} {
+            return [expr {$round + 1}]
+        }
+    }
+    return $round
+}
+
+proc resize_round {round} {
+    global block env slew_target
     set drivers [drivers_over $slew_target]
     set cells_before [cell_states]
     global_route -start_incremental
@@ -256,7 +270,7 @@ for {set round 1} {$round <= 8} {incr round} {
     if {$round == 1} {
         set tie_nets [mend_ties 40]
     }
-    set resized 0
+    set ::resized 0
     foreach name $drivers {
         set inst [$block findInst $name]
         if {$inst eq "NULL"} {
@@ -268,21 +282,17 @@ for {set round 1} {$round <= 8} {incr round} {
             continue
         }
         $inst swapMaster $larger
-        incr resized
+        incr ::resized
     }
-    puts "eco: round $round, [llength $drivers] drivers over $slew_target ns, $resized resized"
+    puts "eco: round $round, [llength $drivers] drivers over $slew_target ns, $::resized resized"
     repair_timing -setup -setup_margin $env(ROUTED_SETUP_MARGIN)
     repair_timing -hold -hold_margin $env(HOLD_MARGIN)
     detailed_placement
     check_placement -verbose
     route_changes $cells_before $tie_nets
-
-    set nets [route_antenna_nets eco$round]
-    read_extracted
-    if {$resized == 0 && [llength $nets] == 0} {
-        break
-    }
 }
+
+set next_round [resize_rounds 1]
 
 # THICKER LAYERS
 # A net that is still over the limit itself has a driver with no larger cell, and here the repair finds
@@ -324,47 +334,65 @@ if {[dict size $over_nets] > 0} {
 }
 
 # BUFFERS
-# A pin still over the limit on met3 and met4 gets a buffer halfway between it and its driver, and the
-# changed nets are routed again.
-set over [slew_rows -violators -no_line_splits]
-if {[llength $over] > 0} {
-    set cells_before [cell_states]
-    global_route -start_incremental
-    set buffered 0
-    foreach row $over {
-        set pin [get_pins -quiet [lindex $row 0]]
-        if {$pin eq "" || [get_property $pin direction] ne "input"} {
-            continue
-        }
-        set load [$block findITerm [string map {\\ {}} [lindex $row 0]]]
-        if {$load eq "NULL"} {
-            continue
-        }
-        set driver ""
-        foreach iterm [[$load getNet] getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            }
-        }
-        if {$driver eq ""} {
-            continue
-        }
-        lassign [$driver getAvgXY] found driver_x driver_y
-        lassign [$load getAvgXY] found load_x load_y
-        insert_buffer -buffer_cell $env(ECO_BUFFER) -load_pins $pin \
-            -location [list [expr {($driver_x + $load_x) / 2000.0}] [expr {($driver_y + $load_y) / 2000.0}]] \
-            -buffer_name eco_slew_buffer -net_name eco_slew
-        incr buffered
+# A net that is still over the target slew with a driver that cannot grow may drive its worst pin and a
+# branch to other loads, such as a scan link that the stitching placed far away. Sign-off read one such
+# net into an SRAM at 0.514 ns where the flow read under 0.45 ns. The other loads move behind a buffer
+# beside the driver, so the driver's own net ends at the worst pin. The changed nets are routed again.
+set_max_transition $slew_target [current_design]
+set worst_pins [dict create]
+foreach row [slew_rows -violators -no_line_splits] {
+    set pin [get_pins -quiet [lindex $row 0]]
+    if {$pin eq "" || [get_property $pin direction] ne "input" || [get_property $pin clocks] ne ""} {
+        continue
     }
-    puts "eco: $buffered buffers halfway along nets still over the slew limit"
+    set net_name [get_full_name [get_nets -of_objects $pin]]
+    if {![dict exists $worst_pins $net_name] || [lindex $row 2] > [lindex [dict get $worst_pins $net_name] 1]} {
+        dict set worst_pins $net_name [list [get_full_name $pin] [lindex $row 2]]
+    }
+}
+read_sdc $env(LAYOUT_SDC)
+unset_case_analysis [get_ports {scan_en test_mode}]
+set cells_before [cell_states]
+set buffered 0
+global_route -start_incremental
+dict for {net_name entry} $worst_pins {
+    set worst [lindex $entry 0]
+    set others {}
+    foreach pin [get_pins -of_objects [get_nets $net_name]] {
+        if {[get_property $pin direction] eq "input" && [get_full_name $pin] ne $worst} {
+            lappend others $pin
+        }
+    }
+    set driver ""
+    foreach iterm [[$block findNet [string map {\\ {}} $net_name]] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq "" || [llength $others] == 0} {
+        continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    insert_buffer -buffer_cell $env(ECO_BUFFER) -load_pins $others \
+        -location [list [expr {$driver_x / 1000.0}] [expr {$driver_y / 1000.0}]] \
+        -buffer_name eco_branch_buffer -net_name eco_branch
+    incr buffered
+}
+puts "eco: $buffered branches moved behind a buffer beside their driver"
+if {$buffered > 0} {
     detailed_placement
     check_placement -verbose
     route_changes $cells_before
     read_extracted
-    set antenna_nets [platform_antenna_nets eco_buffers]
+    set antenna_nets [platform_antenna_nets eco_branches]
     if {[llength $antenna_nets] > 0} {
-        error "eco: nets of the slew buffers break an antenna rule: $antenna_nets"
+        error "eco: nets of the branch buffers break an antenna rule: $antenna_nets"
     }
+    # A driver that now sits on a moved cell or a rerouted net may be over the target again: resize
+    # as before.
+    resize_rounds $next_round
+} else {
+    global_route -end_incremental
 }
 
 # A pin still over the limit would fail sign-off's electrical check, so the stage stops.

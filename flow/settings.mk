@@ -118,8 +118,8 @@ ROUTED_SETUP_MARGIN := 0.0
 # Percent of each slew and capacitance limit kept in hand by a last repair on the routed database;
 # empty leaves the stage out.
 ECO_SLEW_MARGIN :=
-# Cell that the last repair puts halfway along a net that resizing leaves over the slew limit.
-ECO_BUFFER := sky130_fd_sc_hd__buf_4
+# Cell that the last repair puts beside the driver of a slow net, to drive its branch to the far loads.
+ECO_BUFFER := sky130_fd_sc_hd__buf_16
 
 # FINISH
 FILL_CELLS := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
