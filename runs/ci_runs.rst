@@ -21,6 +21,8 @@ c5bff87     17 passed, 0 failed  bench tests in processes of their own and the s
 0c7cad8     17 passed, 0 failed  the same code as c5bff87, with the records of release 1.2; 943 s,
                                  alone on the machine (A1's group the longest: function-a1 812 s,
                                  bench-extra-a1 131 s)
+de5a03d     17 passed, 0 failed  release 1.3: B0's power changes and routed repair; 3,501 s under
+                                 nice, beside the clean make signoff and three release runs
 ==========  ===================  ==================================================================
 
 The landing of release 1.2 (commit a3b9826) was not run through ``.ci/run`` here before it landed, and

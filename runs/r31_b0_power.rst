@@ -168,3 +168,29 @@ The tree is shorter by 0.8 ns at ss, since fewer and smaller leaves ask for fewe
 with the looser bound, and the port registers now stand 0.226 ns from the mean, within the 0.300 ns
 that the clock report and sign-off allow. The SRAM paths gained because each macro is now clocked a
 gate's delay after the registers beside it.
+
+The last slow net: f12 and f14
+------------------------------
+
+Sign-off of f10 failed one item of its electrical check: ``u_sample_ram_e0.u_sram/din0[14]`` at
+0.514 ns against the 0.5 ns limit, where the flow's own extraction read under 0.45 ns. Its net came
+from a ``buf_16`` that the repair had placed at (54.8, 542) um; it ran to the SRAM pin at the die
+side and on to a scan link, the ``SCD`` pin of a spare flop at (713, 972) um that the stitching had
+put on the same net. The driver had no larger cell to take.
+
+- f12 (commit ``206bf82``): every net within 10% of the limit after resizing goes to met3 and met4.
+  This net was already there, and sign-off read it at 0.514 ns again.
+- f14 (commit ``6f90824``): a net still over the 0.4 ns target of the stage with a driver that cannot
+  grow keeps only its worst pin; its other loads move behind a ``buf_16`` placed beside the driver.
+  Fifteen nets took such a buffer. The moved cells and rerouted nets put new drivers over the target,
+  so the resizing rounds run again after the step (four more rounds, 18 cells resized). The first try
+  of the step without them stopped the stage on ``_50775_/B`` at 0.5004 ns.
+
+Sign-off on f14 (``signoff run signoff/pte_b0.toml --record --only`` with the bench, power, timing,
+electrical, clock and parasitic checks, on the working build of ``6f90824``): all twelve checks pass,
+the electrical one with 28 of 28 items. ``power_mw`` 82.18, ``clock_power_mw`` 8.73, flops 13.00,
+combinational 12.24, setup +0.642 ns, hold +0.077 ns, clock skew 0.417 ns, port skew 0.261 ns, clock
+slew 132 ps. The clock tree is f10's: ``make b0-check-clocks-routed`` gives insertion at ss 3.784 to
+4.160 ns (mean 3.879, skew 0.375), at ff 1.349 to 1.489 ns (mean 1.409, skew 0.141), port registers
+within 0.224 ns of the mean; ``make b0-sram-paths`` gives SRAM setup +1.178 ns at ss and hold
++0.136 ns at ff in ``func`` and ``capture``.

@@ -29,3 +29,5 @@ r27,b591762,bench,,,,,,,,,bench runs for the gaps of B0 mutants 27 and 104 and r
 r28,b591762,release,0.168,0.000,0.118,,0,441704,44136,48.1,release 1.2 (test release): clean make signoff beside the lock rebuilt A0 A1 and B0 to release 1.1 DEF byte for byte; A0 and A1 own checks passed with the extra runs and planted faults; --release runs SIGNOFF PASS for pte (30 checks) and pte_b0 (30); pte_a1 release run and B0 last own checks not finished when recorded
 r29,c5bff87,ci,,,,,,,,,bench build and CI time: each bench test in an initial process of its own (A0 bench compile about 360 s to 70 s; every run prints the same lines at A0 A1 and B0); CI steps in four groups side by side; .ci/run 1192 s beside a clean make signoff (5764 s at the landing of a3b9826)
 r30,c5bff87,release,0.168,0.000,0.118,,0,441704,44136,48.1,release 1.2: clean make signoff beside the lock from an empty build folder (exit 0 in 10228 s) rebuilt A0 A1 and B0 to release 1.1 DEF byte for byte; every own check and failing case passed; SIGNOFF PASS for pte (30 checks) pte_a1 (31) and pte_b0 (30); --release runs SIGNOFF PASS on all three; B0 mutants with the extra runs 30 of 30 and 18 of 20
+r31,206bf82,signoff,0.646,0.000,0.077,,0,440381,,48.0,B0 power f10 (SRAM clock gates; idle registers gated; tree slew 0.20 ns with clkbuf_1 and clkbuf_2; skew bound 0.30 ns): power 82.13 mW; clock network 8.73 mW; every check run passed but electrical (u_sample_ram_e0 din0[14] 0.514 ns); f9 before the small buffers 83.37 and 10.25 mW; f12 (nets near the limit on met3 and met4) the same
+r31,6f90824,signoff,0.642,0.000,0.077,,0,440867,43182,48.0,B0 power f14: far loads of nets that cannot grow moved behind a buf_16 beside the driver (15 nets) and resizing again after; electrical 28 of 28; power 82.18 mW; clock network 8.73 mW; clk insertion ss mean 3.88 ns ff 1.41 ns

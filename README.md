@@ -12,47 +12,47 @@ B0 (`pte_b0`) is the 100 MHz speed grade: a new base stepping with A1's function
 
 The routed layout of A0 and A1 is in `runs/pte_route.png`.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit `c5bff87`, revisions A0 (`pte`), A1 (`pte_a1`) and B0 (`pte_b0`). It is a test release.
-The bench gained five runs, each of its tests now runs in an initial process of its own, which cut the bench's
-build from minutes to about a minute (run r29), and B0's RTL gained an assertion that synthesis does not read.
-Every layout is release 1.1's. The later commits change documents only. An earlier record named commit
-`b591762` as release 1.2, but its sign-off did not finish (`runs/own_checks_b591762.rst`,
-`runs/signoff_release_b591762.txt`), and `c5bff87` replaces it.
+Release 1.3 is commit `de5a03d`, revisions A0 (`pte`), A1 (`pte_a1`) and B0 (`pte_b0`). It recovers B0's power:
+B0 has not taped out, and its limits gained a workload power of at most 88 mW and a clock network of at most
+9.0 mW at 100 MHz. A0 and A1 rebuild to release 1.2's DEF, byte for byte.
 
-- `make signoff` from a clean clone of `c5bff87`, beside the lock, with an empty build folder and an empty HOME,
-  rebuilt all three revisions to GDS and views and ended with exit status 0 after 10,228 s, with the further
-  draws and the release runs beside it for most of that time (run r30). A0, A1 and B0 rebuilt to release
-  1.1's DEF, byte for byte. Every own check of the three levels passed with its failing case, the extra runs and
-  their planted faults among them (`runs/own_checks_c5bff87.rst`). The sign-off command gave **SIGNOFF PASS**
-  for `pte` (30 checks), `pte_a1` (31) and `pte_b0` (30) (`runs/signoff_clean_c5bff87.txt`).
-- The release runs on the same build, `signoff run signoff/NAME.toml --release`, each with its own output
-  folder, gave **SIGNOFF PASS** for `pte`, `pte_a1` and `pte_b0` (`runs/signoff_release_c5bff87.txt`). A release
-  run counts each level's own bench alone, so its coverage and mutant figures are the same as release 1.1's.
-- Coverage and mutants, default draw (the sign-off figure), from these runs:
+- `make signoff` from a clean clone of `de5a03d`, beside the lock, with an empty build folder and an empty HOME,
+  rebuilt all three revisions to GDS and views and ended with exit status 0 after 9,744 s, with the three release
+  runs beside it. A0 and A1 rebuilt to release 1.2's DEF, byte for byte; B0 to layout f14 of run r31. Every own
+  check of the three levels passed with its failing case (`runs/own_checks_de5a03d.rst`). The sign-off command
+  gave **SIGNOFF PASS** for `pte` (30 checks), `pte_a1` (31) and `pte_b0` (30), B0's power goals among them
+  (`runs/signoff_clean_de5a03d.txt`).
+- The release runs on the same build, `signoff run signoff/NAME.toml --release`, each with its own output folder,
+  gave **SIGNOFF PASS** for `pte`, `pte_a1` and `pte_b0` (`runs/signoff_release_de5a03d.txt`).
+- Coverage stands at every level (B0: 100% of lines, 99.76% of branches). B0's mutants, default draw: 28 of 30 and
+  17 of 20 by its own bench (release run; release 1.2: 29 and 17), 29 of 30 and 18 of 20 with the extra runs
+  (release 1.2: 30 and 18). The new survivor 11, `scan_en` stuck at 1 at the test enable of one energy bank's
+  capture gate, is equivalent in function (the gate then passes every edge), but the check did not prove it: a
+  listed miss against release 1.2's 30 of 30 (`runs/mutants_b0.rst`). The further draws were not repeated.
+- CI passed on a clean clone of `de5a03d` in 3,501 s, beside the clean `make signoff` (`runs/ci_runs.rst`).
 
-| level | coverage, lines and branches | mutants, own bench (release run) | mutants with the extra runs (make signoff) |
-|---|---|---|---|
-| A0 (`pte`) | 100%, 99.75% | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 |
-| A1 (`pte_a1`) | 100%, 99.76% | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 |
-| B0 (`pte_b0`) | 100%, 99.76% | 29 of 30, 17 of 20 | 30 of 30, 18 of 20 |
+B0's power on the sign-off workload at tt (run r31, `runs/r31_b0_power.rst`), before and after:
 
-- The further draws with seeds 2, 3 and 4, with the extra runs (`runs/mutants_a0.rst`, `mutants_a1.rst`,
-  `mutants_b0.rst`): A0 27 of 30 and 18 of 20, 26 and 16, 29 and 19; A1 27 and 18, 24 and 17, 29 and 19; B0 28
-  and 18, 26 and 18, 30 and 19. A1's seed 3 misses the 85% bar, since its six survivors are equivalent ones that
-  the check did not prove. Every survivor of the four draws at each level has a run that catches it or a stated
-  reason.
-- CI passed on a clean clone of `c5bff87` in 1,192 s beside the clean `make signoff`, and on one of `0c7cad8`,
-  which holds the same code, in 943 s alone on the machine (`runs/ci_runs.rst`).
+| figure (mW) | limit | release 1.2 | release 1.3 | change at its cause |
+|---|---|---|---|---|
+| `power_mw`, with 5.7 mW for each macro | 88 | 123.5 | 82.18 | |
+| `clock_power_mw`, tree buffers and clock gates | 9.0 | 11.95 | 8.73 | leaf buffers sized for their load (0.20 ns aim at ss), small buffers for padding, 736 more flops behind gates |
+| SRAM macros (Liberty) | | 37.57 | 2.61 | each port clocked only in the cycles that select it; the banks' port 1 tied off |
+| flops | | 15.87 | 13.00 | registers that load in few cycles behind 17 new gates |
+| combinational logic | | 12.53 | 12.24 | |
+| `clk` insertion at ss, mean (clock report) | | 4.67 ns | 3.88 (3.78 to 4.16) ns | |
+| `clk` insertion at ff, mean | | 1.70 ns | 1.41 (1.35 to 1.49) ns | |
+| `clk` skew at ss / ff | | 0.235 / 0.098 ns | 0.375 / 0.141 ns | |
 
-Release 1.1 (commit `656dbdd`) stands: its runs are in `runs/signoff_clean_656dbdd.txt` and
-`runs/signoff_release_656dbdd.txt`, release 1.0's in `runs/signoff_clean_4f5a082.txt` and
-`runs/signoff_release_88a2db6.txt`. The CI runs of each landing are listed in `runs/ci_runs.rst`.
+Release 1.2 (commit `c5bff87`) stands for A0 and A1: its runs are in `runs/signoff_clean_c5bff87.txt`,
+`runs/signoff_release_c5bff87.txt` and `runs/own_checks_c5bff87.rst`, release 1.1's and 1.0's beside them. The CI
+runs of each landing are listed in `runs/ci_runs.rst`.
 
 ## Targets and results
 
-A0's and A1's figures come from the clean `make signoff` of release 1.0 (commit `4f5a082`), which the clean runs of
+B0's power, timing, clock and SRAM-path figures of release 1.3 are in the Release 1.3 section above (clean run of `de5a03d`). A0's and A1's figures come from the clean `make signoff` of release 1.0 (commit `4f5a082`), which the clean runs of
 `656dbdd`, `b591762` and `c5bff87` reproduced; B0's come from the clean run of `656dbdd`, whose layout equals that
 of run r24's final run f20 (commit `1cfc30e`) and of the clean runs of `b591762` and `c5bff87`. The coverage and
 mutant figures come from the clean and release runs of `c5bff87` and from the further draws. `runs/runs.csv` holds
@@ -85,8 +85,22 @@ every run, `runs/signoff.csv` the recorded sign-off figures of the three levels.
 
 ## What is closed and what is open
 
-A0, A1 and B0 are signed off at release 1.2 (commit `c5bff87`) by the clean `make signoff` and the release runs on
-its build (see Release 1.2). Neither `signoff/pending` nor `tb/pending` holds a row.
+A0, A1 and B0 are signed off at release 1.3 (commit `de5a03d`) by the clean `make signoff` and the release runs on
+its build (see Release 1.3). Neither `signoff/pending` nor `tb/pending` holds a row.
+
+Release 1.3 (run record r31, `doc/design_review.rst` rows B0-7 to B0-13):
+
+- B0's power goals are met: `power_mw` 82.18 (at most 88) and `clock_power_mw` 8.73 (at most 9.0). Every SRAM
+  port is clocked through a gate of its own only in the cycles that select it, the energy banks' unused port 1
+  is tied off and deselected, and `scan_en` holds every macro deselected in shift; 736 registers that load in
+  few cycles sit behind 17 new gates; the tree aims at 0.20 ns with small buffers for padding.
+- B0's other figures at sign-off (clean run of `de5a03d`): setup +0.642 ns, hold +0.077 ns, clock skew 0.417 ns,
+  port skew 0.261 ns (limit 0.3), clock slew 132 ps; SRAM paths setup +1.178 ns at ss, hold +0.136 ns at ff.
+  The B0 column of the table below still shows release 1.2's figures where not restated here.
+- Open: the default mutant draw with the extra runs catches 29 of 30 against release 1.2's 30 of 30 (one
+  equivalent survivor that the check did not prove); the port registers stand 0.224 ns from the mean `clk`
+  arrival at ss, against 0.084 ns in release 1.2 and a bound of 0.300 ns; the 220 spare flops stay on the free
+  clock as scan links; review finding B0-2 stands as in release 1.2.
 
 Release 1.2 (run records r27 and r29, `runs/mutants_a0.rst`, `mutants_a1.rst`, `mutants_b0.rst`):
 
