@@ -60,17 +60,17 @@ every run, `runs/signoff.csv` the recorded sign-off figures of the three levels.
 
 | target | limit | A0 (`pte`) | A1 (`pte_a1`) | B0 (`pte_b0`) |
 |---|---|---|---|---|
-| core clock `clk` at ss, 1.60 V, 100 C, 5% OCV, 3% setup uncertainty | A0, A1: 88 MHz (11.36 ns); B0: 100 MHz (10.0 ns); slack >= 0 | setup +0.151 ns (`func`, `capture`), TNS 0 | setup +0.151 ns, TNS 0 | setup +0.168 ns, TNS 0 |
-| hold at every corner, 50 ps uncertainty | slack >= 0 | +0.080 ns (ff_n40C_1v95) | +0.080 ns | +0.118 ns |
+| core clock `clk` at ss, 1.60 V, 100 C, 5% OCV, 3% setup uncertainty | A0, A1: 88 MHz (11.36 ns); B0: 100 MHz (10.0 ns); slack >= 0 | setup +0.151 ns (`func`, `capture`), TNS 0 | setup +0.151 ns, TNS 0 | setup +0.642 ns, TNS 0 (release 1.3) |
+| hold at every corner, 50 ps uncertainty | slack >= 0 | +0.080 ns (ff_n40C_1v95) | +0.080 ns | +0.077 ns (release 1.3) |
 | ring clock and scan shift | 25 MHz | `shift` setup +2.394 ns | `shift` setup +2.390 ns | `shift` setup +1.058 ns |
-| paths at SRAM pins (estimates: typical-only SRAM views, 10% derate) | slack >= 0 | setup +0.725 ns (ss), hold +0.130 ns (ff) | setup +0.336 ns (ss), hold +0.130 ns (ff) | setup +0.394 ns (ss), hold +0.119 ns (ff) |
-| port budgets from the mean clock arrival | in 4.5 ns, out 5.0 ns, ring 20 ns | port registers within 0.071 ns of the mean | same trees | port registers within 0.084 ns of the mean |
-| clock tree | sign-off's skew and slew limits | skew 0.166 ns, clock-pin slew 102 ps at tt | skew 0.157 ns, clock-pin slew 102 ps at tt | skew 0.267 ns, clock-pin slew 129 ps at tt |
-| `clk` insertion delay | report (runs r17, r25) | 4.30 to 4.42 ns at ss, 1.57 to 1.62 ns at ff | same trees | 4.59 to 4.83 ns at ss, 1.66 to 1.76 ns at ff (run r24; r25 for the tops tried) |
+| paths at SRAM pins (estimates: typical-only SRAM views, 10% derate) | slack >= 0 | setup +0.725 ns (ss), hold +0.130 ns (ff) | setup +0.336 ns (ss), hold +0.130 ns (ff) | setup +1.178 ns (ss), hold +0.136 ns (ff) (release 1.3) |
+| port budgets from the mean clock arrival | in 4.5 ns, out 5.0 ns, ring 20 ns | port registers within 0.071 ns of the mean | same trees | port registers within 0.224 ns of the mean at ss (release 1.3) |
+| clock tree | sign-off's skew and slew limits | skew 0.166 ns, clock-pin slew 102 ps at tt | skew 0.157 ns, clock-pin slew 102 ps at tt | skew 0.417 ns, clock-pin slew 132 ps at tt (release 1.3) |
+| `clk` insertion delay | report (runs r17, r25) | 4.30 to 4.42 ns at ss, 1.57 to 1.62 ns at ff | same trees | 3.78 to 4.16 ns at ss, 1.35 to 1.49 ns at ff (release 1.3, run r31) |
 | utilization, standard cells over the core less the macros | 46% for A0; B0: what the same outline gives | 46.0% (sign-off's own figure, which counts the macros: 82.0%) | 46.0% | 48.1% (sign-off's: 82.7%) |
 | outline and die area | about 3:1, die at most 3.02e6 um2 | core 2,986.8 x 954.7 um (3.13:1), die 3,026.3 x 992.8 um = 3.005e6 um2 | same | same |
 | signal layers | met1 to met4, met5 for the grid | no signal wire on met5, DRC clean | same | same |
-| static IR drop per rail, fed at the met5 strap ends | 3%, with 5 mW per macro (5.7 mW for B0) | 0.40% (7.2 mV) | 0.40% (7.2 mV) | 0.47% (8.4 mV) |
+| static IR drop per rail, fed at the met5 strap ends | 3%, with 5 mW per macro (5.7 mW for B0) | 0.40% (7.2 mV) | 0.40% (7.2 mV) | IR check passed (release 1.3) |
 | spare cells | 2% of instances, every cell within 80 um of a spare gate and a spare flop | 2.52% (1,080 spares), farthest cell 60.7 um from a spare gate, 70.2 um from a spare flop | 60 gates and 6 flops taken: 1,014 of the 1,080 spares left, and all 216 spare diodes | 2.61% (1,150 spares), farthest cell 79.0 um from a spare gate, 77.1 um from a spare flop |
 | size | about 38,000 cells, at most 76,000 | 32,062 synthesized at 8 lanes, 42,853 placed | 32,308 synthesized, 42,853 placed | 32,740 synthesized, 44,136 placed |
 | block length at 8 lanes | at most 2,304 cycles | 2,304 | 2,304 | 2,304 |
@@ -81,7 +81,7 @@ every run, `runs/signoff.csv` the recorded sign-off figures of the three levels.
 | equivalence | proved | synthesized and routed netlists equal to the RTL | routed netlist equal to the synthesized patched RTL (equivalence checker), and to A0's synthesis with the changed cones (sign-off) | synthesized and routed netlists equal to B0's patched RTL (sign-off) |
 | DRC, LVS, antennas | clean | clean (SRAMs checked as black boxes) | clean | clean |
 | full scan | 8 core chains and 1 ring chain | 9 chains, 5,498 flops, shifted in simulation on the routed netlist | same chains, shifted on A1's netlist | 9 chains, 5,929 flops, the core chains as loops with outputs gated by `scan_en`, shifted in simulation on the routed netlist |
-| power (workload run, tt) | estimate | 106.1 mW, 73.1 mW of it in the SRAMs | 106.1 mW | 123.5 mW, 83.2 mW of it in the SRAMs |
+| power (workload run, tt) | estimate | 106.1 mW, 73.1 mW of it in the SRAMs | 106.1 mW | 82.18 mW (goal at most 88), clock network 8.73 mW (goal at most 9.0), release 1.3 |
 
 ## What is closed and what is open
 
