@@ -23,6 +23,8 @@ c5bff87     17 passed, 0 failed  bench tests in processes of their own and the s
                                  bench-extra-a1 131 s)
 de5a03d     17 passed, 0 failed  release 1.3: B0's power changes and routed repair; 3,501 s under
                                  nice, beside the clean make signoff and three release runs
+676999a     passed               landing of release 1.3's records: 1,104 s; the step count of that
+                                 run was not kept
 ==========  ===================  ==================================================================
 
 The landing of release 1.2 (commit a3b9826) was not run through ``.ci/run`` here before it landed, and

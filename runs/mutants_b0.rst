@@ -176,3 +176,43 @@ survivors are mutants 93 and 102, the reset mutants above. The new survivor is:
        ``peak_data_valid``), when both versions hold the word just read. The check did not prove it,
        and the locked bench cannot catch it. Release 1.2's draw caught 30 of 30, so release 1.3 is
        one mutant under it.
+
+Further draws at release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Seeds 2, 3 and 4 ran again on ``pte_b0`` at commit 676999a (RTL and bench of release 1.3, commit
+de5a03d), each with its own output folder, ``signoff run signoff/pte_b0.toml --only mutants --seed N
+-j 4``, with the extra runs. They took 738 s, 801 s and 432 s, side by side.
+
+=====  ===========================  ===========================  =====================
+Seed   release 1.2, extra runs      release 1.3, extra runs      by the own bench alone
+=====  ===========================  ===========================  =====================
+2      28 of 30, 18 of 20           27 of 30, 18 of 20           86.7%, 90%
+3      26 of 30, 18 of 20           26 of 30, 18 of 20           80.0%, 85%
+4      30 of 30, 19 of 20           30 of 30, 19 of 20           96.7%, 90%
+=====  ===========================  ===========================  =====================
+
+Seeds 3 and 4 give release 1.2's figures with the same survivors: seed 3's 10, 13, 28, 32, 103 and 109
+and seed 4's 105, whose verdicts stand above (seed 3's no. 13 is the energy unit's gate enable stuck at
+1, as before). Seed 2's survivors are 2 (lane 1's ``rotate_valid`` reset), 5 (``acknowledge`` without
+its reset, release 1.2's no. 4), 103 (``axis_used``) and 111 (lane 7's ``term_valid``, release 1.2's
+no. 112), with release 1.2's verdicts, and one new survivor from the power changes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 56
+
+   * - Seed, no.
+     - Place and change
+     - Verdict
+   * - 2, 4
+     - ``pte_plscrambler.sv:97``, ``!load`` stuck at 1 in the enable of the collect gate
+       (``collect = !load && phase == COLLECT``)
+     - Equivalent at the ports, not proved by the check. In a load cycle with the generator
+       collecting, the 36-value shift register ``next_values`` takes one more value, from the old
+       sequence. A load sets ``next_ready`` low and restarts the count, and the generator then
+       collects 36 values before ``next_ready`` rises again, so that value has left the register
+       by then. ``current_values`` loads only with ``take``, which block control gives only while
+       ``scrambler_ready`` is high and ``scrambler_load`` low, and ``next_ready`` is low in every
+       cycle of the collect phase. Both versions therefore hand on the same 36 values. The locked
+       bench cannot catch it, and seed 2 stands one mutant under release 1.2's 28 of 30.

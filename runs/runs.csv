@@ -31,3 +31,5 @@ r29,c5bff87,ci,,,,,,,,,bench build and CI time: each bench test in an initial pr
 r30,c5bff87,release,0.168,0.000,0.118,,0,441704,44136,48.1,release 1.2: clean make signoff beside the lock from an empty build folder (exit 0 in 10228 s) rebuilt A0 A1 and B0 to release 1.1 DEF byte for byte; every own check and failing case passed; SIGNOFF PASS for pte (30 checks) pte_a1 (31) and pte_b0 (30); --release runs SIGNOFF PASS on all three; B0 mutants with the extra runs 30 of 30 and 18 of 20
 r31,206bf82,signoff,0.646,0.000,0.077,,0,440381,,48.0,B0 power f10 (SRAM clock gates; idle registers gated; tree slew 0.20 ns with clkbuf_1 and clkbuf_2; skew bound 0.30 ns): power 82.13 mW; clock network 8.73 mW; every check run passed but electrical (u_sample_ram_e0 din0[14] 0.514 ns); f9 before the small buffers 83.37 and 10.25 mW; f12 (nets near the limit on met3 and met4) the same
 r31,6f90824,signoff,0.642,0.000,0.077,,0,440867,43182,48.0,B0 power f14: far loads of nets that cannot grow moved behind a buf_16 beside the driver (15 nets) and resizing again after; electrical 28 of 28; power 82.18 mW; clock network 8.73 mW; clk insertion ss mean 3.88 ns ff 1.41 ns
+r32,676999a,rebuild,0.642,0.000,0.077,,,,,,B0 rebuilt on a new machine by make b0-gds from an empty build folder in 31 min: synthesized netlist 583aaa0f and DEF 481676a6 equal release 1.3; sign-off slack and corners on it 81 of 81 items passed; shift setup +7.708 ns and output setup +1.944 ns at ss
+r32,676999a,mutants,,,,,,,,,B0 further draws on release 1.3 RTL and bench with the extra runs: seed 2 27 of 30 and 18 of 20 (new survivor 4: the scrambler collect gate enable with !load stuck at 1; equivalent and not proved); seed 3 26 and 18; seed 4 30 and 19 (release 1.2: 28 and 18; 26 and 18; 30 and 19)

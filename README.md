@@ -30,7 +30,14 @@ B0 has not taped out, and its limits gained a workload power of at most 88 mW an
   17 of 20 by its own bench (release run; release 1.2: 29 and 17), 29 of 30 and 18 of 20 with the extra runs
   (release 1.2: 30 and 18). The new survivor 11, `scan_en` stuck at 1 at the test enable of one energy bank's
   capture gate, is equivalent in function (the gate then passes every edge), but the check did not prove it: a
-  listed miss against release 1.2's 30 of 30 (`runs/mutants_b0.rst`). The further draws were not repeated.
+  listed miss against release 1.2's 30 of 30 (`runs/mutants_b0.rst`).
+- The further draws ran again on release 1.3's RTL and bench, with the extra runs (run r32): seed 3 catches 26 of
+  30 and 18 of 20 and seed 4 30 of 30 and 19 of 20, as in release 1.2; seed 2 catches 27 of 30 and 18 of 20,
+  against 28 and 18. Its new survivor, the collect gate's enable in the scrambler with `!load` stuck at 1, is
+  equivalent at the ports (the extra value leaves the 36-value register before it is handed on), but the check
+  did not prove it: a listed miss (`runs/mutants_b0.rst`, Further draws at release 1.3).
+- On a new machine, `make b0-gds` from an empty build folder at commit `676999a` rebuilt B0's synthesized netlist
+  and DEF byte for byte (run r32), and sign-off's slack and corner checks on it read the figures above.
 - CI passed on a clean clone of `de5a03d` in 3,501 s, beside the clean `make signoff` (`runs/ci_runs.rst`).
 
 B0's power on the sign-off workload at tt (run r31, `runs/r31_b0_power.rst`), before and after:
@@ -52,35 +59,36 @@ runs of each landing are listed in `runs/ci_runs.rst`.
 
 ## Targets and results
 
-B0's power, timing, clock and SRAM-path figures of release 1.3 are in the Release 1.3 section above (clean run of `de5a03d`). A0's and A1's figures come from the clean `make signoff` of release 1.0 (commit `4f5a082`), which the clean runs of
-`656dbdd`, `b591762` and `c5bff87` reproduced; B0's come from the clean run of `656dbdd`, whose layout equals that
-of run r24's final run f20 (commit `1cfc30e`) and of the clean runs of `b591762` and `c5bff87`. The coverage and
-mutant figures come from the clean and release runs of `c5bff87` and from the further draws. `runs/runs.csv` holds
+A0's and A1's figures come from the clean `make signoff` of release 1.0 (commit `4f5a082`), which the clean runs of
+`656dbdd`, `b591762`, `c5bff87` and `de5a03d` reproduced. B0's come from the clean run of `de5a03d` (release 1.3,
+layout f14 of run r31), its `shift` figures from sign-off's slack check on the same layout rebuilt in run r32, and
+the further draws of B0 from run r32. A0's and A1's coverage and mutant figures come from the clean and release
+runs of `c5bff87` and from the further draws. `runs/runs.csv` holds
 every run, `runs/signoff.csv` the recorded sign-off figures of the three levels.
 
 | target | limit | A0 (`pte`) | A1 (`pte_a1`) | B0 (`pte_b0`) |
 |---|---|---|---|---|
 | core clock `clk` at ss, 1.60 V, 100 C, 5% OCV, 3% setup uncertainty | A0, A1: 88 MHz (11.36 ns); B0: 100 MHz (10.0 ns); slack >= 0 | setup +0.151 ns (`func`, `capture`), TNS 0 | setup +0.151 ns, TNS 0 | setup +0.642 ns, TNS 0 (release 1.3) |
 | hold at every corner, 50 ps uncertainty | slack >= 0 | +0.080 ns (ff_n40C_1v95) | +0.080 ns | +0.077 ns (release 1.3) |
-| ring clock and scan shift | 25 MHz | `shift` setup +2.394 ns | `shift` setup +2.390 ns | `shift` setup +1.058 ns |
+| ring clock and scan shift | 25 MHz | `shift` setup +2.394 ns | `shift` setup +2.390 ns | `shift` setup +7.708 ns, output setup +1.944 ns at ss (release 1.3) |
 | paths at SRAM pins (estimates: typical-only SRAM views, 10% derate) | slack >= 0 | setup +0.725 ns (ss), hold +0.130 ns (ff) | setup +0.336 ns (ss), hold +0.130 ns (ff) | setup +1.178 ns (ss), hold +0.136 ns (ff) (release 1.3) |
 | port budgets from the mean clock arrival | in 4.5 ns, out 5.0 ns, ring 20 ns | port registers within 0.071 ns of the mean | same trees | port registers within 0.224 ns of the mean at ss (release 1.3) |
 | clock tree | sign-off's skew and slew limits | skew 0.166 ns, clock-pin slew 102 ps at tt | skew 0.157 ns, clock-pin slew 102 ps at tt | skew 0.417 ns, clock-pin slew 132 ps at tt (release 1.3) |
 | `clk` insertion delay | report (runs r17, r25) | 4.30 to 4.42 ns at ss, 1.57 to 1.62 ns at ff | same trees | 3.78 to 4.16 ns at ss, 1.35 to 1.49 ns at ff (release 1.3, run r31) |
-| utilization, standard cells over the core less the macros | 46% for A0; B0: what the same outline gives | 46.0% (sign-off's own figure, which counts the macros: 82.0%) | 46.0% | 48.1% (sign-off's: 82.7%) |
+| utilization, standard cells over the core less the macros | 46% for A0; B0: what the same outline gives | 46.0% (sign-off's own figure, which counts the macros: 82.0%) | 46.0% | 48.0% by the floorplan check (release 1.3) |
 | outline and die area | about 3:1, die at most 3.02e6 um2 | core 2,986.8 x 954.7 um (3.13:1), die 3,026.3 x 992.8 um = 3.005e6 um2 | same | same |
 | signal layers | met1 to met4, met5 for the grid | no signal wire on met5, DRC clean | same | same |
 | static IR drop per rail, fed at the met5 strap ends | 3%, with 5 mW per macro (5.7 mW for B0) | 0.40% (7.2 mV) | 0.40% (7.2 mV) | IR check passed (release 1.3) |
-| spare cells | 2% of instances, every cell within 80 um of a spare gate and a spare flop | 2.52% (1,080 spares), farthest cell 60.7 um from a spare gate, 70.2 um from a spare flop | 60 gates and 6 flops taken: 1,014 of the 1,080 spares left, and all 216 spare diodes | 2.61% (1,150 spares), farthest cell 79.0 um from a spare gate, 77.1 um from a spare flop |
-| size | about 38,000 cells, at most 76,000 | 32,062 synthesized at 8 lanes, 42,853 placed | 32,308 synthesized, 42,853 placed | 32,740 synthesized, 44,136 placed |
+| spare cells | 2% of instances, every cell within 80 um of a spare gate and a spare flop | 2.52% (1,080 spares), farthest cell 60.7 um from a spare gate, 70.2 um from a spare flop | 60 gates and 6 flops taken: 1,014 of the 1,080 spares left, and all 216 spare diodes | 2.64% (1,140 spares), farthest cell 61.6 um from a spare gate, 71.2 um from a spare flop (release 1.3) |
+| size | about 38,000 cells, at most 76,000 | 32,062 synthesized at 8 lanes, 42,853 placed | 32,308 synthesized, 42,853 placed | 31,742 synthesized, 43,182 placed (release 1.3) |
 | block length at 8 lanes | at most 2,304 cycles | 2,304 | 2,304 | 2,304 |
 | latency, last pilot sample to `corr_valid` | at most 2,600 cycles | 2,375 | 2,375 | 2,377 |
 | coverage | 90% of lines and branches | 100% of lines, 99.75% of branches, by the own bench and with the extra runs | 100% of lines, 99.76% of branches, the same with the extra runs | 100% of lines, 99.76% of branches, the same with the extra runs |
-| mutants (default draw, the sign-off figure; then seeds 2, 3 and 4 with the extra runs) | 85% of 30, 70% of 20 in control | 90% (27 of 30), 95% (19 of 20), by the own bench and with the extra runs; seeds 2 to 4: 27 of 30 and 18 of 20, 26 and 16, 29 and 19; survivors in `runs/mutants_a0.rst` | 90% (27 of 30), 90% (18 of 20), by the own bench and with the extra runs; seeds 2 to 4: 27 and 18, 24 and 17, 29 and 19; survivors in `runs/mutants_a1.rst` | 96.7% (29 of 30), 85% (17 of 20) by the own bench (release run), 100% (30 of 30), 90% (18 of 20) with the extra runs; seeds 2 to 4: 28 and 18, 26 and 18, 30 and 19; survivors in `runs/mutants_b0.rst` |
+| mutants (default draw, the sign-off figure; then seeds 2, 3 and 4 with the extra runs) | 85% of 30, 70% of 20 in control | 90% (27 of 30), 95% (19 of 20), by the own bench and with the extra runs; seeds 2 to 4: 27 of 30 and 18 of 20, 26 and 16, 29 and 19; survivors in `runs/mutants_a0.rst` | 90% (27 of 30), 90% (18 of 20), by the own bench and with the extra runs; seeds 2 to 4: 27 and 18, 24 and 17, 29 and 19; survivors in `runs/mutants_a1.rst` | release 1.3: 93.3% (28 of 30), 85% (17 of 20) by the own bench (release run), 96.7% (29 of 30), 90% (18 of 20) with the extra runs; seeds 2 to 4: 27 and 18, 26 and 18, 30 and 19; survivors in `runs/mutants_b0.rst` |
 | respin rule | no cell added, removed, moved or resized; layers through li1 unchanged | | 0, 0, 0, 0; layer XOR clean on 32 layers below mcon; 173 nets rerouted (goal at most 200) | not a respin: every mask is new |
 | equivalence | proved | synthesized and routed netlists equal to the RTL | routed netlist equal to the synthesized patched RTL (equivalence checker), and to A0's synthesis with the changed cones (sign-off) | synthesized and routed netlists equal to B0's patched RTL (sign-off) |
 | DRC, LVS, antennas | clean | clean (SRAMs checked as black boxes) | clean | clean |
-| full scan | 8 core chains and 1 ring chain | 9 chains, 5,498 flops, shifted in simulation on the routed netlist | same chains, shifted on A1's netlist | 9 chains, 5,929 flops, the core chains as loops with outputs gated by `scan_en`, shifted in simulation on the routed netlist |
+| full scan | 8 core chains and 1 ring chain | 9 chains, 5,498 flops, shifted in simulation on the routed netlist | same chains, shifted on A1's netlist | 9 chains, 5,927 flops (release 1.3), the core chains as loops with outputs gated by `scan_en`, shifted in simulation on the routed netlist |
 | power (workload run, tt) | estimate | 106.1 mW, 73.1 mW of it in the SRAMs | 106.1 mW | 82.18 mW (goal at most 88), clock network 8.73 mW (goal at most 9.0), release 1.3 |
 
 ## What is closed and what is open
@@ -96,9 +104,10 @@ Release 1.3 (run record r31, `doc/design_review.rst` rows B0-7 to B0-13):
   few cycles sit behind 17 new gates; the tree aims at 0.20 ns with small buffers for padding.
 - B0's other figures at sign-off (clean run of `de5a03d`): setup +0.642 ns, hold +0.077 ns, clock skew 0.417 ns,
   port skew 0.261 ns (limit 0.3), clock slew 132 ps; SRAM paths setup +1.178 ns at ss, hold +0.136 ns at ff.
-  The B0 column of the table below still shows release 1.2's figures where not restated here.
-- Open: the default mutant draw with the extra runs catches 29 of 30 against release 1.2's 30 of 30 (one
-  equivalent survivor that the check did not prove); the port registers stand 0.224 ns from the mean `clk`
+  The B0 column of the table below gives release 1.3's figures.
+- Open: the default mutant draw with the extra runs catches 29 of 30 against release 1.2's 30 of 30, and the
+  further draw with seed 2 27 of 30 against 28 (in each, one equivalent survivor from the power changes that the
+  check did not prove, and that the locked bench cannot catch); the port registers stand 0.224 ns from the mean `clk`
   arrival at ss, against 0.084 ns in release 1.2 and a bound of 0.300 ns; the 220 spare flops stay on the free
   clock as scan links; review finding B0-2 stands as in release 1.2.
 
@@ -165,9 +174,10 @@ Open items:
 - The run `test=bins` takes about 0.9 million cycles (each of its 32 words needs twelve blocks). The sign-off
   bench check notes its own runs against a 40 s guide: in the clean run of `c5bff87` A0's took 40 s, A1's 45 s
   and B0's 86 s.
-- B0's worst paths at sign-off are port paths (+0.168 ns); the fraction flops of review finding B0-1 were not
-  copied. B0's `clk` insertion (4.67 ns mean at ss) is 0.31 ns more than A0's, and its mean varied between 3.95
-  and 4.74 ns by sign-off's figure over three placements of nearly the same netlist (r24).
+- B0's worst path at sign-off is a port path, `s_axis_tvalid` into the sample writer (+0.642 ns at release 1.3,
+  +0.168 ns at release 1.2); the fraction flops of review finding B0-1 were not copied. B0's `clk` insertion at
+  ss is 3.78 to 4.16 ns (mean 3.88) at release 1.3, by the clock report; at release 1.2 its mean was 4.67 ns, and
+  it varied between 3.95 and 4.74 ns by sign-off's figure over three placements of nearly the same netlist (r24).
 - Change A of A1 takes 18 logic gates and 22 inverters for its long wires, against an estimate of about 12
   gates, and change B 9 logic gates and 11 inverters. The respin keeps no slew margin of its own (ECO-1).
 - Sign-off's equivalence check compares A1 with A0's synthesis in which the cones of the eight changed registers
