@@ -109,7 +109,10 @@ Release 1.3 (run record r31, `doc/design_review.rst` rows B0-7 to B0-13):
   further draw with seed 2 27 of 30 against 28 (in each, one equivalent survivor from the power changes that the
   check did not prove, and that the locked bench cannot catch); the port registers stand 0.224 ns from the mean `clk`
   arrival at ss, against 0.084 ns in release 1.2 and a bound of 0.300 ns; the 220 spare flops stay on the free
-  clock as scan links; review finding B0-2 stands as in release 1.2.
+  clock as scan links; review finding B0-2 stands as in release 1.2. The gated and free branches still meet
+  with padding: 25 single-load buffers pad the shallow branches in f10, whose tree f14 keeps, against 49 in
+  release 1.2 (`runs/r31_b0_power.rst`), so the aim of branches that meet without padding is not reached; the
+  designed tops of r25 (trunks, copies of the gates) did not beat the tree builder's tree robustly.
 
 Release 1.2 (run records r27 and r29, `runs/mutants_a0.rst`, `mutants_a1.rst`, `mutants_b0.rst`):
 
