@@ -25,6 +25,8 @@ de5a03d     17 passed, 0 failed  release 1.3: B0's power changes and routed repa
                                  nice, beside the clean make signoff and three release runs
 676999a     passed               landing of release 1.3's records: 1,104 s; the step count of that
                                  run was not kept
+a355563     17 passed, 0 failed  records of run r32 on release 1.3's code; 533 s, alone on a new
+                                 machine
 ==========  ===================  ==================================================================
 
 The landing of release 1.2 (commit a3b9826) was not run through ``.ci/run`` here before it landed, and
