@@ -368,7 +368,15 @@ Before each step the scrambling value is taken as R = 2*zQ + zI, with::
 
    zI = x[0] ^ y[0]
    zQ = x[4] ^ x[6] ^ x[15] ^ y[5] ^ y[6] ^ y[8] ^ y[9] ^ y[10] ^ y[11]
-        ^ y[12] ^ y[13] ^ y[14] ^ y[15] ^ y[16]
+        ^ y[12] ^ y[13] ^ y[14] ^ y[15]
+
+This is the PL scrambling value R(i) = 2 z(i + 131072) + z(i) of the DVB-S2
+standard (ETSI EN 302 307-1, "Digital Video Broadcasting (DVB); Second
+generation framing structure, channel coding and modulation systems for
+Broadcasting, Interactive Services, News Gathering and other broadband
+satellite applications; Part 1: DVB-S2", section 5.5.4, PL scrambling), with
+z(i) = x(i + n) + y(i) mod 2: zI is z(i), and zQ is z(i + 131072), whose x and
+y terms are the register bits that hold x(i + n + 131072) and y(i + 131072).
 
 For every frame both registers are reloaded before its first block's values
 are generated. The x register takes ``SCR_X`` from the frame's record, which
@@ -589,7 +597,10 @@ the reset port drives the registers directly.
   defaults, which disable the estimator. The synchronized ring-reset level
   forces the enable off in the core while it lasts, so the open frame is
   abandoned with its set cleared and no word. The ring node forwards nothing
-  while in reset. When the reset ends the defaults are sent to the core.
+  while in reset. Its packet framing follows every valid byte also in reset,
+  so a packet whose header arrives while the node is in reset is dropped
+  whole: its data byte is neither served nor forwarded. When the reset ends
+  the defaults are sent to the core.
 * With both in reset the block is idle. Each side leaves reset on its own
   clock, and the two rules above then apply.
 

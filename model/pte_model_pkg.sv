@@ -91,7 +91,7 @@ package pte_model_pkg;
     logic zi;
     logic zq;
     zi = x[0] ^ y[0];
-    zq = x[4] ^ x[6] ^ x[15] ^ y[5] ^ y[6] ^ y[8] ^ y[9] ^ y[10] ^ y[11] ^ y[12] ^ y[13] ^ y[14] ^ y[15] ^ y[16];
+    zq = x[4] ^ x[6] ^ x[15] ^ y[5] ^ y[6] ^ y[8] ^ y[9] ^ y[10] ^ y[11] ^ y[12] ^ y[13] ^ y[14] ^ y[15];
     return {zq, zi};
   endfunction
 

@@ -32,9 +32,11 @@ module pte_plscrambler (
   logic        z_q;
 
   // SEQUENCE OUTPUT
+  // z(i) and z(i + 131072) of the PL scrambling value R(i) = 2 z(i + 131072) + z(i), with the taps at which
+  // each register holds index i + 131072 (DVB-S2 standard, ETSI EN 302 307-1, section 5.5.4).
   assign z_i = x[0] ^ y[0];
   assign z_q = x[4] ^ x[6] ^ x[15] ^ y[5] ^ y[6] ^ y[8] ^ y[9] ^ y[10] ^ y[11] ^ y[12] ^ y[13] ^ y[14]
-             ^ y[15] ^ y[16];
+             ^ y[15];
 
   // GENERATOR
   always_ff @(posedge clk or negedge rst_n) begin

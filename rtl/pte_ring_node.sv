@@ -1,4 +1,4 @@
-// Register ring node that forwards every byte and serves reads and writes to its own address.
+// Register ring node that forwards every byte of the packets that it takes and serves reads and writes to its own address.
 module pte_ring_node (
   input  logic       clk,
   input  logic       rst_n,
@@ -16,25 +16,34 @@ module pte_ring_node (
   localparam logic [2:0] NODE_ADDRESS = 3'd3;
 
   logic       data_byte;  // next valid byte is a packet's data byte
+  logic       live;       // a header has arrived since the node left reset
   logic [7:0] header;
   logic       data_cycle;
   logic       hit;
+  logic       drop;
 
   // PACKET FRAMING
+  // The framing flop follows every valid byte, also while the node is held in reset, so that the byte
+  // count is right when the node leaves it. It has no reset: it clears at any edge with in_valid at 0.
+  always_ff @(posedge clk) begin
+    data_byte <= in_valid && !data_byte;
+  end
+
+  // A data byte that arrives before the first header after reset belongs to a packet whose header came
+  // during reset. That packet is dropped whole: its data byte is neither served nor forwarded.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      data_byte <= 1'b0;
+      live <= 1'b0;
       header <= 8'h00;
-    end else begin
-      if (in_valid && !data_byte) begin
-        header <= in_data;
-      end
-      data_byte <= in_valid && !data_byte;
+    end else if (in_valid && !data_byte) begin
+      live <= 1'b1;
+      header <= in_data;
     end
   end
 
   assign data_cycle = in_valid && data_byte;
-  assign hit = data_cycle && (header[6:4] == NODE_ADDRESS);
+  assign drop = data_cycle && !live;
+  assign hit = data_cycle && live && (header[6:4] == NODE_ADDRESS);
   assign read_register = header[3:0];
 
   // FORWARDING
@@ -43,7 +52,7 @@ module pte_ring_node (
       out_valid <= 1'b0;
       out_data <= 8'h00;
     end else begin
-      out_valid <= in_valid;
+      out_valid <= in_valid && !drop;
       if (hit && !header[7]) begin
         out_data <= read_data;
       end else begin
