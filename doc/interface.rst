@@ -145,6 +145,8 @@ Bits 7 to 0 of ``scan_in`` and ``scan_out`` are the core chains on ``clk`` and
 bit 8 is the ring chain on ``ring_clk``. ``scan_en`` is also the test enable
 of every clock gate. With ``test_mode`` at 1 both reset synchronizers are
 bypassed, so ``rst_n`` and ``ring_rst_n`` drive the registers directly.
+In capture (``test_mode`` 1, ``scan_en`` 0) the block works as in func,
+except that each reset acts on the registers straight from its port.
 
 Sample stream
 =============
@@ -216,8 +218,8 @@ mark). The bit of every other sample is ignored.
        frame's energies. The word is formed from the other windows, with
        the same latency.
    * - All 12 windows erased
-     - The frame gives a word with no estimate (all bits 0), with the same
-       latency as any other word.
+     - The frame gives a word with no estimate (all bits 0), with the
+       latency of a word whose maximum is 0.
    * - Erased window in a frame that is then abandoned
      - No word, as for any abandoned frame. The mark never applies to
        another frame.
@@ -227,8 +229,10 @@ of the first pilot symbol at delay 0. Pilot symbol k is then expected at
 sample 4 + 2k. The estimator covers delays of -8 to +7 eighth symbols around
 this position.
 
-Pilot windows must start at least 2,400 ``clk`` cycles apart, so that each
-block ends before the next window is stored. At 22 Mbaud they start 5,904
+The latency figures hold when pilot windows start at least 2,400 ``clk``
+cycles apart and each window's last sample comes at least 2,400 cycles after
+the previous window's. Closer marks are legal and take the outcomes under
+Unexpected marks, and their blocks then wait. At 22 Mbaud windows start 5,904
 cycles apart.
 
 Unexpected marks
@@ -247,7 +251,8 @@ stored or it is abandoned.
        a disable, or an abandoned or completed frame)
      - The window is ignored. Samples are discarded until the next frame
        start.
-   * - Window mark inside a window, before its 80th sample
+   * - Window mark on any of samples 1 to 79 of a window (the marked sample
+       is 0)
      - The partial window is dropped. A new window starts at this sample in
        the same slot. If the sample also carries a frame mark, the
        frame-start rows below apply instead.
@@ -275,8 +280,9 @@ Configuration
 Software writes the working registers over the ring. A write to ``COMMIT``
 copies registers 0x0 to 0x5 into the held set, which the ring side then sends
 to the core. The core keeps the last set it received as the waiting set. At
-every accepted frame start the waiting set is copied into that frame's
-record, and the record serves the whole processing of the frame. A frame
+every frame start that opens a frame the waiting set is copied into that
+frame's record, and the record serves the whole processing of the frame. A
+frame start that is not opened takes no buffer and no record. A frame
 therefore never sees a set that is half written or that changes while it is
 processed.
 
@@ -291,7 +297,9 @@ transfer when no transfer is running and one of these holds:
 The core holds ``cfg_needed`` high from its reset until it has received a
 full set. A committed set reaches the waiting set within 24 ``ring_clk``
 cycles of the ``COMMIT`` data byte, including the wait for a running
-transfer. It applies from the first frame start after that.
+transfer. It applies from the first frame start after that. After a core
+reset the held set reaches the waiting set within 24 ``ring_clk`` cycles of
+the rise of ``rst_n``.
 
 Correction word
 ===============
@@ -322,9 +330,13 @@ f x ``BIN_STEP`` / 2^20 cycles per symbol, since the bins are
 is given in the specification.
 
 One word is produced for every frame that was opened, stored 12 windows and
-was not abandoned. ``corr_valid`` rises at most 2,600 ``clk`` cycles after the
-last sample of the frame's twelfth window (at 8 lanes), when no earlier word
-is waiting at the port.
+was not abandoned. At 8 lanes, with the window spacing given under Windows
+and no earlier word waiting at the port, a word comes 2,375 cycles after the
+last sample of the frame's twelfth window (B0: 2,377), and a word whose
+maximum is 0 (no energy write, as when all 12 windows are erased) 27 cycles
+sooner. Both are within the limit of 2,600 cycles. The latency is counted
+from the ``clk`` edge that accepts the last sample of the twelfth window to
+the first edge at which ``corr_valid`` is sampled 1.
 
 Valid and ready
 ---------------
@@ -335,9 +347,8 @@ Valid and ready
   and ``corr_data`` holds.
 * One newer word may wait behind the word at the port. A newer word replaces a
   waiting one, which is then never presented.
-* The waiting word is presented after the word at the port has been
-  transferred. A testbench must not assume a fixed number of cycles between
-  the two.
+* The waiting word is presented at the edge that transfers the word at the
+  port, so ``corr_valid`` stays 1.
 * The peak search never waits for the port. Words are never reordered.
 * ``corr_valid`` is 0 during a core reset, and ``corr_data`` is 0 from a
   core reset until the first word is presented.

@@ -135,12 +135,16 @@ Block start
 A block starts when all of the following hold:
 
 * its window is stored, which is 2 cycles after the window's last sample
+* its four held pairs are loaded (4 cycles after the window is stored when no
+  block runs)
 * the 36 scrambling values of that pilot block are held
 * no peak search or set clear is running, and the previous block has ended
 
-Blocks of windows that are already stored run back to back. From one block's
-first symbol to the next block's first symbol is then exactly the block
-length.
+Blocks of windows that are already stored and whose held pairs are loaded run
+back to back, and from one block's first symbol to the next block's first
+symbol is then exactly the block length. A running block leaves one free read
+cycle per pass, so a window stored in its last four passes starts its block up
+to 4 cycles after it ends.
 
 Symbol and sum chains
 ---------------------
@@ -186,8 +190,10 @@ frame's twelfth window. We budget it at 8 lanes as follows.
      - about 2,385
 
 This leaves about 215 cycles (8%) of margin. The figure assumes that the
-eleventh block has ended when the twelfth window is stored, which holds when
-pilot windows start at least 2,400 cycles apart. At 22 Mbaud a pilot block
+eleventh block has ended when the twelfth window is stored, which holds under
+the window spacing that the interface specification gives for the latency
+(section Windows). A word whose maximum is 0 skips the neighbour reads and
+divisions. At 22 Mbaud a pilot block
 recurs every 36 + 1,440 = 1,476 symbols, which is 1,476 x 4 = 5,904 cycles,
 so a block uses 39% of the time between windows.
 
@@ -228,8 +234,8 @@ Sample n (0 to 79) of window j (0 to 11) is written at address
 j x 40 + floor(n/2) of the even or odd RAM of the frame's buffer. A frame
 fills words 0 to 479, and windows after the twelfth are dropped, so no write
 ever passes word 479. The buffer is the parity of the frame count and toggles
-at every accepted frame start. Frame n is therefore read while frame n+1 is
-written. The interpolator reads the buffer of the frame being processed. This
+at every frame start that opens a frame. A frame start that is not opened
+takes no buffer. Frame n is therefore read while frame n+1 is written. The interpolator reads the buffer of the frame being processed. This
 is the writer's buffer only for windows of the open frame that are already
 stored.
 
@@ -758,7 +764,8 @@ has no effect, as in A0.
 * A frame whose twelve windows are all erased makes no energy write. Its
   maximum stays at 0 from its clear at the first block, so its peak search
   gives a word with no estimate (all 32 bits 0). The word is presented like
-  any other, within the same latency, and the set is cleared after it.
+  any other, with the latency of a word whose maximum is 0, and the set is
+  cleared after it.
 * An erased window in a frame that is later abandoned changes nothing. The
   frame gives no word and its set is cleared, as in A0. A mark applies only to
   its own window, so it never reaches a block of another frame.
