@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] antenna_views.tcl]
 set changes $env(ECO_CHANGES)
 set touched_nets {}
 set used_spares {}
+set joined_inputs {}
 set report [open $env(STAGE_DIR)/eco.rpt w]
 
 proc eco_fault {message} {
@@ -80,7 +81,8 @@ proc touch {net} {
     }
 }
 
-# Moves one pin to a net. Both the old and the new net are routed again.
+# Moves one pin to a net. Both the old and the new net are routed again. Data inputs are kept for
+# the check of far loads.
 proc join_pin {inst pin_name net} {
     set iterm [$inst findITerm $pin_name]
     if {$iterm eq "NULL"} {
@@ -90,6 +92,9 @@ proc join_pin {inst pin_name net} {
     $iterm disconnect
     $iterm connect $net
     touch $net
+    if {[$iterm isInputSignal] && $pin_name ni {CLK RESET_B SCD SCE} && ![regexp {^spare_[0-9]+_(low|high)$} [$net getName]]} {
+        lappend ::joined_inputs [list $inst $pin_name]
+    }
 }
 
 proc new_net {name} {
@@ -320,54 +325,54 @@ proc buffered_from {net root} {
     return 0
 }
 
-# Carries a net from one point to another through a chain of inverting spares, an even number of them,
-# or an odd number when the far end is to get the complement. The first stage is the spare nearest to
-# the start. Each next stage is, of the free spares within REPEATER_SPACING of the last, the one
-# nearest to the end, and the chain ends once the end is within that reach. Spare inverters serve
-# first and spare NAND gates, with the second input tied high, where no inverter is near. Returns the
-# net at the far end.
+# Carries a net from one point to another through a chain of spares, with an even number of inverting
+# stages, or an odd number when the far end is to get the complement. The first stage is the inverting
+# spare nearest to the start. The later stages are the cheapest path over the free spares, each stage
+# within REPEATER_SPACING of the last and the last within it of the end. Spare inverters serve first,
+# then spare NAND gates with the second input tied high, spare muxes on input A0, which keep the
+# polarity and drive under half the distance, and last spare NOR gates with the second input on its
+# low tie, whose slow rise lets them drive only half of it. A search over the spares, not a walk towards
+# the end, finds the way round macros and clusters already taken. Returns the net at the far end.
 proc repeaters {net from to purpose {invert 0} {first_kinds {inv_2 nand2_2}}} {
-    lassign $to to_x to_y
-    set reach [expr {1000 * $::env(REPEATER_SPACING)}]
-    set point $from
+    if {[catch {chain_path $from $to $invert $first_kinds $purpose 1.0} path]} {
+        set path [chain_path $from $to $invert $first_kinds $purpose 1.35]
+        puts "eco: $purpose: inverters drive up to 1.35 times REPEATER_SPACING where the spares leave a gap"
+    }
     set stage 0
-    while {1} {
-        lassign $point x y
-        set left [expr {abs($to_x - $x) + abs($to_y - $y)}]
-        if {$stage > 0 && $left <= $reach && ($stage % 2) == $invert} {
-            break
-        }
-        if {$stage >= 40} {
-            eco_fault "$purpose: no chain of repeaters reaches its end"
-        }
-        set kinds [expr {$stage == 0 ? $first_kinds : {inv_2 nand2_2}}]
-        if {$stage == 0} {
-            set next_point $point
-        } else {
-            set next_point [chain_step $kinds $point $to $reach]
-        }
-        set kind [nearest_kind $kinds {*}$next_point]
+    foreach {kind point} $path {
         set next [new_net [$net getName]_r$stage]
-        set inst [gate $kind "$purpose, repeater [expr {$stage + 1}]" [list A $net] Y $next {} $next_point]
+        if {$kind eq "mux2_1"} {
+            set inst [gate $kind "$purpose, repeater [expr {$stage + 1}]" [list A0 $net] X $next {} $point]
+        } else {
+            set inst [gate $kind "$purpose, repeater [expr {$stage + 1}]" [list A $net] Y $next {} $point]
+        }
         if {$kind eq "nand2_2"} {
             join_pin $inst B [tie_net $inst high]
         }
         set net $next
-        set point [inst_point $inst]
         incr stage
     }
     return $net
 }
 
-# Of the free inverting spares within reach of a point, the place of the one nearest to the end, or
-# the nearest spare at all when none is within reach.
-proc chain_step {kinds point to reach} {
-    lassign $point x y
+# The kinds and places of a chain's stages. The cost of a path counts its stages, the NAND and NOR
+# stages somewhat more, and the length of each hop a little. Where the spares taken leave a gap, an
+# inverter may drive further by long_share, at the cost of four more stages.
+proc chain_path {from to invert first_kinds purpose long_share} {
+    lassign $from from_x from_y
     lassign $to to_x to_y
-    set best ""
-    set best_left 1e18
-    set nearest ""
-    set nearest_distance 1e18
+    set reach [expr {1000.0 * $::env(REPEATER_SPACING)}]
+    set kinds {inv_2 nand2_2 nor2_2 mux2_1}
+    set extra_cost {inv_2 0.0 nand2_2 0.2 nor2_2 2.0 mux2_1 0.5}
+    set hop_share {inv_2 1.0 nand2_2 1.0 nor2_2 0.5 mux2_1 0.45}
+    set inverting {inv_2 1 nand2_2 1 nor2_2 1 mux2_1 0}
+
+    # Free spares
+    set xs {}
+    set ys {}
+    set node_kinds {}
+    set first -1
+    set first_distance 1e18
     foreach inst [$::block getInsts] {
         if {![regexp {^spare_[0-9]+_([a-z0-9]+_[0-9]+)_[0-9]+$} [$inst getName] -> kind] || $kind ni $kinds} {
             continue
@@ -375,25 +380,140 @@ proc chain_step {kinds point to reach} {
         if {[lsearch -exact $::used_spares $inst] >= 0 || ![is_free $inst]} {
             continue
         }
-        lassign [inst_point $inst] inst_x inst_y
-        set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
-        set left [expr {abs($to_x - $inst_x) + abs($to_y - $inst_y)}]
-        if {$distance <= $reach && $left < $best_left} {
-            set best [list $inst_x $inst_y]
-            set best_left $left
+        lassign [$inst getLocation] x y
+        if {$kind in $first_kinds} {
+            set distance [expr {abs($x - $from_x) + abs($y - $from_y) + 30000 * [lsearch -exact $first_kinds $kind]}]
+            if {$distance < $first_distance} {
+                set first [llength $xs]
+                set first_distance $distance
+            }
         }
-        if {$distance < $nearest_distance} {
-            set nearest [list $inst_x $inst_y]
-            set nearest_distance $distance
+        lappend xs $x
+        lappend ys $y
+        lappend node_kinds $kind
+    }
+    if {$first < 0} {
+        eco_fault "$purpose: no free inverting spare near the start"
+    }
+    set count [llength $xs]
+
+    # Cheapest path, over states of a spare and the parity of the stages up to it
+    set cost($first,1) 1.0
+    set back($first,1) ""
+    set open [list [list $first 1]]
+    set goal ""
+    while {[llength $open] > 0} {
+        set best_index 0
+        set best_cost 1e18
+        set index 0
+        foreach state $open {
+            set state_cost $cost([join $state ,])
+            if {$state_cost < $best_cost} {
+                set best_cost $state_cost
+                set best_index $index
+            }
+            incr index
+        }
+        lassign [lindex $open $best_index] node parity
+        set open [lreplace $open $best_index $best_index]
+        if {[info exists done($node,$parity)]} {
+            continue
+        }
+        set done($node,$parity) 1
+        set x [lindex $xs $node]
+        set y [lindex $ys $node]
+        set hop [expr {$reach * [dict get $hop_share [lindex $node_kinds $node]]}]
+        set long_hop [expr {[lindex $node_kinds $node] eq "inv_2" ? $hop * $long_share : $hop}]
+        if {$parity == $invert && abs($to_x - $x) + abs($to_y - $y) <= $long_hop} {
+            set goal [list $node $parity]
+            break
+        }
+        for {set other 0} {$other < $count} {incr other} {
+            set next_parity [expr {$parity ^ [dict get $inverting [lindex $node_kinds $other]]}]
+            if {[info exists done($other,$next_parity)] || $other == $node} {
+                continue
+            }
+            set length [expr {abs([lindex $xs $other] - $x) + abs([lindex $ys $other] - $y)}]
+            if {$length > $long_hop} {
+                continue
+            }
+            set next_cost [expr {$best_cost + 1.0 + [dict get $extra_cost [lindex $node_kinds $other]] + 0.3 * $length / $reach}]
+            if {$length > $hop} {
+                set next_cost [expr {$next_cost + 4.0}]
+            }
+            if {![info exists cost($other,$next_parity)] || $next_cost < $cost($other,$next_parity)} {
+                set cost($other,$next_parity) $next_cost
+                set back($other,$next_parity) [list $node $parity]
+                lappend open [list $other $next_parity]
+            }
         }
     }
-    if {$best ne ""} {
-        return $best
+    if {$goal eq ""} {
+        set nearest 1e18
+        foreach state [array names done] {
+            set node [lindex [split $state ,] 0]
+            set left [expr {abs($to_x - [lindex $xs $node]) + abs($to_y - [lindex $ys $node])}]
+            if {$left < $nearest} {
+                set nearest $left
+            }
+        }
+        eco_fault "$purpose: no chain of repeaters reaches its end ($count free spares, [array size done] states\
+            reached, the nearest [format %.1f [expr {$nearest / 1000.0}]] um from the end)"
     }
-    if {$nearest eq ""} {
-        eco_fault "no free inverting spare near ($x $y)"
+
+    # Stages from the start. A spare may stand in the search once for each parity, but only once in a
+    # chain.
+    set path {}
+    set state $goal
+    while {$state ne ""} {
+        lassign $state node parity
+        if {[info exists in_path($node)]} {
+            eco_fault "$purpose: the cheapest chain takes one spare twice"
+        }
+        set in_path($node) 1
+        set path [linsert $path 0 [lindex $node_kinds $node] [list [lindex $xs $node] [lindex $ys $node]]]
+        set state $back($node,$parity)
     }
-    return $nearest
+    return $path
+}
+
+# FAR LOADS
+# A new input that lies beyond REPEATER_SPACING from its net's driver would load a weak spare or a
+# tapped register with a long wire, which breaks the slew limit. Such inputs of one net are carried
+# together through a chain of repeaters from the driver to their middle. The stages of a chain are
+# left as the chain placed them.
+proc carry_far_loads {purpose} {
+    set reach [expr {1000 * $::env(REPEATER_SPACING)}]
+    array set far {}
+    foreach joined $::joined_inputs {
+        lassign $joined inst pin_name
+        if {[info exists ::purposes($inst)] && [string match "*, repeater *" [lindex $::purposes($inst) 2]]} {
+            continue
+        }
+        set net [[$inst findITerm $pin_name] getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+            continue
+        }
+        lassign [driver_point $net] driver_x driver_y
+        lassign [inst_point $inst] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+            lappend far([$net getName]) $joined
+        }
+    }
+    set ::joined_inputs {}
+    foreach name [lsort [array names far]] {
+        set net [find_net $name]
+        set points {}
+        foreach joined $far($name) {
+            lappend points [inst_point [lindex $joined 0]]
+        }
+        set end [repeaters $net [driver_point $net] [mean_point $points] "$purpose, far loads of $name"]
+        foreach joined $far($name) {
+            join_pin {*}$joined $end
+        }
+        puts "eco: $purpose: [llength $far($name)] far loads of $name carried through repeaters"
+    }
+    set ::joined_inputs {}
 }
 
 # The complement of a net from the nearest inverting spare: an inverter, or a NAND gate with its second
@@ -445,11 +565,17 @@ proc flop {register clock reset_root point} {
 }
 
 # UNNAMED NETS
-# The carry out of the energy add. Bit 31's generate is a NAND of energy_value[31] with the old value's
-# bit 31, an o21a joins it on B1 with the lower carries into the carry's complement, and an inverter
-# of that is the carry.
+# The carry out of the energy add is the kept net u_energy.sat_select, where the layout leaves it its
+# name. Where the layout's repair took out the inverter pair that drove it, the net is found by its
+# structure: bit 31's generate is a NAND of energy_value[31] with the old value's bit 31, an o21a joins
+# it on B1 with the lower carries into the carry's complement, and an inverter of that is the carry.
 proc add_carry {} {
     set purpose "carry out of the energy add"
+    set named [$::block findNet u_energy.sat_select]
+    if {$named ne "NULL"} {
+        driver_inst $named
+        return $named
+    }
     set generate_n [only_load [pin_net {u_energy.energy_value[31]$_DFF_P_} Q] nand2 * $purpose]
     set carry_n [only_load [output_net $generate_n] o21a B1 $purpose]
     set inverter [only_load [output_net $carry_n] (clk)?inv A $purpose]
@@ -458,7 +584,8 @@ proc add_carry {} {
 
 # The select of the ring node's output mux. The old D of a returned bit is an a22o that forwards the
 # ring byte on B1 and B2, and its B1 is the OR of header[7] with the read decode, which is low in the
-# data byte's cycle of a read of this node.
+# data byte's cycle of a read of this node. Synthesis builds that OR as an or2, or as an or2b that
+# takes the decode's complement on B_N.
 proc read_select {old_bit} {
     set forward [driver_inst $old_bit]
     if {![is_cell $forward a22o]} {
@@ -467,7 +594,7 @@ proc read_select {old_bit} {
     set select [[$forward findITerm B1] getNet]
     set select_gate [driver_inst $select]
     set header_7 [pin_net {u_ring_node.header[7]$_DFFE_PP0P_} Q]
-    if {![is_cell $select_gate or2] || [[$select_gate findITerm A] getNet] ne $header_7} {
+    if {!([is_cell $select_gate or2] || [is_cell $select_gate or2b]) || [[$select_gate findITerm A] getNet] ne $header_7} {
         eco_fault "the select of [$forward getName] is not an OR of u_ring_node.header\[7\]"
     }
     return $select
@@ -481,7 +608,6 @@ global_route -start_incremental
 if {"a" in $changes} {
     set write_reg [find_inst {u_energy.captured_valid$_DFF_PP0_}]
     set core_reset [tree_root [[$write_reg findITerm RESET_B] getNet]]
-    set read_bank_reg [find_inst {u_interp.read_held_bank$_DFF_PP0_}]
     set input_reg [find_inst {u_energy.input_valid$_DFF_PP0_}]
     set mark_e0 [pin_net u_sample_ram_e0.u_sram {dout1[26]}]
     set mark_e1 [pin_net u_sample_ram_e1.u_sram {dout1[26]}]
@@ -491,8 +617,9 @@ if {"a" in $changes} {
         }
     }
 
-    set held_0 [flop {u_interp.held_erased[0]} clk $core_reset [inst_point $read_bank_reg]]
-    set held_1 [flop {u_interp.held_erased[1]} clk $core_reset [inst_point $read_bank_reg]]
+    set read_bank_point [driver_point [find_net u_interp.read_held_bank]]
+    set held_0 [flop {u_interp.held_erased[0]} clk $core_reset $read_bank_point]
+    set held_1 [flop {u_interp.held_erased[1]} clk $core_reset $read_bank_point]
     set write_erased [flop {u_energy.write_erased} clk $core_reset [inst_point $input_reg]]
     set held_0_q [[$held_0 findITerm Q] getNet]
     set held_1_q [[$held_1 findITerm Q] getNet]
@@ -528,19 +655,20 @@ if {"a" in $changes} {
     join_pin $held_1 D $held_1_d
 
     # The marks arrive from the SRAMs half a cycle late, so only NAND gates select the read's buffer,
-    # which is faster than a mux. The last one drives both held marks' muxes.
+    # which is faster than a mux. They sit beside the held marks, and the last one drives both held
+    # marks' muxes.
     set read_set [find_net u_interp.read_set]
     set set_point [driver_point $read_set]
     set read_set_n [new_net eco_a_set_n]
     invert $read_set $read_set_n "A1 read buffer inverted"
     set pick_e0 [new_net eco_a1_e0]
-    set pick_e0_gate [gate nand2_2 "A1 mark of buffer 0" [list B $read_set_n] Y $pick_e0 {} $set_point]
+    set held_point [mean_point [list [inst_point $held_0] [inst_point $held_1]]]
+    set pick_e0_gate [gate nand2_2 "A1 mark of buffer 0" [list B $read_set_n] Y $pick_e0 {} $held_point]
     set pick_e1 [new_net eco_a1_e1]
     set read_set_copy [new_net eco_a_set]
     invert $read_set_n $read_set_copy "A1 read buffer again" $set_point
-    set pick_e1_gate [gate nand2_2 "A1 mark of buffer 1" [list B $read_set_copy] Y $pick_e1 {} $set_point]
-    gate nand2_2 "A1 mark of the read's buffer" [list A $pick_e0 B $pick_e1] Y $read_erased {} \
-        [mean_point [list [inst_point $held_0] [inst_point $held_1]]]
+    set pick_e1_gate [gate nand2_2 "A1 mark of buffer 1" [list B $read_set_copy] Y $pick_e1 {} $held_point]
+    gate nand2_2 "A1 mark of the read's buffer" [list A $pick_e0 B $pick_e1] Y $read_erased {} $held_point
 
     # The mark of the block in the slot stage.
     set slot_erased [new_net eco_a9]
@@ -571,6 +699,7 @@ if {"a" in $changes} {
     gate mux2_1 "A12 drop the write of a marked block" [list A0 [find_net u_energy.sampled_valid] S $write_erased_far] \
         X $write_valid_d [list $write_reg]
     join_pin $write_reg D $write_valid_d
+    carry_far_loads "change A"
 }
 
 # CHANGE B
@@ -610,7 +739,9 @@ if {"b" in $changes} {
     set low_pair_n [new_net eco_b3]
     gate nand2_2 "B3 header bits 0 and 1" [list A [find_net {u_ring_node.header[0]}] B [find_net {u_ring_node.header[1]}]] Y $low_pair_n
     set flag_bit_n [new_net eco_b4]
-    gate nand2_2 "B4 header bit 2 and the flag" [list A [find_net {u_ring_node.header[2]}] B $stage2_q] Y $flag_bit_n
+    # The header register's net is near the slew limit in A0, so the gate sits at its driver.
+    set header_2 [find_net {u_ring_node.header[2]}]
+    gate nand2_2 "B4 header bit 2 and the flag" [list A $header_2 B $stage2_q] Y $flag_bit_n {} [driver_point $header_2]
     # The decode sits beside the header register, and its result reaches the returned byte's register
     # through repeaters.
     set status_flag [new_net eco_b5]
@@ -626,6 +757,7 @@ if {"b" in $changes} {
         [inst_point $read_reg]]
     join_pin $force A0 [tie_net $force high]
     join_pin $read_reg D $read_d
+    carry_far_loads "change B"
 }
 
 # The spares used, where they stand and what each does.

@@ -300,20 +300,24 @@ set next_round [resize_rounds 1]
 # the die edge, to pins on the die side. They are routed again on met3 and met4, whose resistance is a
 # third of met1's and met2's. Sign-off has read such a net 3% over the flow, so every net within 10%
 # of the limit goes.
-set_max_transition [expr {$slew_limit * 0.9}] [current_design]
-set near_rows [slew_rows -violators -no_line_splits]
-read_sdc $env(LAYOUT_SDC)
-unset_case_analysis [get_ports {scan_en test_mode}]
-set over_nets [dict create]
-foreach row $near_rows {
-    set pin [get_pins -quiet [lindex $row 0]]
-    if {$pin ne "" && [get_property $pin clocks] eq ""} {
-        set name [get_full_name [get_nets -of_objects $pin]]
-        dict set over_nets $name [$block findNet $name]
+proc thicker_layers {stage} {
+    global block env slew_limit
+    set_max_transition [expr {$slew_limit * 0.9}] [current_design]
+    set near_rows [slew_rows -violators -no_line_splits]
+    read_sdc $env(LAYOUT_SDC)
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    set over_nets [dict create]
+    foreach row $near_rows {
+        set pin [get_pins -quiet [lindex $row 0]]
+        if {$pin ne "" && [get_property $pin clocks] eq ""} {
+            set name [get_full_name [get_nets -of_objects $pin]]
+            dict set over_nets $name [$block findNet $name]
+        }
     }
-}
-if {[dict size $over_nets] > 0} {
-    puts "eco: [dict size $over_nets] nets within 10% of the slew limit after resizing go to met3 and met4"
+    if {[dict size $over_nets] == 0} {
+        return
+    }
+    puts "eco: $stage, [dict size $over_nets] nets within 10% of the slew limit go to met3 and met4"
     keep_nets_above [dict keys $over_nets] met3
     global_route -start_incremental
     foreach net [dict values $over_nets] {
@@ -327,17 +331,21 @@ if {[dict size $over_nets] > 0} {
     read_extracted
 
     # Taking these nets back under met3 for the antenna rule would undo the step, so a break stops here.
-    set antenna_nets [platform_antenna_nets eco_layers]
+    set antenna_nets [platform_antenna_nets $stage]
     if {[llength $antenna_nets] > 0} {
         error "eco: nets on met3 and met4 break an antenna rule: $antenna_nets"
     }
 }
 
+thicker_layers eco_layers
+
 # BUFFERS
 # A net that is still over the target slew with a driver that cannot grow may drive its worst pin and a
 # branch to other loads, such as a scan link that the stitching placed far away. Sign-off read one such
 # net into an SRAM at 0.514 ns where the flow read under 0.45 ns. The other loads move behind a buffer
-# beside the driver, so the driver's own net ends at the worst pin. The changed nets are routed again.
+# beside the driver, so the driver's own net ends at the worst pin. Where the worst pin is a cell's and
+# not an SRAM's, it moves behind the buffer too: a driver that kept a far cell pin and gained the
+# buffer's input was read at 0.525 ns by sign-off and 0.499 ns here. The changed nets are routed again.
 set_max_transition $slew_target [current_design]
 set worst_pins [dict create]
 foreach row [slew_rows -violators -no_line_splits] {
@@ -357,9 +365,11 @@ set buffered 0
 global_route -start_incremental
 dict for {net_name entry} $worst_pins {
     set worst [lindex $entry 0]
+    set worst_cell [$block findInst [string map {\\ {}} [get_full_name [get_cells -of_objects [get_pins $worst]]]]]
+    set keep_worst [expr {$worst_cell ne "NULL" && [[$worst_cell getMaster] isBlock]}]
     set others {}
     foreach pin [get_pins -of_objects [get_nets $net_name]] {
-        if {[get_property $pin direction] eq "input" && [get_full_name $pin] ne $worst} {
+        if {[get_property $pin direction] eq "input" && ([get_full_name $pin] ne $worst || !$keep_worst)} {
             lappend others $pin
         }
     }

@@ -81,6 +81,10 @@ SCAN_CHAIN_SHAPE := strips
 SPARE_SHARE := 2
 SPARE_REACH := 80
 SPARE_PITCH := 100
+# Kinds of one spare cluster. The metal-only respin A1 takes some fifteen gates round the
+# interpolator's read control and carries its marks on inverter chains from there, so each cluster holds
+# a second inverter and NAND gate.
+SPARE_GATES := nand2_2 nor2_2 inv_2 mux2_1 inv_2 nand2_2
 
 # CLOCK TREE
 PADDED_CELLS := sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0
@@ -167,4 +171,7 @@ CTS_MAX_SLEW := 0.20
 CTS_BUFFERS := sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 \
 	sky130_fd_sc_hd__clkbuf_16
 CTS_MAX_SKEW := 0.30
+
+# B0 is no base of a respin, so its clusters keep one gate of each kind.
+SPARE_GATES := nand2_2 nor2_2 inv_2 mux2_1
 endif

@@ -2,7 +2,10 @@
 # Clusters of spare gates and one spare scan flop sit on a grid over the free core, with more clusters
 # added where a cell would otherwise be further than SPARE_REACH from a spare gate or flop. Logic
 # spares and their tie cells are dont_touch. Flops stay free so the tree builder can take them.
-set spare_gates {sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nor2_2 sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__mux2_1}
+set spare_gates {}
+foreach kind $env(SPARE_GATES) {
+    lappend spare_gates sky130_fd_sc_hd__$kind
+}
 set spare_diode sky130_fd_sc_hd__diode_2
 set spare_flop sky130_fd_sc_hd__sdfrtp_1
 set reach $env(SPARE_REACH)
