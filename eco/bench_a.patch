@@ -45,7 +45,7 @@
  
    function automatic logic [31:0] pack_sample(input int si, input int sq);
      logic [3:0] junk_low;
-@@ -815,7 +820,7 @@
+@@ -814,7 +819,7 @@
              ABORT: return;
              RESTART_WINDOW: begin
                n = 0;
@@ -54,7 +54,7 @@
              end
              RESTART_FRAME: begin
                n = 0;
-@@ -934,6 +939,172 @@
+@@ -933,6 +938,172 @@
      $display("FIGURE latency_cycles %0d", latency_max);
    endtask
  
@@ -227,7 +227,7 @@
    task automatic test_core_reset();
      config_t cfg;
      cfg = make_config(3, 57, 4);
-@@ -1820,6 +1991,7 @@
+@@ -2084,6 +2255,7 @@
  
      case (test_name)
        "workload",
@@ -235,7 +235,7 @@
        "core_reset",
        "ring_reset",
        "ring_edges",
-@@ -1854,6 +2026,14 @@
+@@ -2118,6 +2290,14 @@
        test_finished = 1'b1;
      end
    end

@@ -170,7 +170,7 @@
              end
              last_read = ring_expect_data;
            end
-@@ -1798,6 +1926,387 @@
+@@ -2062,6 +2190,387 @@
      end
    endtask
  
@@ -558,7 +558,7 @@
    // RUN
    // Each test runs in an initial process of its own, so that the simulator compiles each test apart. With every
    // test in one process, the compiler spent six minutes on that one function.
-@@ -1832,7 +2341,8 @@
+@@ -2096,7 +2605,8 @@
        "live_config",
        "output",
        "registers",
@@ -568,7 +568,7 @@
          test_started = 1'b1;
          wait (test_finished);
        end
-@@ -1958,5 +2468,13 @@
+@@ -2222,5 +2732,13 @@
        test_finished = 1'b1;
      end
    end

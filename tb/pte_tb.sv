@@ -689,8 +689,8 @@ module pte_tb;
     rst_n = 1'b1;
   endtask
 
-  // The first ring packet after a ring reset may meet the node's reset synchronizer, so it may be lost
-  // whole, forwarded whole, or have only its data byte forwarded as a one-byte packet.
+  // The header of the first ring packet after a ring reset comes on the first ring_clk edge after the rise,
+  // before the node leaves reset, so the packet is dropped whole.
   task automatic first_ring_access_after_ring_reset();
     @(posedge ring_rst_n);
     ring_busy = 1'b1;
@@ -703,8 +703,7 @@ module pte_tb;
     repeat (5) @(posedge ring_clk);
     ring_busy = 1'b0;
     ring_first_packet_bytes = ring_log.size();
-    if (!(ring_log.size() == 0 || (ring_log.size() == 1 && ring_log[0] == 8'h00) ||
-          (ring_log.size() == 2 && ring_log[0] == {1'b0, 3'd3, 4'h8} && ring_log[1] == 8'hD7)))
+    if (ring_log.size() != 0)
       fail($sformatf("first ring packet after the ring reset came out as %0d bytes %p", ring_log.size(), ring_log));
     $display("first ring packet after the ring reset: %0d bytes forwarded", ring_log.size());
   endtask
@@ -1042,9 +1041,115 @@ module pte_tb;
     end
   endtask
 
+  // RING NODE ACROSS A RING RESET
+  // The node leaves reset on the second ring_clk edge after ring_rst_n rises, so the first header that it serves
+  // arrives on the third. A packet whose header arrives earlier is dropped whole.
+  localparam int NODE_FIRST_EDGE = 3;
+
+  // A ring reset, then four bytes back to back from edge first_edge after the rise. The monitor stands aside while
+  // the bytes are framed here by the node's rules, and each output is taken in the half cycle after its edge.
+  // Writes that the node serves go to the register model.
+  task automatic ring_reset_bytes(input logic [7:0] bytes [4], input int first_edge, input string what);
+    int last_edge;
+    int count;
+    int header_edge;
+    logic [7:0] header;
+    logic [7:0] dropped [$];
+    bit expect_valid;
+    logic [7:0] expect_data;
+    logic [7:0] value;
+
+    while (ring_busy)
+      @(posedge ring_clk);
+    ring_busy = 1'b1;
+    @(negedge ring_clk);
+    #7.0;
+    ring_rst_n = 1'b0;
+    #(300.0 + $urandom_range(100));
+    @(negedge ring_clk);
+    #7.0;
+    last_edge = first_edge + 4;
+    ring_hold = last_edge + 1;
+    ring_rst_n = 1'b1;
+
+    count = 0;
+    header_edge = 0;
+    header = 8'h00;
+    for (int e = 1; e <= last_edge; e++) begin
+      ring_in_valid = (e >= first_edge && e < first_edge + 4);
+      ring_in_data = ring_in_valid ? bytes[e - first_edge] : 8'h00;
+
+      // Expected output after this edge
+      expect_valid = 1'b0;
+      expect_data = ring_in_data;
+      if (!ring_in_valid) begin
+        count = 0;
+      end else if (count == 0) begin
+        count = 1;
+        header = ring_in_data;
+        header_edge = e;
+        expect_valid = (e >= NODE_FIRST_EDGE);
+      end else begin
+        count = 0;
+        expect_valid = (header_edge >= NODE_FIRST_EDGE);
+        if (expect_valid && header[6:4] == 3'd3) begin
+          if (header[7])
+            register_write(header[3:0], ring_in_data);
+          else
+            expect_data = register_value(header[3:0]);
+        end
+      end
+      if (ring_in_valid && !expect_valid)
+        dropped.push_back(ring_in_data);
+      if (e < NODE_FIRST_EDGE)
+        expect_data = 8'h00;
+
+      @(posedge ring_clk);
+      @(negedge ring_clk);
+      if ($isunknown({ring_out_valid, ring_out_data}))
+        fail($sformatf("%s: ring_out_valid %b ring_out_data %h after edge %0d", what, ring_out_valid, ring_out_data,
+                       e));
+      else if (ring_out_valid !== expect_valid ||
+               ((expect_valid || e < NODE_FIRST_EDGE) && ring_out_data !== expect_data))
+        fail($sformatf("%s: ring_out_valid %b ring_out_data %02h after edge %0d, expected %b %02h", what,
+                       ring_out_valid, ring_out_data, e, expect_valid, expect_data));
+      if (ring_out_valid === 1'b1 && ring_out_data inside {dropped} && !(expect_valid && expect_data === ring_out_data))
+        fail($sformatf("%s: byte %02h of a dropped packet forwarded after edge %0d", what, ring_out_data, e));
+    end
+    ring_in_valid = 1'b0;
+    ring_in_data = 8'h00;
+    ring_busy = 1'b0;
+
+    // The monitor checks a later read against the register model
+    reg_read(2, value);
+    $display("%s: %0d bytes dropped, STEP expected at %02h", what, dropped.size(), value);
+  endtask
+
+  task automatic ring_reset_framing();
+    logic [7:0] read_id [4] = '{8'h38, 8'hB2, 8'h32, 8'h00};
+    logic [7:0] write_step [4] = '{8'hB2, 8'hB2, 8'h32, 8'h00};
+
+    // A read of ID whose header comes on edge 2 is dropped, and its data byte, a write header of STEP, is not
+    // taken as a header. STEP keeps its default, also in the set that the next COMMIT sends to the core.
+    ring_reset_bytes(read_id, 2, "read of ID from edge 2");
+    reg_write(0, 8'h01);
+    reg_write(6, 8'h01);
+    settle();
+    random_frame(held, 400.0, 150.0);
+    send_frame();
+    drain(0);
+
+    // A write of STEP, whose data byte is again a write header of STEP, with its header on each of the first five
+    // edges, and a read of STEP behind it
+    for (int edge_number = 1; edge_number <= 5; edge_number++)
+      ring_reset_bytes(write_step, edge_number, $sformatf("write of STEP from edge %0d", edge_number));
+  endtask
+
   task automatic test_ring_reset();
     config_t cfg;
     logic [7:0] value;
+    ring_reset_framing();
+
     cfg = make_config(5, 57, 4);
     apply(cfg);
     $display("ring reset after %0d register writes", register_writes);
@@ -1284,6 +1389,160 @@ module pte_tb;
         fail($sformatf("no frame put the peak on delay index %0d", index));
   endtask
 
+  // PL SCRAMBLING REFERENCE
+  // The x and y sequences of the DVB-S2 standard are generated bit by bit from their recurrences, up to the index
+  // i + 131072 of the last pilot of a frame. The reference takes no tap from the scrambler or the model.
+  localparam int Q_OFFSET = 131072;
+  localparam int LAST_PILOT_INDEX = DATA_SYMBOLS + BLOCK_PERIOD * (WINDOWS - 1) + PILOTS - 1;
+
+  class standard_pilots;
+    int gold;
+    bit x [];
+    bit y [];
+
+    function new(input int index);
+      int length;
+      gold = index;
+      length = index + LAST_PILOT_INDEX + Q_OFFSET + 1;
+      x = new[length];
+      y = new[length];
+      for (int i = 0; i < 18; i++) begin
+        x[i] = (i == 0);
+        y[i] = 1'b1;
+      end
+      for (int i = 0; i + 18 < length; i++) begin
+        x[i + 18] = x[i + 7] ^ x[i];
+        y[i + 18] = y[i + 10] ^ y[i + 7] ^ y[i + 5] ^ y[i];
+      end
+    endfunction
+
+    function bit z(input int i);
+      return x[i + gold] ^ y[i];
+    endfunction
+
+    // R(i) = 2 z(i + 131072) + z(i) of pilot k of block j
+    function logic [1:0] value(input int block, input int k);
+      int i;
+      i = DATA_SYMBOLS + BLOCK_PERIOD * block + k;
+      return {z(i + Q_OFFSET), z(i)};
+    endfunction
+
+    // States at the first pilot (index 1,440), bit j holding index 1,440 + j
+    function logic [17:0] x_state();
+      logic [17:0] state;
+      for (int j = 0; j < 18; j++)
+        state[j] = x[gold + DATA_SYMBOLS + j];
+      return state;
+    endfunction
+
+    function logic [17:0] y_state();
+      logic [17:0] state;
+      for (int j = 0; j < 18; j++)
+        state[j] = y[DATA_SYMBOLS + j];
+      return state;
+    endfunction
+
+    // Twelve windows of pilots (1 + j) / sqrt(2) turned by R quarter turns, with random data symbols around each
+    // pilot block. The delay is in symbols late and the frequency in turns per symbol, as for make_frame.
+    function void frame(input frame_data target, input real delay, input real frequency, input real amplitude,
+                        input real noise);
+      real pi;
+      real level;
+      real phase0;
+      real phase;
+      real symbol_i [LAST - FIRST + 1];
+      real symbol_q [LAST - FIRST + 1];
+      real turned;
+      real t;
+      real p;
+      real v_i;
+      real v_q;
+      pi = 3.14159265358979;
+      level = amplitude / $sqrt(2.0);
+      phase0 = 2.0 * pi * uniform();
+      for (int block = 0; block < WINDOWS; block++) begin
+        for (int s = FIRST; s <= LAST; s++) begin
+          if (s >= 0 && s < PILOTS) begin
+            symbol_i[s - FIRST] = level;
+            symbol_q[s - FIRST] = level;
+            repeat (value(block, s)) begin
+              turned = symbol_i[s - FIRST];
+              symbol_i[s - FIRST] = -symbol_q[s - FIRST];
+              symbol_q[s - FIRST] = turned;
+            end
+          end else begin
+            symbol_i[s - FIRST] = ($urandom_range(1) == 1) ? level : -level;
+            symbol_q[s - FIRST] = ($urandom_range(1) == 1) ? level : -level;
+          end
+        end
+
+        for (int n = 0; n < WINDOW_SAMPLES; n++) begin
+          t = (n - 4) / 2.0;
+          v_i = 0.0;
+          v_q = 0.0;
+          for (int s = FIRST; s <= LAST; s++) begin
+            if (t - s - delay > 5.0 || t - s - delay < -5.0)
+              continue;
+            p = pulse(t - s - delay);
+            v_i += symbol_i[s - FIRST] * p;
+            v_q += symbol_q[s - FIRST] * p;
+          end
+          phase = phase0 + 2.0 * pi * frequency * (t + real'(BLOCK_PERIOD * block));
+          target.i[block][n] = quantize(v_i * $cos(phase) - v_q * $sin(phase) + noise * gaussian());
+          target.q[block][n] = quantize(v_i * $sin(phase) + v_q * $cos(phase) + noise * gaussian());
+        end
+      end
+    endfunction
+  endclass
+
+  // One frame of pilots scrambled by the reference for a Gold code, whose seed goes to the SEED registers over
+  // the ring. The scoreboard holds the word to the model's, and the word must give the delay index and bin of the
+  // pilots, which a scrambling value off the standard would move to a random peak.
+  task automatic standard_pilot_frame(input int gold, input int delay_index, input real bin, input int step);
+    standard_pilots reference;
+    config_t cfg;
+    logic [1:0] first_values [8];
+    int words;
+    int timing;
+    int frequency;
+    int bin_index;
+
+    reference = new(gold);
+    if (reference.y_state() != 18'h247B8)
+      fail($sformatf("scrambling reference: y state %05h at index 1,440", reference.y_state()));
+    if (gold == 0) begin
+      first_values = '{3, 2, 2, 2, 1, 1, 2, 3};
+      if (reference.x_state() != 18'h35B09)
+        fail($sformatf("scrambling reference: Gold code 0 gives SCR_X %05h", reference.x_state()));
+      for (int k = 0; k < 8; k++)
+        if (reference.value(0, k) != first_values[k])
+          fail($sformatf("scrambling reference: Gold code 0, pilot %0d of block 0 has R %0d", k,
+                         reference.value(0, k)));
+    end
+
+    cfg.enable = 1'b1;
+    cfg.shift = 4'd4;
+    cfg.step = 8'(step);
+    cfg.seed = reference.x_state();
+    apply(cfg);
+    reference.frame(stim, real'(delay_index - 8) / 8.0, bin_frequency(bin, step), 500.0, 30.0);
+    words = words_checked;
+    send_frame(WINDOWS, SHORT_SPACING);
+    drain(0);
+
+    timing = int'(signed'(presented[30:16]));
+    frequency = int'(signed'(presented[15:0]));
+    bin_index = $rtoi(bin + 0.5);
+    $display("Gold code %0d, SCR_X %05h: word %08h, timing %0d and frequency %0d for delay index %0d and bin %0.1f",
+             gold, cfg.seed, presented, timing, frequency, delay_index, bin);
+    if (words_checked != words + 1)
+      fail($sformatf("Gold code %0d: no correction word for the pilots", gold));
+    else if (!presented[31] || timing < (delay_index - 8) * 256 - 127 || timing > (delay_index - 8) * 256 + 127 ||
+             frequency < (bin_index - 16) * 256 - 127 || frequency > (bin_index - 16) * 256 + 127)
+      fail($sformatf("Gold code %0d: word %08h misses the pilots at delay index %0d and bin %0d", gold, presented,
+                     delay_index, bin_index));
+  endtask
+
   task automatic test_edges();
     config_t cfg;
     cfg = make_config(2, 57, 4);
@@ -1343,6 +1602,11 @@ module pte_tb;
     stim.tone(cfg.seed, 0.1, 0.0, 900.0, 50.0);
     expect_peak(cfg, -1, LANES - 1, 1'b0, "bin step 0");
     send_frame();
+    drain(0);
+
+    // Pilots scrambled as the standard defines it, for Gold codes 0 and 3,070
+    standard_pilot_frame(0, 10, 21.1, 57);
+    standard_pilot_frame(3070, 4, 8.9, 57);
   endtask
 
   // LIVE CONFIGURATION
