@@ -430,7 +430,8 @@ check-xprop: $(CHECK_NETLIST)
 		{ echo "check-xprop: FAIL"; exit 1; }
 
 # The case never asserts the core reset. It passes only when a core output is found unknown and the
-# ring, whose reset is applied, stays known.
+# ring, whose reset is applied, stays known. The core chains' scan outputs count as core outputs, since
+# a chain may end on any core flop.
 XPROP_CASE = --top xprop_no_core_reset --bench tests/cases/xprop_no_core_reset.sv
 
 check-xprop-case: $(CHECK_NETLIST)
@@ -438,9 +439,9 @@ check-xprop-case: $(CHECK_NETLIST)
 		set -- $$run; name=$$1; shift; log=$(CHECKS_DIR)/xprop_$${name}_case.log; \
 		! scripts/four_state.py $(CHECKS_DIR)/xprop_$${name}_case $(XPROP_CASE) "$$@" > $$log; \
 		sed "s/^/$$name: /" $$log; \
-		grep -qE "^four_state: FAIL (s_axis_tready|corr_valid|corr_data) unknown" $$log || \
+		grep -qE "^four_state: FAIL (s_axis_tready|corr_valid|corr_data|scan_out\[7:0\]) unknown" $$log || \
 			{ echo "check-xprop-case: FAIL, $$name: no core output was found unknown"; exit 1; }; \
-		if grep -qE "^four_state: FAIL (ring_out|scan_out|the ring|s_axis_tready never)" $$log; then \
+		if grep -qE "^four_state: FAIL (ring_out|scan_out\[8\]|the ring|s_axis_tready never)" $$log; then \
 			echo "check-xprop-case: FAIL, $$name: the check failed for another reason too"; exit 1; \
 		fi; \
 	done; \

@@ -86,7 +86,8 @@ module xprop_tb #(
       note_unknown("s_axis_tready", 32'(s_axis_tready));
       note_unknown("corr_valid", 32'(corr_valid));
       note_unknown("corr_data", corr_data);
-      note_unknown("scan_out", 32'(scan_out));
+      note_unknown("scan_out[7:0]", 32'(scan_out[7:0]));
+      note_unknown("scan_out[8]", 32'(scan_out[8]));
     end
   end
 
