@@ -58,21 +58,30 @@ foreach site $sites {
     lassign $site x y
     lappend site_buckets([bucket_key $x $y $bucket_size]) $site
 }
-foreach cell $cells {
-    lassign $cell x y
-    set covered 0
-    set bx [expr {int(floor($x / $bucket_size))}]
-    set by [expr {int(floor($y / $bucket_size))}]
-    foreach dx {-1 0 1} {
-        foreach dy {-1 0 1} {
-            set key "[expr {$bx + $dx}],[expr {$by + $dy}]"
-            if {![info exists site_buckets($key)]} {
-                continue
-            }
-            foreach site $site_buckets($key) {
-                lassign $site sx sy
-                if {hypot($sx - $x, $sy - $y) < $reach - 15} {
-                    set covered 1
+# A point further than SPARE_REACH less a margin from every site gets a site of its own. The cells
+# are covered first, then points of the free core every 20 um, since the repairs after this stage place
+# buffers in channels between the macros that held no cell here.
+proc cover {points} {
+    global site_buckets bucket_size reach sites
+    foreach point $points {
+        lassign $point x y
+        set covered 0
+        set bx [expr {int(floor($x / $bucket_size))}]
+        set by [expr {int(floor($y / $bucket_size))}]
+        foreach dx {-1 0 1} {
+            foreach dy {-1 0 1} {
+                set key "[expr {$bx + $dx}],[expr {$by + $dy}]"
+                if {![info exists site_buckets($key)]} {
+                    continue
+                }
+                foreach site $site_buckets($key) {
+                    lassign $site sx sy
+                    if {hypot($sx - $x, $sy - $y) < $reach - 15} {
+                        set covered 1
+                        break
+                    }
+                }
+                if {$covered} {
                     break
                 }
             }
@@ -80,15 +89,23 @@ foreach cell $cells {
                 break
             }
         }
-        if {$covered} {
-            break
+        if {!$covered} {
+            lappend sites [list $x $y]
+            lappend site_buckets([bucket_key $x $y $bucket_size]) [list $x $y]
         }
     }
-    if {!$covered} {
-        lappend sites [list $x $y]
-        lappend site_buckets([bucket_key $x $y $bucket_size]) [list $x $y]
+}
+
+cover $cells
+set free_points {}
+for {set y [expr {$core_ly + 10.0}]} {$y < $core_uy} {set y [expr {$y + 20.0}]} {
+    for {set x [expr {$core_lx + 10.0}]} {$x < $core_ux} {set x [expr {$x + 20.0}]} {
+        if {![in_macro $x $y $macro_boxes]} {
+            lappend free_points [list $x $y]
+        }
     }
 }
+cover $free_points
 
 # CLUSTER SIZE
 # Every cluster holds one of each kind. Further gates, in turn by kind, bring the count to the share.
