@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Runs the landing checks in four groups side by side and prints one closing count.
+# Runs the landing checks in five groups side by side and prints one closing count.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -53,15 +53,24 @@ group_a1() {
     step function-a1 signoff_step $CI_DIR/function_a1.log signoff/pte_a1.toml --out $CI_DIR/signoff_pte_a1 \
         --only lock,design,bench,coverage,mutants
     step bench-extra-a1 make a1-bench-extra
+    step a1-synth make a1-synth
+    step early-a1 signoff_step $CI_DIR/early_a1.log signoff/pte_a1.toml --out $CI_DIR/signoff_early_a1 \
+        --early build/a1/synth/pte.v
+}
+
+# Every make b0-TARGET remakes the patched copy in build/b0/staging first. The two B0 groups take
+# turns on a lock for each make, because two such copies made at once would clash.
+b0_make() {
+    flock $CI_DIR/b0.lock make "$@"
 }
 
 # REVISION B0 FUNCTION
 # The patched copy under build/b0: both changes of A1 and B0's own patches, judged by A1's bench.
 group_b0() {
-    step b0-sources make b0-sources
+    step b0-sources b0_make b0-sources
     step function-b0 signoff_step $CI_DIR/function_b0.log signoff/pte_b0.toml --out $CI_DIR/signoff_pte_b0 \
-        --only lock,design,bench
-    step bench-extra-b0 make b0-bench-extra
+        --only lock,design,bench,coverage,mutants
+    step bench-extra-b0 b0_make b0-bench-extra
 }
 
 # FLOW TO GLOBAL PLACEMENT, SCAN AND RESET
@@ -77,11 +86,27 @@ group_flow() {
     step four-state-case make check-xprop-case
 }
 
-# The signoff runs share the machine's cores between the groups.
-SIGNOFF_CORES=5
-groups="function a1 b0 flow"
+# REVISION B0 FLOW TO GLOBAL PLACEMENT, SCAN AND RESET
+group_flow_b0() {
+    step flow-b0 b0_make b0-ci-flow
+    step equivalence-b0 b0_make b0-ci-equivalence
+    step early-b0 signoff_step $CI_DIR/early_b0.log signoff/pte_b0.toml --out $CI_DIR/signoff_early_b0 \
+        --early build/b0/place/pte_global.def
+    step floorplan-b0 b0_make b0-check-floorplan
+    step floorplan-case-b0 b0_make b0-check-floorplan-case
+    step scan-b0 b0_make b0-check-scan
+    step scan-case-b0 b0_make b0-check-scan-case
+    step four-state-b0 b0_make b0-check-xprop
+    step four-state-case-b0 b0_make b0-check-xprop-case
+}
+
+# The signoff runs share the machine's 15 cores. The function checks with their mutants run longest,
+# B0's most of all, and the early runs of the flow groups take a minute or two.
+declare -A signoff_cores=([function]=4 [a1]=5 [b0]=6 [flow]=1 [flow_b0]=1)
+groups="function a1 b0 flow flow_b0"
 for group in $groups; do
     (
+        SIGNOFF_CORES=${signoff_cores[$group]}
         RESULTS=$CI_DIR/$group.results
         : > "$RESULTS"
         "group_$group" > $CI_DIR/$group.log 2>&1
