@@ -330,10 +330,27 @@ proc thicker_layers {stage} {
         -output_drc $env(STAGE_DIR)/eco_drc.rpt -verbose 1
     read_extracted
 
-    # Taking these nets back under met3 for the antenna rule would undo the step, so a break stops here.
+    # A net that breaks an antenna rule on met3 and met4 goes back to met1 to met3, as after routing, and
+    # the later steps mend its slew. A break after that stops the stage.
     set antenna_nets [platform_antenna_nets $stage]
     if {[llength $antenna_nets] > 0} {
-        error "eco: nets on met3 and met4 break an antenna rule: $antenna_nets"
+        puts "eco: $stage, [llength $antenna_nets] nets on met3 and met4 break an antenna rule and go back under met3"
+        keep_nets_below $antenna_nets met3
+        global_route -start_incremental
+        foreach name $antenna_nets {
+            set net [$block findNet $name]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental
+        detailed_route -bottom_routing_layer $env(MIN_ROUTING_LAYER) -top_routing_layer $env(MAX_ROUTING_LAYER) \
+            -output_drc $env(STAGE_DIR)/eco_drc.rpt -verbose 1
+        read_extracted
+        set antenna_nets [platform_antenna_nets ${stage}_back]
+        if {[llength $antenna_nets] > 0} {
+            error "eco: nets break an antenna rule after the thicker layers: $antenna_nets"
+        }
     }
 }
 
@@ -343,9 +360,10 @@ thicker_layers eco_layers
 # A net that is still over the target slew with a driver that cannot grow may drive its worst pin and a
 # branch to other loads, such as a scan link that the stitching placed far away. Sign-off read one such
 # net into an SRAM at 0.514 ns where the flow read under 0.45 ns. The other loads move behind a buffer
-# beside the driver, so the driver's own net ends at the worst pin. Where the worst pin is a cell's and
-# not an SRAM's, it moves behind the buffer too: a driver that kept a far cell pin and gained the
-# buffer's input was read at 0.525 ns by sign-off and 0.499 ns here. The changed nets are routed again.
+# beside the driver, so the driver's own net ends at the worst pin. Where the driver is a register and
+# the worst pin a cell's, the worst pin moves behind the buffer too, so the register's weak output
+# drives only the buffer: a register that kept a far cell pin and gained the buffer's input was read at
+# 0.525 ns by sign-off and 0.499 ns here. The changed nets are routed again.
 set_max_transition $slew_target [current_design]
 set worst_pins [dict create]
 foreach row [slew_rows -violators -no_line_splits] {
@@ -366,7 +384,13 @@ global_route -start_incremental
 dict for {net_name entry} $worst_pins {
     set worst [lindex $entry 0]
     set worst_cell [$block findInst [string map {\\ {}} [get_full_name [get_cells -of_objects [get_pins $worst]]]]]
-    set keep_worst [expr {$worst_cell ne "NULL" && [[$worst_cell getMaster] isBlock]}]
+    set driver_pins [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction == output"]
+    set driver_cell NULL
+    if {[llength $driver_pins] == 1} {
+        set driver_cell [$block findInst [string map {\\ {}} [get_full_name [get_cells -of_objects $driver_pins]]]]
+    }
+    set keep_worst [expr {($worst_cell ne "NULL" && [[$worst_cell getMaster] isBlock]) || $driver_cell eq "NULL" ||
+        ![regexp {__s?df} [[$driver_cell getMaster] getName]]}]
     set others {}
     foreach pin [get_pins -of_objects [get_nets $net_name]] {
         if {[get_property $pin direction] eq "input" && ([get_full_name $pin] ne $worst || !$keep_worst)} {
@@ -405,9 +429,84 @@ if {$buffered > 0} {
     global_route -end_incremental
 }
 
+# MIDPOINT BUFFERS
+# A net still within 10% of the limit after all of the above has a driver that cannot grow and a long
+# wire that no layer change or branch mended; sign-off has read such nets up to 6% over the flow. Its
+# loads move behind a buffer halfway along the wire, from the driver to the middle of the loads, which
+# halves the wire that each of the two drives.
+set_max_transition [expr {$slew_limit * 0.9}] [current_design]
+set long_nets [dict create]
+foreach row [slew_rows -violators -no_line_splits] {
+    set pin [get_pins -quiet [lindex $row 0]]
+    if {$pin ne "" && [get_property $pin clocks] eq ""} {
+        set name [get_full_name [get_nets -of_objects $pin]]
+        dict set long_nets $name 1
+    }
+}
+read_sdc $env(LAYOUT_SDC)
+unset_case_analysis [get_ports {scan_en test_mode}]
+set cells_before [cell_states]
+set halved 0
+global_route -start_incremental
+foreach net_name [dict keys $long_nets] {
+    set net [$block findNet [string map {\\ {}} $net_name]]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq ""} {
+        continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+
+    # Loads beside the driver, such as a branch buffer, stay on its net.
+    set loads {}
+    set load_x {}
+    set load_y {}
+    foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
+        set iterm [$block findITerm [string map {\\ {}} [get_full_name $pin]]]
+        if {$iterm eq "NULL"} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > [dbu 50]} {
+            lappend loads $pin
+            lappend load_x $x
+            lappend load_y $y
+        }
+    }
+    if {[llength $loads] == 0} {
+        continue
+    }
+    set middle_x [expr {([tcl::mathop::+ {*}$load_x] / double([llength $load_x]) + $driver_x) / 2.0}]
+    set middle_y [expr {([tcl::mathop::+ {*}$load_y] / double([llength $load_y]) + $driver_y) / 2.0}]
+    insert_buffer -buffer_cell $env(ECO_BUFFER) -load_pins $loads \
+        -location [list [expr {$middle_x / 1000.0}] [expr {$middle_y / 1000.0}]] \
+        -buffer_name eco_midpoint_buffer -net_name eco_midpoint
+    incr halved
+}
+puts "eco: $halved nets within 10% of the slew limit halved by a buffer"
+if {$halved > 0} {
+    detailed_placement
+    check_placement -verbose
+    route_changes $cells_before
+    read_extracted
+    set antenna_nets [platform_antenna_nets eco_midpoints]
+    if {[llength $antenna_nets] > 0} {
+        error "eco: nets of the midpoint buffers break an antenna rule: $antenna_nets"
+    }
+} else {
+    global_route -end_incremental
+}
+
 # A pin still over the limit would fail sign-off's electrical check, so the stage stops.
 set over [slew_rows -violators -no_line_splits]
 if {[llength $over] > 0} {
+    foreach row $over {
+        puts "eco: over the limit: $row"
+    }
     error "eco: [llength $over] pins are still over the slew limit, such as [lindex $over 0]"
 }
 

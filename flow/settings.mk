@@ -120,8 +120,10 @@ ANTENNA_TECH_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 ANTENNA_CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 ROUTED_SETUP_MARGIN := 0.0
 # Percent of each slew and capacitance limit kept in hand by a last repair on the routed database;
-# empty leaves the stage out.
-ECO_SLEW_MARGIN :=
+# empty leaves the stage out. Sign-off's extraction reads some long routed nets slower than the flow's:
+# without the stage B0's first layouts had four nets 3 to 30 ps over the 0.5 ns slew limit, where the
+# flow read 0.45 to 0.47 ns, and A0's first layout with the mended RTL one net 3 ps over.
+ECO_SLEW_MARGIN := 20
 # Cell that the last repair puts beside the driver of a slow net, to drive its branch to the far loads.
 ECO_BUFFER := sky130_fd_sc_hd__buf_16
 
@@ -155,10 +157,6 @@ CLOCK_ROOT_REACH := 50
 # keep 0.1 ns in hand for B0.
 ROUTE_SETUP_MARGIN := 0.12
 ROUTED_SETUP_MARGIN := 0.1
-
-# The antenna rounds route nets again after the routed repair, and sign-off then read four of them
-# 3 to 30 ps over the 0.5 ns slew limit, where the flow's extraction gave 0.45 to 0.47 ns.
-ECO_SLEW_MARGIN := 20
 
 # The tree builder met 0.15 ns at ss with clkbuf_16 leaves of 13 sinks on average, which drew a sixth of
 # B0's power. Sign-off bounds clock-pin slew at 0.15 ns at tt, about 0.22 ns at ss, so the tree aims at
