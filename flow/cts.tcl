@@ -268,7 +268,9 @@ proc ungated_leaf {net root} {
 }
 
 # The builder clocks a leaf that feeds clock gates early, by the time behind the gates. An SRAM clock
-# gate joins only a leaf of registers, so its macro is clocked a gate's delay after them.
+# pin or clock gate joins only a leaf of registers, so its macro is clocked with them, or a gate's delay
+# after them. A0's first layout with the mended RTL put a sample RAM's read clock on a leaf of the lane
+# gates, 1.6 ns before the registers at ss.
 proc drives_registers_only {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -282,7 +284,6 @@ proc drives_registers_only {net} {
     return 1
 }
 
-array set leaves {}
 array set register_leaves {}
 foreach net [$block getNets] {
     if {![string match clknet_leaf_* [$net getName]]} {
@@ -295,11 +296,8 @@ foreach net [$block getNets] {
         }
     }
     foreach root $clock_ports {
-        if {[ungated_leaf $net $root]} {
-            lappend leaves($root) [list {*}[$driver getAvgXY] $net]
-            if {[drives_registers_only $net]} {
-                lappend register_leaves($root) [list {*}[$driver getAvgXY] $net]
-            }
+        if {[ungated_leaf $net $root] && [drives_registers_only $net]} {
+            lappend register_leaves($root) [list {*}[$driver getAvgXY] $net]
         }
     }
 }
@@ -323,10 +321,7 @@ foreach entry $sram_clock_pins {
     lassign [$iterm getAvgXY] found x y
     set best ""
     set best_distance 1e18
-    set candidates $leaves($root)
-    if {[is_clock_gate [$iterm getInst]]} {
-        set candidates $register_leaves($root)
-    }
+    set candidates $register_leaves($root)
     foreach leaf $candidates {
         lassign $leaf leaf_found leaf_x leaf_y net
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
