@@ -101,12 +101,11 @@ builds up. The difference of about 2.8 ns between the corners follows the cell
 delays of the tree.
 
 B0's trees are its own. The figures below are from the extracted final
-layout of B0 (run r24, as rebuilt by the clean ``make signoff`` of the
-release), on the same terms. The peak search's result registers run on the
-free clock in B0, so no gated branch reaches across the block. The builder's
-tree still varies with placement: over three placements of nearly the same
-netlist its mean at ss was 3.95, 4.20 and 4.67 ns, and the last is the one
-that ships.
+layout of B0 at release 1.3 (layout f14 of run r31, rebuilt byte for byte and
+read by ``make b0-check-clocks-routed`` in run r33), on the same terms. The peak search's result
+registers run on the free clock in B0, so no gated branch reaches across the
+block. The builder's tree varies with placement, so each layout has its own
+figures.
 
 .. list-table::
    :header-rows: 1
@@ -118,32 +117,33 @@ that ships.
      - Skew (ns)
    * - ``clk``
      - ss_100C_1v60
-     - 5,784
-     - 4.59 to 4.83, mean 4.67
-     - 0.235
+     - 5,780
+     - 3.78 to 4.16, mean 3.88
+     - 0.375
    * - ``clk``
      - ff_n40C_1v95
-     - 5,784
-     - 1.66 to 1.76, mean 1.70
-     - 0.098
+     - 5,780
+     - 1.35 to 1.49, mean 1.41
+     - 0.141
    * - ``ring_clk``
      - ss_100C_1v60
-     - 145
-     - 1.46 to 1.48, mean 1.47
-     - 0.017
+     - 147
+     - 1.40 to 1.42, mean 1.41
+     - 0.020
    * - ``ring_clk``
      - ff_n40C_1v95
-     - 145
-     - 0.54 to 0.55, mean 0.55
-     - 0.013
+     - 147
+     - 0.52 to 0.53, mean 0.53
+     - 0.016
 
 Port budgets count from the mean clock arrival at the block's port registers,
 so the input and output delays of the interface specification are relative to
 a clock edge at those registers, not at the pin. The Liberty view of each
-corner carries the insertion delay of that corner in its arcs. The chip's
-clock tree should therefore balance each clock pin with the insertion delay
-of the same corner, for example 4.36 ns at ss and 1.59 ns at ff for ``clk``
-of A0 and A1, and 4.67 ns and 1.70 ns for B0.
+corner carries the insertion delay of that corner in its arcs, and it is the
+reference for balancing. The chip's clock tree should balance each clock pin
+with the insertion delay of the same corner, for example 4.36 ns at ss and
+1.59 ns at ff for ``clk`` of A0 and A1, and 3.88 ns and 1.41 ns for B0 at
+release 1.3.
 
 Register ring
 =============
@@ -193,9 +193,11 @@ and east edges. The static IR limit of 3% per rail (54 mV at 1.8 V) is the
 block's own, measured from those strap ends, and the chip's drop up to them
 is not part of it. Each rail carries up to about 50 mA, with 5 mW assumed per
 SRAM macro. This current is an estimate. B0 keeps the same grid and feed
-points, with 5.7 mW assumed per macro at 100 MHz. Its static drop is 0.47%
-(8.4 mV) and its power in the workload run at tt is 123.5 mW, of which
-83.2 mW is in the SRAMs (run r24), against 106.1 mW for A0 at 88 MHz.
+points, with 5.7 mW assumed per macro at 100 MHz. At release 1.3 its static
+drop is 0.34% (6.1 mV, run r33) and its power in the workload run at tt is 82.18 mW, of which
+48.2 mW is in the SRAMs (45.6 mW assumed and 2.61 mW by their Liberty views),
+and 8.73 mW in the clock network (run r31), against 106.1 mW for A0 at
+88 MHz.
 
 Hand-off views
 ==============
@@ -366,19 +368,19 @@ takes A1's slot. It differs from A1 in these points.
      - 2,377 cycles (a block still takes 2,304)
    * - ``clk`` insertion, mean at ss and ff
      - 4.36 and 1.59 ns
-     - 4.67 and 1.70 ns
+     - 3.88 and 1.41 ns (run r31)
    * - setup and hold slack at sign-off
      - +0.151 and +0.080 ns
-     - +0.168 and +0.118 ns
+     - +0.642 and +0.077 ns (clean ``make signoff`` of release 1.3)
    * - power, workload run at tt
      - 106.1 mW
-     - 123.5 mW
+     - 82.18 mW (clean ``make signoff`` of release 1.3)
    * - standard-cell utilization (own definition)
      - 46.0%
-     - 48.1%
+     - 48.0% (run r32)
    * - spare cells
      - 1,014 left after the respin
-     - 1,150, none taken
+     - 1,140, none taken (run r32)
 
 The ring register map, the ID register and the reset behaviour are A1's.
 Software sees B0 as A1 at a higher clock; only the correction word's latency
@@ -390,8 +392,13 @@ outside shift, where A0's and A1's show the last flop of the chain.
 Status
 ======
 
-All three revisions are routed and pass the complete sign-off, and ``make
-views``, ``make a1-views`` and ``make b0-views`` write every view listed above
-for each. Timing through
-the SRAMs rests on their typical-only views, so those figures are estimates.
-The README gives the runs and the release.
+These notes describe release 1.3, in which all three revisions are routed
+and pass the complete sign-off, and ``make views``, ``make a1-views`` and
+``make b0-views`` write every view listed above for each. Timing through the
+SRAMs rests on their typical-only views, so those figures are estimates.
+
+Release 1.3 carries two function faults that the RTL now mends. The Q bit of
+every PL scrambling value had an extra term, so the estimator does not find
+the pilots of a standard DVB-S2X signal, and the ring node took the data byte
+of a packet whose header came during its ring reset as a header after it.
+The README gives the state of the layouts with the mends and the runs.
