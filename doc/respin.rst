@@ -13,8 +13,8 @@ ECO logic plan
 
 We tap only nets of the routed A0 netlist, and we change
 only the D input of two existing registers. The new logic is built from the
-spare mix (``nand2_2``, ``nor2_2``, ``inv_2``, ``mux2_1``, ``conb_1`` ties and
-one ``sdfrtp_1`` per cluster). Every spare flop sits on an ungated branch of
+spare mix (two ``inv_2``, two ``nand2_2``, one ``nor2_2`` and one ``mux2_1``,
+a ``conb_1`` tie and one ``sdfrtp_1`` per cluster). Every spare flop sits on an ungated branch of
 ``clk`` or on ``ring_clk``, so the RTL clocks its new flops by the ungated
 clock and writes each hold as an explicit mux, which a spare ``mux2_1``
 realizes.
@@ -45,18 +45,24 @@ Common rules
   which is low.
 * Gate outputs that the tables name ``eco_*`` are new nets.
 
-Spares are scarce where the logic gathers. Each cluster holds one gate of
-each kind, about 100 um from the next, while the new logic of change A
-gathers beside the interpolator's read registers. The script therefore takes
-the gates first, each beside the flop or register that drives it, and the
-repeaters of long wires last from the spares that remain. The weak outputs
-of a spare NOR gate, a spare mux and of every ``sdfrtp_1`` (the tapped
-registers and the new flops) then drive only short wires. A long wire gets a
-chain of spare inverters, with spare NAND gates as inverters where no
-inverter is near, each stage within 150 um (``REPEATER_SPACING``) of the
-last. An SRAM output drives only the spare beside its pin, since its
-capacitance limit is about 27.6 fF. Repeaters and polarity restorers are
-counted apart from the logic below.
+Spares are scarce where the logic gathers. A cluster stands about every
+100 um, while the new logic of change A gathers beside the interpolator's read
+registers. The script therefore takes the gates first, each beside the flop
+or register that drives it, and the repeaters of long wires last from the
+spares that remain. The weak outputs of a spare NOR gate, a spare mux and of
+every ``sdfrtp_1`` (the tapped registers and the new flops) then drive only
+short wires. A long wire gets a chain of spares, each stage within 150 um
+(``REPEATER_SPACING``) of the last. The chain is the cheapest path over the
+free spares, so it finds its way round macros and round clusters that the
+gates have taken. Inverters serve first, then NAND gates with the second
+input tied high, muxes on ``A0``, which keep the polarity and drive under
+half the distance, and last NOR gates, whose slow rise lets them drive only
+half of it. Where the spares taken leave a gap, an inverter may drive up to
+1.35 times the spacing. After each change, every new input further than the
+spacing from its driver is carried on such a chain, with the other far
+inputs of the same net. An SRAM output drives only the spare beside its pin,
+since its capacitance limit is about 27.6 fF. Repeaters and polarity
+restorers are counted apart from the logic below.
 
 Change A, erased windows
 ------------------------
@@ -225,29 +231,36 @@ That is 18 logic gates and three flops, against the requirements' estimate of
 about 12 gates. The two SRAM marks arrive half a cycle after the falling clock
 edge, so they are selected by NAND gates, which are faster than a mux at ss.
 That costs four inverters for the select, its complement and the bank
-polarities (two in A1, A4 and A9). The long wires take 22 more inverters in
-chains: the e0 mark from x = 423 um to the interpolator (six stages), the e1
-mark (two), the slot mark across the lane zone to the energy input (ten) and
-F3's mark to the write stage (four). Change A thus takes 40 spare gates and
-three spare flops. The ECO run of record r18 gives the cells taken.
+polarities (two in A1, A4 and A9). On the layout of the mended RTL the long
+wires take 23 repeaters in chains: the e0 mark to the held marks (two
+stages), the e1 mark (five), the slot mark across the lane zone to the energy
+input (14) and F3's mark to the write stage (two). Another 18 carry new inputs
+that lie further than 150 um from their drivers: both held marks to the slot
+mux, the load enable to the held marks, the read buffer's select and its
+complement to the select gates, and ``u_energy.input_address[6]`` to A11.
+Change A thus takes 59 spare gates and three spare flops. The run record r33
+gives the cells taken.
 
 Change B, overflow flag
 -----------------------
 
-The carry out of the energy add, named ``sat_select`` in the RTL, lost its
-name in the routed netlist, where the repair took out the inverter pair that
-drove it. The script reaches it from ``u_energy.energy_value[31]$_DFF_P_``.
-Bit 31's generate is the one ``nand2`` on that register's output. It enters
-``B1`` of the ``o21a`` that forms the carry's complement, and the one inverter
-on that complement gives the carry in its true polarity. Each step must find
-exactly one such cell, or the script stops.
+The carry out of the energy add is the kept net ``sat_select`` of the RTL.
+The script takes it by the name ``u_energy.sat_select`` where the routed
+netlist keeps it. Where the layout's repair took out the inverter pair that
+drove it, the net lost its name, and the script reaches it from
+``u_energy.energy_value[31]$_DFF_P_``. Bit 31's generate is the one ``nand2``
+on that register's output. It enters ``B1`` of the ``o21a`` that forms the
+carry's complement, and the one inverter on that complement gives the carry
+in its true polarity. Each step must find exactly one such cell, or the
+script stops.
 
 We read the flag of a STATUS read from the header register and from the
 existing read-hit select of the node's output mux, an internal gate net,
 because a decode of the read hit from registers alone would take five more
 gates. The old D of ``u_ring_node.out_data[2]$_DFF_PP0_`` comes from an
 ``a22o`` of that mux, and the select is its ``B1``. The script checks that
-the mux is an ``a22o`` and that the select comes from an ``or2`` with
+the mux is an ``a22o`` and that the select comes from an ``or2``, or an
+``or2b`` that takes the decode's complement on ``B_N``, with
 ``u_ring_node.header[7]`` on ``A``.
 
 .. list-table:: Change B, nets tapped
@@ -268,9 +281,10 @@ the mux is an ``a22o`` and that the select comes from an ``or2`` with
      - ``u_ring_node.header[0]$_DFFE_PP0P_`` to ``[3]``
      - register address of the packet
    * - read-hit select
-     - ``or2`` of ``u_ring_node.header[7]``, on ``B1`` of the old D's ``a22o``
+     - ``or2`` or ``or2b`` of ``u_ring_node.header[7]``, on ``B1`` of the old
+       D's ``a22o``
      - low for a read of this node in the data byte's cycle:
-       ``header[7] | !(ring_in_valid & data_byte & header[6:4] == 3)``
+       ``header[7] | !(ring_in_valid & data_byte & live & header[6:4] == 3)``
    * - old D of ``out_data[2]``
      - ``a22o`` of the node's output mux
      - bit 2 of the forwarded or returned byte
@@ -357,14 +371,14 @@ the mux is an ``a22o`` and that the select comes from an ``or2`` with
      - ``eco_b8`` (new D of ``u_ring_node.out_data[2]``)
 
 That is 9 logic gates, against the requirements' estimate of under 10, one
-core flop and two synchronizer flops, and 11 inverters in the chains of F4.Q
-and B7. B1 and B2 give F4.D = F4 | (valid & carry) with one
+core flop and two synchronizer flops, and 18 repeaters in the chains of F4.Q
+(12) and B7 (four) and for the far load of the read-hit select (two). B1 and B2 give F4.D = F4 | (valid & carry) with one
 load on F4's weak output. B7 is low in the data byte's cycle of a STATUS read
 of this node while the synchronized flag is 1, and B8 then forces bit 2 of
 the returned byte to 1. In every other cycle ``out_data[2]`` takes its old D
-net, which for a STATUS read is 0. F4.Q reaches F5 through three inverters,
-and B7 reaches B8 through a chain, since the header register and the output
-register stand about 250 um apart.
+net, which for a STATUS read is 0. F4.Q reaches F5 through a chain round the
+energy banks, and B7 reaches B8 through a chain, since the header register
+and the output register stand about 280 um apart.
 
 The crossing is F4.Q to F5.D. It takes the same ``set_max_delay 11.36`` as the
 other crossings, and F5 feeds nothing but F6 and its scan successor, which
@@ -400,4 +414,5 @@ Spares used
 
 The ECO script writes the spares it takes, with their places and purposes,
 to ``eco.rpt`` in its stage folder, after the choice and before routing. The
-run record r18 keeps that list for the A1 layout.
+run record r33 keeps the counts for the layout of the mended RTL, and r18 the
+list for release 1.3's.

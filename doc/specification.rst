@@ -689,16 +689,20 @@ Spare cells
 ===========
 
 The flow places spare cells after global placement and before the clock tree.
-The mix is NAND, NOR, inverter, mux, antenna diode and resettable scan flops
-(``sdfrtp``). The spares are at least 2% of the instances, and every standard
-cell is within 80 um of a spare gate and of a spare flop. Spare flops near
-the ring logic are on ``ring_clk`` and the rest on ``clk``, and all are on the
-scan chains.
+A cluster holds two inverters, two NAND gates, a NOR gate, a mux, an antenna
+diode and a resettable scan flop (``sdfrtp``) in A0, and one gate of each kind
+in B0, which is no base of a respin. The spares are at least 2% of the
+instances, and every standard cell is within 80 um of a spare gate and of a
+spare flop. Spare flops near the ring logic are on ``ring_clk`` and the rest
+on ``clk``, and all are on the scan chains.
 
 A square grid of spare sites keeps every point within 80 um if the pitch is
 at most 80 x sqrt(2) = 113 um. Over the 0.93 mm2 of free core area that is
-about 73 sites, and about 100 once the narrow channels are counted. The 2%
-figure then sets the number of cells per site.
+about 73 sites, and about 100 once the narrow channels are counted. The flow
+places sites on a 100 um grid and adds one wherever a cell, or any point of
+the free core, lies further than 65 um from a site, since the repairs after
+the spare stage place buffers in channels that held no cell when the spares
+were placed.
 
 Respin
 ======
@@ -1197,12 +1201,16 @@ trunk and copies of clock gates were tried and are recorded in run r25.
 Moving the peak search's result registers to the free clock took its gated
 tree out of the west end, which had set the depth of B0's first trees.
 
-A last stage on the routed database gives the driver of every net within
-20% of the slew limit the next larger cell and routes the changed nets
-again, because sign-off's extraction reads some long nets up to 16% slower
-than the flow's. It also moves spare tie cells that legalization pushed far
-from their clusters back to them, and routes a net that stays over the limit
-again on met3 and met4 (run r24).
+A last stage on the routed database, which A0 runs too, gives the driver of
+every net within 20% of the slew limit the next larger cell and routes the
+changed nets again, because sign-off's extraction reads some long nets up to
+16% slower than the flow's. It also moves spare tie cells that legalization
+pushed far from their clusters back to them, and routes a net that stays
+near the limit again on met3 and met4, or back under met3 where that breaks
+an antenna rule (run r24). A net whose driver cannot grow then drives its
+worst pin and a buffer beside it for the other loads, a register only the
+buffer, and a net still near the limit gets a buffer halfway along its wire
+(run r33).
 
 Power
 -----
