@@ -55,9 +55,9 @@ short wires. A long wire gets a chain of spares, each stage within 150 um
 (``REPEATER_SPACING``) of the last. The chain is the cheapest path over the
 free spares, so it finds its way round macros and round clusters that the
 gates have taken. Inverters serve first, then NAND gates with the second
-input tied high, muxes on ``A0``, which keep the polarity and drive under
-half the distance, and last NOR gates, whose slow rise lets them drive only
-half of it. Where the spares taken leave a gap, an inverter may drive up to
+input tied high, which drive 90% of the distance, muxes on ``A0``, which keep
+the polarity and drive under half of it, and last NOR gates, whose slow rise
+lets them drive only half of it. Where the spares taken leave a gap, an inverter may drive up to
 1.35 times the spacing. After each change, every new input further than the
 spacing from its driver is carried on such a chain, with the other far
 inputs of the same net. An SRAM output drives only the spare beside its pin,

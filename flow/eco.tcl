@@ -329,9 +329,9 @@ proc buffered_from {net root} {
 # stages, or an odd number when the far end is to get the complement. The first stage is the inverting
 # spare nearest to the start. The later stages are the cheapest path over the free spares, each stage
 # within REPEATER_SPACING of the last and the last within it of the end. Spare inverters serve first,
-# then spare NAND gates with the second input tied high, spare muxes on input A0, which keep the
-# polarity and drive under half the distance, and last spare NOR gates with the second input on its
-# low tie, whose slow rise lets them drive only half of it. A search over the spares, not a walk towards
+# then spare NAND gates with the second input tied high, which drive 90% of the distance, spare muxes
+# on input A0, which keep the polarity and drive under half of it, and last spare NOR gates with the
+# second input on its low tie, whose slow rise lets them drive only half of it. A search over the spares, not a walk towards
 # the end, finds the way round macros and clusters already taken. Returns the net at the far end.
 proc repeaters {net from to purpose {invert 0} {first_kinds {inv_2 nand2_2}}} {
     if {[catch {chain_path $from $to $invert $first_kinds $purpose 1.0} path]} {
@@ -364,7 +364,7 @@ proc chain_path {from to invert first_kinds purpose long_share} {
     set reach [expr {1000.0 * $::env(REPEATER_SPACING)}]
     set kinds {inv_2 nand2_2 nor2_2 mux2_1}
     set extra_cost {inv_2 0.0 nand2_2 0.2 nor2_2 2.0 mux2_1 0.5}
-    set hop_share {inv_2 1.0 nand2_2 1.0 nor2_2 0.5 mux2_1 0.45}
+    set hop_share {inv_2 1.0 nand2_2 0.9 nor2_2 0.5 mux2_1 0.45}
     set inverting {inv_2 1 nand2_2 1 nor2_2 1 mux2_1 0}
 
     # Free spares
