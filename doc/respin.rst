@@ -232,13 +232,13 @@ about 12 gates. The two SRAM marks arrive half a cycle after the falling clock
 edge, so they are selected by NAND gates, which are faster than a mux at ss.
 That costs four inverters for the select, its complement and the bank
 polarities (two in A1, A4 and A9). On the layout of the mended RTL the long
-wires take 23 repeaters in chains: the e0 mark to the held marks (two
+wires take 24 repeaters in chains: the e0 mark to the held marks (three
 stages), the e1 mark (five), the slot mark across the lane zone to the energy
-input (14) and F3's mark to the write stage (two). Another 18 carry new inputs
+input (14) and F3's mark to the write stage (two). Another 20 carry new inputs
 that lie further than 150 um from their drivers: both held marks to the slot
 mux, the load enable to the held marks, the read buffer's select and its
 complement to the select gates, and ``u_energy.input_address[6]`` to A11.
-Change A thus takes 59 spare gates and three spare flops. The run record r33
+Change A thus takes 62 spare gates and three spare flops. The run record r33
 gives the cells taken.
 
 Change B, overflow flag

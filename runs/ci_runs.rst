@@ -27,6 +27,11 @@ de5a03d     17 passed, 0 failed  release 1.3: B0's power changes and routed repa
                                  run was not kept
 a355563     17 passed, 0 failed  records of run r32 on release 1.3's code; 533 s, alone on a new
                                  machine
+af9457c     passed               landing of run r32's records: 552 s; the step count of that run
+                                 was not kept
+d248ac1     28 passed, 0 failed  the mended RTL and its tests, B0's coverage, mutants and flow
+                                 steps and A1's early sign-off in five groups; 724 s, beside the
+                                 clean make signoff of 5734929
 ==========  ===================  ==================================================================
 
 The landing of release 1.2 (commit a3b9826) was not run through ``.ci/run`` here before it landed, and

@@ -33,3 +33,9 @@ r31,206bf82,signoff,0.646,0.000,0.077,,0,440381,,48.0,B0 power f10 (SRAM clock g
 r31,6f90824,signoff,0.642,0.000,0.077,,0,440867,43182,48.0,B0 power f14: far loads of nets that cannot grow moved behind a buf_16 beside the driver (15 nets) and resizing again after; electrical 28 of 28; power 82.18 mW; clock network 8.73 mW; clk insertion ss mean 3.88 ns ff 1.41 ns
 r32,676999a,rebuild,0.642,0.000,0.077,,,,,,B0 rebuilt on a new machine by make b0-gds from an empty build folder in 31 min: synthesized netlist 583aaa0f and DEF 481676a6 equal release 1.3; sign-off slack and corners on it 81 of 81 items passed; shift setup +7.708 ns and output setup +1.944 ns at ss
 r32,676999a,mutants,,,,,,,,,B0 further draws on release 1.3 RTL and bench with the extra runs: seed 2 27 of 30 and 18 of 20 (new survivor 4: the scrambler collect gate enable with !load stuck at 1; equivalent and not proved); seed 3 26 and 18; seed 4 30 and 19 (release 1.2: 28 and 18; 26 and 18; 30 and 19)
+r33,30e3d35,rtl,,,,,,,,,mended PL scrambling value (zQ without y[16]) and ring node framing across a ring reset; the new edges and ring_reset tests fail on af9457c at A0 A1 and B0 and pass after
+r33,1f8fb01,eco,0.186,0.000,0.052,,0,,,,A1 script on the new A0: chain search over free spares with muxes; far inputs carried on chains; second inverter and NAND per A0 cluster; 93 spares and 176 nets changed; sign-off slack and electrical pass
+r33,fe6e797,floorplan check,,,,,,,,,spare sites cover every point of the free core: farthest cell from a spare gate 99.5 um before (A0) and 61.5 um after
+r33,5734929,signoff,0.160,0.000,0.115,,0,433909,,,clean make signoff in 5577 s exit 2: pte FAIL on the record only; pte_a1 FAIL goals (592 nets rerouted) electrical record; pte_b0 FAIL clocks (179 ps) electrical (0.539 ns) goals (clock_power_mw 9.31) record; B0 own clock report port registers 0.310 ns
+r33,5734929,eco,,,,,,,,,A1 nets rerouted with other routing of the respin (each on the A0 of its time): 507 global routes keeping overflow; 503 other nets dont_touch; 646 spare clusters half free; 558 new nets first; none kept
+r33,1d2712a,signoff,0.160,0.000,0.115,,0,433909,,,clean A0 and A1 steps of make signoff with --record in 2732 s: pte SIGNOFF PASS (29 checks); pte_a1 FAIL goals only (659 nets rerouted; 182 nets changed by the script; 95 spares); own checks of both pass
