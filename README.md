@@ -10,7 +10,50 @@ B0 (`pte_b0`) is the 100 MHz speed grade: a new base stepping with A1's function
 
 ![Routed layout of revision B0](runs/pte_b0_route.png)
 
-The routed layout of A0 and A1 is in `runs/pte_route.png`.
+The routed layout of A0 and A1 is in `runs/pte_route.png`. Both pictures show release 1.3.
+
+## The mended RTL, after release 1.3
+
+Release 1.3 carries two function faults, in every revision. The Q bit of each PL scrambling value had an extra
+term, `y[16]`, so 19 of the 36 values of a pilot block differ from ETSI EN 302 307-1, section 5.5.4, and the
+estimator does not find the pilots of a standard signal. The ring node took the data byte of a packet whose header
+came during its ring reset as a header after it, and forwarded it. Commit `30e3d35` mends both in the RTL, the
+model and the specification, and commit `1f20544` adds the tests that fail on release 1.3's RTL: the `edges` run
+scrambles a frame of pilots for Gold codes 0 and 3,070 by stepping the standard's sequences, and the word must give
+the pilots' delay and bin; the `ring_reset` run sends traffic from each of the first five edges after a ring
+reset. All three revisions were laid out again from the mended RTL (run r33, `runs/r33_mends_relayout.rst`).
+
+No release is made from these layouts: A0 is signed off, while A1 and B0 are not, so release 1.3 stays the last
+release of all three, with its two faults.
+
+- A0 (`pte`): a clean clone of `1d2712a`, with an empty build folder and an empty HOME, ran the steps of `make
+  signoff` for A0 and A1 (layout, views, every own check with its failing case, and the sign-off runs with
+  `--record`). A0 rebuilt to the DEF of the clean `make signoff` of `5734929`, byte for byte, and every own check
+  of A0 passed with its failing case. The sign-off command gave **SIGNOFF PASS** for `pte` (29 checks; the
+  record check wrote the record, which is committed, instead of comparing it), with setup +0.160 ns, hold
+  +0.115 ns, 106.86 mW, 32,074 synthesized cells, 1,547 spares (3.41%) and the `clk` insertion at 4.40 to 4.66
+  ns (mean 4.47) at ss (`runs/signoff_clean_1d2712a.txt`). Its core is three sites (1.38 um) wider than release
+  1.3's and B0's, since the floorplan sizes it from the cell area: the die is 3,027.7 x 992.8 um.
+- A1 (`pte_a1`): the respin script runs on the new A0 and meets the respin rule (no cell added, removed, moved or
+  resized, the layer XOR clean through li1), with 95 spares (89 gates and 6 flops). Sign-off fails one goal in the same clean run: 659 nets
+  rerouted, against at most 200. The script changes 182 nets, and the router moves some 480 neighbours beside
+  the spare pins that it reaches, where release 1.3's respin moved 39; four other ways of routing the respin did not
+  bring the count down (run r33). Its other 29 checks pass, with setup +0.159 ns and hold +0.115 ns, and every
+  own check of A1 passed, the equivalence proof and the layer XOR among them (`runs/signoff_clean_1d2712a.txt`).
+  The clean `make signoff` of `5734929`, on the same A0, failed A1 also on two spare NAND stages 3 ps over the
+  slew limit, which `1d2712a` mends.
+- B0 (`pte_b0`): the clean `make signoff` of `5734929` (B0's inputs are unchanged since) gives SIGNOFF FAIL on
+  four checks, with setup +0.114 ns, hold +0.097 ns and `power_mw` 82.94 (at most 88): the clock network
+  draws `clock_power_mw` 9.31 (at most 9.0), three clock pins reach 179 ps of slew at tt (at most 150), and one
+  data pin 0.539 ns at ss (at most 0.5). The own clock report finds the port registers 0.310 ns from the mean
+  `clk` arrival at ss (at most 0.300), and the record check finds the setup slack far from the recorded +0.642 ns,
+  since `runs/signoff.csv` keeps release 1.3's figures for B0. The tree builder's tree on the new placement is deeper than release 1.3's
+  (mean insertion 4.69 against 3.88 ns at ss, 501 leaf buffers against 405, 116 padding buffers against 25).
+- The testbench, coverage and mutants at the mended RTL, by CI's run of `d248ac1` (default draws, with the extra
+  runs): A0 100% of lines and 99.75% of branches, 27 of 30 and 19 of 20 mutants; A1 100% and 99.76%, 27 and 18;
+  B0 100% and 99.76%, 29 and 18. These are release 1.3's figures. The further draws (seeds 2 to 4) were not run
+  on the mended RTL.
+- CI (`.ci/run` on a clean clone of `d248ac1`) passed 28 of 28 steps in 724 s (`runs/ci_runs.rst`).
 
 ## Release 1.3
 
@@ -59,12 +102,15 @@ runs of each landing are listed in `runs/ci_runs.rst`.
 
 ## Targets and results
 
+The table gives release 1.3, which carries the two faults; the layouts of the mended RTL are described in the
+section above.
 A0's and A1's figures come from the clean `make signoff` of release 1.0 (commit `4f5a082`), which the clean runs of
 `656dbdd`, `b591762`, `c5bff87` and `de5a03d` reproduced. B0's come from the clean run of `de5a03d` (release 1.3,
 layout f14 of run r31), its `shift` figures from sign-off's slack check on the same layout rebuilt in run r32, and
 the further draws of B0 from run r32. A0's and A1's coverage and mutant figures come from the clean and release
 runs of `c5bff87` and from the further draws. `runs/runs.csv` holds
-every run, `runs/signoff.csv` the recorded sign-off figures of the three levels.
+every run, `runs/signoff.csv` the recorded sign-off figures: A0's and A1's of the mended RTL, written by the clean run of
+`1d2712a`, and B0's of release 1.3.
 
 | target | limit | A0 (`pte`) | A1 (`pte_a1`) | B0 (`pte_b0`) |
 |---|---|---|---|---|
@@ -94,7 +140,28 @@ every run, `runs/signoff.csv` the recorded sign-off figures of the three levels.
 ## What is closed and what is open
 
 A0, A1 and B0 are signed off at release 1.3 (commit `de5a03d`) by the clean `make signoff` and the release runs on
-its build (see Release 1.3). Neither `signoff/pending` nor `tb/pending` holds a row.
+its build (see Release 1.3). Release 1.3 carries the two function faults that the RTL now mends. Neither
+`signoff/pending` nor `tb/pending` holds a row.
+
+The mended RTL (run r33, see the section above):
+
+- Closed: both function faults are mended in the RTL, the model and the specification, and the testbench's
+  `edges` and `ring_reset` runs fail on each of them at A0, A1 and B0. A0 is laid out again and signed off. CI
+  now runs B0's coverage and mutants, B0's flow through global placement with its equivalence, early sign-off
+  and floorplan, scan and four-state checks, each with its failing case, and A1's early sign-off on its
+  synthesized patched netlist.
+- Open: A1 misses its goal of at most 200 nets rerouted, and B0 misses its clock network power, clock-pin slew,
+  one data pin's slew and the port-register bound, so neither is signed off with the mended RTL. B0's tree and
+  routed repair need another pass on the new placement. A0 and A1 of the mended RTL are 1.38 um wider than
+  release 1.3 and B0, so B0 no longer has exactly their outline. In a trial with A0's core held at release
+  1.3's size, the routed repair's midpoint buffer made one net worse (0.91 ns).
+- Open, found while the tests were written and not changed: the framing flop has no reset and clears only at a
+  `ring_clk` edge with `ring_in_valid` at 0, so a ring that sends valid bytes with no gap from power-up leaves the
+  framing unknown until the first gap; the benches raise `ring_rst_n` well before a `ring_clk` edge, so a
+  synchronizer that takes the rise one edge late is not simulated; B0's bench took 48 to 59 s on a loaded
+  machine, against the bench check's 40 s guide.
+
+The rest of this section and the table above give release 1.3.
 
 Release 1.3 (run record r31, `doc/design_review.rst` rows B0-7 to B0-13):
 
@@ -188,8 +255,8 @@ Open items:
   synthesized patched RTL (`make a1-equivalence`).
 - Scan capture and test patterns are not covered: only chain integrity is simulated.
 
-RTL freeze of A0 stands at commit `6b58735` (RTL unchanged since `bb92c0e`); A1's RTL is the two patches in `eco/`,
-and B0's is A1's with the patches in `b0/`.
+A0's RTL changed after its freeze (commit `6b58735`) only by the two mends of commit `30e3d35`; A1's RTL is the two
+patches in `eco/`, and B0's is A1's with the patches in `b0/`.
 
 ## Layout of the repository
 
@@ -215,14 +282,16 @@ The test command, which CI runs from a clean checkout, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks on A0 and A1 (A1 on the patched
-copy that `make a1-sources` writes under `build/a1`) and the lock, design and bench checks on B0's patched copy
-(`make b0-sources`, under `build/b0`), the extra bench runs of each level (`make bench-extra`, `a1-bench-extra`,
-`b0-bench-extra`), the flow through global placement, the equivalence of that netlist with the
-RTL, the early sign-off of the placed constraints and taps, the floorplan check, the scan shift check and the
-four-state reset check, each with its failing case, and ends with one count line. The steps run in four groups
-side by side (A0, A1, B0 and the flow), each with its log under `build/ci/`; a clean clone of `0c7cad8` passed
-in 943 s (run r29, `runs/ci_runs.rst`).
+It runs the landing checks in five groups side by side, each with its log under `build/ci/`, and ends
+with one count line. For each of A0, A1 and B0 it runs the sign-off command's lock, design, bench, coverage
+and mutant checks and the level's extra bench runs (`make bench-extra`, `a1-bench-extra`, `b0-bench-extra`).
+A1 and B0 are checked on the patched copies that `make a1-sources` and `make b0-sources` write under
+`build/a1` and `build/b0`. A0 and B0 are each taken through global placement with their own settings
+(`make ci-flow`, `make b0-ci-flow`), and the placed netlist is proved equal to the level's RTL. The
+floorplan, scan shift and four-state reset checks then run on it, each with its failing case. The early
+sign-off holds every level's constraints to its limits: A0 and B0 on the placed DEF with its taps, and A1
+on its synthesized patched netlist (`make a1-synth`). CI's runs of each landing are listed in
+`runs/ci_runs.rst`.
 
 `make signoff` rebuilds the three revisions from a clean checkout: A0 to GDS and views, A1 by the ECO script on
 A0's final database, with its synthesized patched RTL, GDS and views, and B0 from its patched RTL to GDS and views.
