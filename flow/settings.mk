@@ -166,8 +166,10 @@ CTS_MAX_SLEW := 0.20
 # Gated branches of a few registers are padded to the depth of the deep ones by chains of single-load
 # buffers, which toggle in every cycle. The two smallest buffers make such chains cheaper, and a looser
 # skew bound lets the builder pad less. Port registers keep their own bound at sign-off.
-CTS_BUFFERS := sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 \
-	sky130_fd_sc_hd__clkbuf_16
+# The largest buffer serves only at the root. On the mended RTL's placement the builder made 51 leaves
+# of clkbuf_16 at 10.8 uW each, against 4.3 for a clkbuf_8, and the clock network drew 9.31 mW at
+# sign-off; without it the tree has more, smaller leaves and drew 8.85 mW.
+CTS_BUFFERS := sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
 CTS_MAX_SKEW := 0.30
 
 # B0 is no base of a respin, so its clusters keep one gate of each kind.
