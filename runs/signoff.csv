@@ -31,16 +31,16 @@ pte_a1,timed_endpoints,36949
 pte_a1,wire_length_um,1.97502e+06
 pte_b0,bench_block_cycles,2304
 pte_b0,bench_latency_cycles,2377
-pte_b0,cell_area_um2,440867
+pte_b0,cell_area_um2,438230
 pte_b0,core_area_um2,2.85154e+06
 pte_b0,die_area_um2,3.00455e+06
 pte_b0,excepted_endpoints,5186
 pte_b0,exceptions,12
-pte_b0,hold_slack_ns,0.077008
+pte_b0,hold_slack_ns,0.10781
 pte_b0,max_delays_ns,10
 pte_b0,period_ns,10
-pte_b0,power_mw,82.1771
-pte_b0,setup_slack_ns,0.642306
-pte_b0,synth_cells,31742
-pte_b0,timed_endpoints,39530
-pte_b0,wire_length_um,1.96289e+06
+pte_b0,power_mw,82.001
+pte_b0,setup_slack_ns,0.418314
+pte_b0,synth_cells,31546
+pte_b0,timed_endpoints,39593
+pte_b0,wire_length_um,1.9455e+06
