@@ -39,3 +39,6 @@ r33,fe6e797,floorplan check,,,,,,,,,spare sites cover every point of the free co
 r33,5734929,signoff,0.160,0.000,0.115,,0,433909,,,clean make signoff in 5577 s exit 2: pte FAIL on the record only; pte_a1 FAIL goals (592 nets rerouted) electrical record; pte_b0 FAIL clocks (179 ps) electrical (0.539 ns) goals (clock_power_mw 9.31) record; B0 own clock report port registers 0.310 ns
 r33,5734929,eco,,,,,,,,,A1 nets rerouted with other routing of the respin (each on the A0 of its time): 507 global routes keeping overflow; 503 other nets dont_touch; 646 spare clusters half free; 558 new nets first; none kept
 r33,1d2712a,signoff,0.160,0.000,0.115,,0,433909,,,clean A0 and A1 steps of make signoff with --record in 2732 s: pte SIGNOFF PASS (29 checks); pte_a1 FAIL goals only (659 nets rerouted; 182 nets changed by the script; 95 spares); own checks of both pass
+r34,39688ce,cts,,,,,,,,,B0 tree variants at the tree stage on the sign-off workload activity: as before 9.24 mW clock network; no port buffer 9.21 mW with SRAM pins 0.81 ns from the mean; no clkbuf_16 below the root 8.72 mW with skew 0.142 ns and port registers 0.028 ns at ss (kept)
+r34,39688ce,signoff,0.418,0.000,0.108,,0,438230,31546,,B0 laid out from the kept tree and signed off in the build with --record: SIGNOFF PASS (29 checks); clock_power_mw 8.85 power_mw 82.00; own clock report port registers 0.114 ns; every B0 own check passed
+r34,1d2712a,eco,,,,,,,,,A1 nets rerouted against A0's DEF: 657 as it stands (182 changed by the script and 475 moved; 285 of those round cluster spare_94 with met4 92% used); crowded clusters counted up to 300 um further 767 (209 by the script and setup -1.53 ns); A0's wires given back where clean 568; repair from that layout 549; none kept
