@@ -80,6 +80,19 @@ to spare under the goal, which was set for release 1.0's respin of 134 nets. Wit
 variants, seven attempts have missed the goal. It stands, and the miss is listed in ``signoff/pending``
 with its figure and cause.
 
+Sign-off
+--------
+
+The clean ``make signoff`` of ``a476dd1`` (a clone beside the lock, empty build folder and HOME) ended with
+exit status 0 after 4,603 s. A0 and B0 rebuilt to the DEFs of the builds above, byte for byte, and every own
+check of the three levels passed with its failing case (``runs/signoff_clean_a476dd1.txt``)::
+
+    SIGNOFF PASS pte: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    OPEN  goals        7 of 8 items passed, 0 s
+            fail nets_rerouted: 659 (at most 200) [open: ...]
+    SIGNOFF OPEN pte_a1 (not signed off): 30 passed; open: goals; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS pte_b0: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Not done
 --------
 

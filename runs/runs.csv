@@ -42,3 +42,4 @@ r33,1d2712a,signoff,0.160,0.000,0.115,,0,433909,,,clean A0 and A1 steps of make 
 r34,39688ce,cts,,,,,,,,,B0 tree variants at the tree stage on the sign-off workload activity: as before 9.24 mW clock network; no port buffer 9.21 mW with SRAM pins 0.81 ns from the mean; no clkbuf_16 below the root 8.72 mW with skew 0.142 ns and port registers 0.028 ns at ss (kept)
 r34,39688ce,signoff,0.418,0.000,0.108,,0,438230,31546,,B0 laid out from the kept tree and signed off in the build with --record: SIGNOFF PASS (29 checks); clock_power_mw 8.85 power_mw 82.00; own clock report port registers 0.114 ns; every B0 own check passed
 r34,1d2712a,eco,,,,,,,,,A1 nets rerouted against A0's DEF: 657 as it stands (182 changed by the script and 475 moved; 285 of those round cluster spare_94 with met4 92% used); crowded clusters counted up to 300 um further 767 (209 by the script and setup -1.53 ns); A0's wires given back where clean 568; repair from that layout 549; none kept
+r34,a476dd1,signoff,0.160,0.000,0.115,,0,433909,32074,,clean make signoff in 4603 s exit 0: pte SIGNOFF PASS (30 checks); pte_a1 SIGNOFF OPEN (30 passed; goals open: 659 nets rerouted; listed in signoff/pending); pte_b0 SIGNOFF PASS (30 checks; setup +0.418 hold +0.108 clock_power_mw 8.85 power_mw 82.00); every own check and failing case passed; A0 and B0 DEFs equal the builds of 1d2712a and 39688ce

@@ -10,7 +10,7 @@ B0 (`pte_b0`) is the 100 MHz speed grade: a new base stepping with A1's function
 
 ![Routed layout of revision B0](runs/pte_b0_route.png)
 
-The routed layout of A0 and A1 is in `runs/pte_route.png`. Both pictures show release 1.3.
+The routed layout of A0 is in `runs/pte_route.png`. Both pictures show the layouts of the mended RTL (commit `a476dd1`).
 
 ## The mended RTL, after release 1.3
 
@@ -23,36 +23,36 @@ scrambles a frame of pilots for Gold codes 0 and 3,070 by stepping the standard'
 the pilots' delay and bin; the `ring_reset` run sends traffic from each of the first five edges after a ring
 reset. All three revisions were laid out again from the mended RTL (run r33, `runs/r33_mends_relayout.rst`).
 
-No release is made from these layouts: A0 is signed off, while A1 and B0 are not, so release 1.3 stays the last
-release of all three, with its two faults.
+A clean `make signoff` of `a476dd1`, in a clone beside the lock with an empty build folder and an empty HOME,
+rebuilt all three revisions to GDS and views, ran every own check with its failing case and ended with exit status
+0 after 4,603 s (`runs/signoff_clean_a476dd1.txt`). It gives **SIGNOFF PASS** for `pte` and `pte_b0` and
+SIGNOFF OPEN for `pte_a1`, whose only open item is its goal of rerouted nets, listed in `signoff/pending`. A1 is
+therefore not signed off with the mended RTL. No release is made from these layouts, so release 1.3 stays the last
+release of all three revisions, with its two faults.
 
-- A0 (`pte`): a clean clone of `1d2712a`, with an empty build folder and an empty HOME, ran the steps of `make
-  signoff` for A0 and A1 (layout, views, every own check with its failing case, and the sign-off runs with
-  `--record`). A0 rebuilt to the DEF of the clean `make signoff` of `5734929`, byte for byte, and every own check
-  of A0 passed with its failing case. The sign-off command gave **SIGNOFF PASS** for `pte` (29 checks; the
-  record check wrote the record, which is committed, instead of comparing it), with setup +0.160 ns, hold
-  +0.115 ns, 106.86 mW, 32,074 synthesized cells, 1,547 spares (3.41%) and the `clk` insertion at 4.40 to 4.66
-  ns (mean 4.47) at ss (`runs/signoff_clean_1d2712a.txt`). Its core is three sites (1.38 um) wider than release
-  1.3's and B0's, since the floorplan sizes it from the cell area: the die is 3,027.7 x 992.8 um.
-- A1 (`pte_a1`): the respin script runs on the new A0 and meets the respin rule (no cell added, removed, moved or
-  resized, the layer XOR clean through li1), with 95 spares (89 gates and 6 flops). Sign-off fails one goal in the same clean run: 659 nets
-  rerouted, against at most 200. The script changes 182 nets, and the router moves some 480 neighbours beside
-  the spare pins that it reaches, where release 1.3's respin moved 39; four other ways of routing the respin did not
-  bring the count down (run r33). Its other 29 checks pass, with setup +0.159 ns and hold +0.115 ns, and every
-  own check of A1 passed, the equivalence proof and the layer XOR among them (`runs/signoff_clean_1d2712a.txt`).
-  The clean `make signoff` of `5734929`, on the same A0, failed A1 also on two spare NAND stages 3 ps over the
-  slew limit, which `1d2712a` mends.
-- B0 (`pte_b0`): the clean `make signoff` of `5734929` (B0's inputs are unchanged since) gives SIGNOFF FAIL on
-  four checks, with setup +0.114 ns, hold +0.097 ns and `power_mw` 82.94 (at most 88): the clock network
-  draws `clock_power_mw` 9.31 (at most 9.0), three clock pins reach 179 ps of slew at tt (at most 150), and one
-  data pin 0.539 ns at ss (at most 0.5). The own clock report finds the port registers 0.310 ns from the mean
-  `clk` arrival at ss (at most 0.300), and the record check finds the setup slack far from the recorded +0.642 ns,
-  since `runs/signoff.csv` keeps release 1.3's figures for B0. The tree builder's tree on the new placement is deeper than release 1.3's
-  (mean insertion 4.69 against 3.88 ns at ss, 501 leaf buffers against 405, 116 padding buffers against 25).
-- The testbench, coverage and mutants at the mended RTL, by CI's run of `d248ac1` (default draws, with the extra
-  runs): A0 100% of lines and 99.75% of branches, 27 of 30 and 19 of 20 mutants; A1 100% and 99.76%, 27 and 18;
-  B0 100% and 99.76%, 29 and 18. These are release 1.3's figures. The further draws (seeds 2 to 4) were not run
-  on the mended RTL.
+- A0 (`pte`): **SIGNOFF PASS** (30 checks, the record among them), with setup +0.160 ns, hold +0.115 ns,
+  106.86 mW, 32,074 synthesized cells, 1,547 spares (3.41%) and the `clk` insertion at 4.40 to 4.66 ns (mean
+  4.47) at ss. The DEF equals that of the clean runs of `5734929` and `1d2712a`, byte for byte. Its core is three
+  sites (1.38 um) wider than release 1.3's and B0's, since the floorplan sizes it from the cell area: the die is
+  3,027.7 x 992.8 um.
+- A1 (`pte_a1`): SIGNOFF OPEN. 30 checks pass, setup +0.159 ns and hold +0.115 ns among them, and so do the
+  respin rule (no cell added, removed, moved or resized), the layer XOR through li1, the equivalence proof and
+  every own check. The goal of at most 200 nets rerouted is missed at 659. The script takes 95 spares and changes
+  182 nets, 63 of them tie nets of the clusters that it takes from and about 60 the nets of repeater chains that
+  carry the marks and the flag up to 1,700 um. The router moves some 475 neighbouring wires to fit them, 285 of
+  them round one spare cluster where the channels between the macros cross. Seven ways of routing the respin and
+  of choosing its spares missed the goal (runs r33 and r34). The goal is kept as it was set.
+- B0 (`pte_b0`): **SIGNOFF PASS** (30 checks), with setup +0.418 ns, hold +0.108 ns, `power_mw` 82.00 (at most
+  88) and `clock_power_mw` 8.85 (at most 9.0). The tree builder now uses `clkbuf_16` only at the root, since as
+  leaves on the new placement it drew 0.46 mW more (run r34). Clock-pin slew is 127 ps at tt (at most 150), port
+  registers stand within 0.114 ns of the mean `clk` arrival at ss (at most 0.300), and the static drop is 0.34%
+  (6.0 mV). `clk` insertion is 4.43 to 4.93 ns (mean 4.59) at ss and 1.58 to 1.73 ns (mean 1.63) at ff, deeper
+  than release 1.3's 3.88 ns mean. SRAM paths: setup +1.208 ns at ss, hold +0.195 ns at ff (estimates on the
+  typical views). 31,546 synthesized cells, 1,235 spares (2.83%).
+- Coverage and the default mutant draw by sign-off in the same run: A0 100% of lines, 99.8% of branches, 27 of
+  30 and 19 of 20 mutants; A1 the same coverage, 27 of 30 and 18 of 20; B0 the same coverage, 29 of 30 and 18 of
+  20 (28 of 30 and 17 of 20 by its own bench alone). These equal release 1.3's figures. The further draws (seeds
+  2 to 4) were not run on the mended RTL.
 - CI (`.ci/run` on a clean clone of `d248ac1`) passed 28 of 28 steps in 724 s (`runs/ci_runs.rst`).
 
 ## Release 1.3
@@ -109,8 +109,9 @@ A0's and A1's figures come from the clean `make signoff` of release 1.0 (commit 
 layout f14 of run r31), its `shift` figures from sign-off's slack check on the same layout rebuilt in run r32, and
 the further draws of B0 from run r32. A0's and A1's coverage and mutant figures come from the clean and release
 runs of `c5bff87` and from the further draws. `runs/runs.csv` holds
-every run, `runs/signoff.csv` the recorded sign-off figures: A0's and A1's of the mended RTL, written by the clean run of
-`1d2712a`, and B0's of release 1.3.
+every run, `runs/signoff.csv` the recorded sign-off figures of the mended RTL: A0's and A1's written by the clean run of
+`1d2712a`, B0's by the run of `39688ce` (run r34), and the clean `make signoff` of `a476dd1` compared all three with
+them.
 
 | target | limit | A0 (`pte`) | A1 (`pte_a1`) | B0 (`pte_b0`) |
 |---|---|---|---|---|
@@ -140,21 +141,22 @@ every run, `runs/signoff.csv` the recorded sign-off figures: A0's and A1's of th
 ## What is closed and what is open
 
 A0, A1 and B0 are signed off at release 1.3 (commit `de5a03d`) by the clean `make signoff` and the release runs on
-its build (see Release 1.3). Release 1.3 carries the two function faults that the RTL now mends. Neither
-`signoff/pending` nor `tb/pending` holds a row.
+its build (see Release 1.3). Release 1.3 carries the two function faults that the RTL now mends. `tb/pending` holds
+no row; `signoff/pending` holds one, A1's rerouted nets.
 
-The mended RTL (run r33, see the section above):
+The mended RTL (runs r33 and r34, see the section above):
 
 - Closed: both function faults are mended in the RTL, the model and the specification, and the testbench's
-  `edges` and `ring_reset` runs fail on each of them at A0, A1 and B0. A0 is laid out again and signed off. CI
-  now runs B0's coverage and mutants, B0's flow through global placement with its equivalence, early sign-off
-  and floorplan, scan and four-state checks, each with its failing case, and A1's early sign-off on its
+  `edges` and `ring_reset` runs fail on each of them at A0, A1 and B0. A0 and B0 are laid out again and signed
+  off by the clean `make signoff` of `a476dd1`, every own check with its failing case passing at all three
+  levels. CI runs B0's coverage and mutants, B0's flow through global placement with its equivalence, early
+  sign-off and floorplan, scan and four-state checks, each with its failing case, and A1's early sign-off on its
   synthesized patched netlist.
-- Open: A1 misses its goal of at most 200 nets rerouted, and B0 misses its clock network power, clock-pin slew,
-  one data pin's slew and the port-register bound, so neither is signed off with the mended RTL. B0's tree and
-  routed repair need another pass on the new placement. A0 and A1 of the mended RTL are 1.38 um wider than
-  release 1.3 and B0, so B0 no longer has exactly their outline. In a trial with A0's core held at release
-  1.3's size, the routed repair's midpoint buffer made one net worse (0.91 ns).
+- Open: A1 misses its goal of at most 200 nets rerouted (659), so it is not signed off with the mended RTL; the
+  row in `signoff/pending` gives the cause. A respin with stronger spare repeaters in A0, which would shorten the
+  chains, was not tried. A0 and A1 of the mended RTL are 1.38 um wider than release 1.3 and B0, so B0 no longer
+  has exactly their outline. In a trial with A0's core held at release 1.3's size, the routed repair's midpoint
+  buffer made one net worse (0.91 ns). No release is made from the mended RTL.
 - Open, found while the tests were written and not changed: the framing flop has no reset and clears only at a
   `ring_clk` edge with `ring_in_valid` at 0, so a ring that sends valid bytes with no gap from power-up leaves the
   framing unknown until the first gap; the benches raise `ring_rst_n` well before a `ring_clk` edge, so a
