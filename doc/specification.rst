@@ -1271,7 +1271,10 @@ write valid comes from the sample port too late for a gate's enable. The
 frame records keep their enable on the free clock, since they are few.
 
 The tree builder aims at 0.20 ns of clock slew at ss in B0, against 0.15 ns in
-A0, which lets it use fewer and smaller leaf buffers. Its aim is not the slew
+A0, which lets it use fewer and smaller leaf buffers. B0's tree takes
+``clkbuf_1`` to ``clkbuf_8`` below its root, and ``clkbuf_16`` only at the
+root, since a ``clkbuf_16`` leaf draws about 2.5 times the internal power of a
+``clkbuf_8`` leaf. Its aim is not the slew
 at the register pins, which sign-off bounds at 0.15 ns at tt, so each layout's
 clock-pin slew is read from sign-off (finding B0-10). Each SRAM clock gate
 stands beside its macro's pin and hangs on the nearest leaf of the free tree
