@@ -33,6 +33,8 @@ d248ac1     28 passed, 0 failed  the mended RTL and its tests, B0's coverage, mu
                                  steps and A1's early sign-off in five groups; 724 s, beside the
                                  clean make signoff of 5734929
 7635199     28 passed, 0 failed  the records of run r33 and A1's shorter NAND hops; 608 s, alone
+0f79129     28 passed, 0 failed  B0's tree without clkbuf_16 leaves, the pending row of A1's rerouted
+                                 nets and the records of run r34; 557 s, alone
 ==========  ===================  ==================================================================
 
 The landing of release 1.2 (commit a3b9826) was not run through ``.ci/run`` here before it landed, and

@@ -53,7 +53,7 @@ release of all three revisions, with its two faults.
   30 and 19 of 20 mutants; A1 the same coverage, 27 of 30 and 18 of 20; B0 the same coverage, 29 of 30 and 18 of
   20 (28 of 30 and 17 of 20 by its own bench alone). These equal release 1.3's figures. The further draws (seeds
   2 to 4) were not run on the mended RTL.
-- CI (`.ci/run` on a clean clone of `d248ac1`) passed 28 of 28 steps in 724 s (`runs/ci_runs.rst`).
+- CI (`.ci/run` on a clean clone of `0f79129`, with an empty HOME) passed 28 of 28 steps in 557 s (`runs/ci_runs.rst`).
 
 ## Release 1.3
 
