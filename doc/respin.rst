@@ -416,3 +416,21 @@ The ECO script writes the spares it takes, with their places and purposes,
 to ``eco.rpt`` in its stage folder, after the choice and before routing. The
 run record r33 keeps the counts for the layout of the mended RTL, and r18 the
 list for release 1.3's.
+
+Routing
+-------
+
+Only the nets whose pins the script changes lose their wires. While the
+router lays them, every other net counts as a special net, whose wires the
+router holds where they are, except the nets with wire within 0.3 um of a pin
+of a changed net (``ROUTE_RELEASE``), which may make way where the new wires
+reach their pins. After that route, each net with a pin over the slew limit
+at the slow corner loses its wires, and if any did, or a violation is left, or
+a pin was shut in so that the held route stopped, a last route with every
+wire free mends them. The script stops with an error if a net is still over
+the slew limit then.
+
+Holding the other wires keeps the respin's metal change small. On the mended
+RTL's A0 the script changes 182 nets. With every wire free the router moved
+some 475 neighbouring wires to fit them, for 659 nets rerouted (run r34); the
+held route moves about 196, for 378 (run r35).

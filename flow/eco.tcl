@@ -769,15 +769,160 @@ foreach inst $used_spares {
 }
 
 # ROUTING
-# Only the nets whose pins changed lose their wires. The router keeps every other wire where it can.
+# Only the nets whose pins changed lose their wires. The other nets keep theirs: during the route of
+# the respin every untouched net counts as a special net, whose wires the router holds fixed, except
+# the nets with wire within ROUTE_RELEASE microns of a pin of a changed net, which may make way there.
+# Nets that the held route leaves with a violation or over the slew limit at the slow corner lose their
+# wires, and a last route with every wire free mends them and the violations.
+proc untouched_routed_nets {} {
+    array set touched {}
+    foreach net $::touched_nets {
+        set touched([$net getName]) 1
+    }
+    set nets {}
+    foreach net [$::block getNets] {
+        if {[$net isSpecial] || [info exists touched([$net getName])] || [$net getWire] eq "NULL"} {
+            continue
+        }
+        lappend nets $net
+    }
+    return $nets
+}
+
+# The untouched routed nets with a wire shape within margin of one of the boxes, in database units.
+proc nets_near {boxes margin} {
+    set found {}
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    foreach net [untouched_routed_nets] {
+        set bbox [[$net getWire] getBBox]
+        set near {}
+        foreach box $boxes {
+            lassign $box lx ly ux uy
+            set lx [expr {$lx - $margin}]
+            set ly [expr {$ly - $margin}]
+            set ux [expr {$ux + $margin}]
+            set uy [expr {$uy + $margin}]
+            if {[$bbox xMin] <= $ux && [$bbox xMax] >= $lx && [$bbox yMin] <= $uy && [$bbox yMax] >= $ly} {
+                lappend near [list $lx $ly $ux $uy]
+            }
+        }
+        if {[llength $near] == 0} {
+            continue
+        }
+        $shapes begin [$net getWire]
+        set hit 0
+        while {!$hit && [$shapes next $shape]} {
+            foreach box $near {
+                lassign $box lx ly ux uy
+                if {[$shape xMin] <= $ux && [$shape xMax] >= $lx && [$shape yMin] <= $uy && [$shape yMax] >= $ly} {
+                    set hit 1
+                    break
+                }
+            }
+        }
+        if {$hit} {
+            lappend found $net
+        }
+    }
+    return $found
+}
+
+# Nets with a pin over the slew limit, by extraction at the slow corner. Scan paths count too.
+proc slow_nets {} {
+    extract_parasitics -ext_model_file $::env(RC_RULES_SLOW)
+    write_spef $::env(STAGE_DIR)/route_check.spef
+    read_spef -corner slow $::env(STAGE_DIR)/route_check.spef
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    with_output_to_variable text {report_check_types -max_slew -digits 4 -violators -no_line_splits}
+    read_sdc $::env(LAYOUT_SDC)
+    set nets [dict create]
+    foreach line [split $text \n] {
+        if {![regexp {^\s*(\S+)/(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+} $line -> inst_name pin_name slew]} {
+            continue
+        }
+        set inst [$::block findInst $inst_name]
+        if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL" || [[$inst findITerm $pin_name] getNet] eq "NULL"} {
+            eco_fault "the slew report names $inst_name/$pin_name, which has no net"
+        }
+        puts "eco: $inst_name/$pin_name has a slew of $slew ns"
+        set net [[$inst findITerm $pin_name] getNet]
+        dict set nets [$net getName] $net
+    }
+    return [dict values $nets]
+}
+
+proc violation_count {} {
+    set report [open $::env(STAGE_DIR)/route_drc.rpt]
+    set count [regexp -all -line {^\s*violation type:} [read $report]]
+    close $report
+    return $count
+}
+
+set route_call 0
+proc route_respin {} {
+    incr ::route_call
+    set boxes {}
+    foreach net $::touched_nets {
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    array set released {}
+    foreach net [nets_near $boxes [expr {round(1000 * $::env(ROUTE_RELEASE))}]] {
+        set released([$net getName]) 1
+    }
+    set held {}
+    foreach net [untouched_routed_nets] {
+        if {![info exists released([$net getName])]} {
+            lappend held $net
+        }
+    }
+    foreach net $held {
+        $net setSpecial
+    }
+    puts "eco: route $::route_call: [llength $held] untouched nets held, [array size released] free near the changed pins"
+    # The router's messages of the held route go to a log of their own, since a pin that the held wires
+    # shut in stops it with an error, which the free route below answers.
+    set stopped [catch {tee -quiet -variable output [list detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+        -top_routing_layer $::env(MAX_ROUTING_LAYER) -output_drc $::env(STAGE_DIR)/route_drc.rpt -verbose 1]} message]
+    foreach net $held {
+        $net clearSpecial
+    }
+    set log [open $::env(STAGE_DIR)/route_held_$::route_call.log w]
+    puts $log $output
+    close $log
+    if {$stopped} {
+        puts "eco: route $::route_call: the held route stopped ($message); every wire is free for the route"
+    } else {
+        set slow [slow_nets]
+        foreach net $slow {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        puts "eco: route $::route_call: the held route left [violation_count] violations and [llength $slow] nets over the\
+            slew limit"
+        if {[violation_count] == 0 && [llength $slow] == 0} {
+            return
+        }
+    }
+    detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+        -output_drc $::env(STAGE_DIR)/route_drc.rpt -verbose 1
+    set slow [slow_nets]
+    if {[llength $slow] > 0} {
+        eco_fault "[llength $slow] nets over the slew limit after the free route"
+    }
+}
+
 foreach net $touched_nets {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
 global_route -end_incremental
-detailed_route -bottom_routing_layer $env(MIN_ROUTING_LAYER) -top_routing_layer $env(MAX_ROUTING_LAYER) \
-    -output_drc $env(STAGE_DIR)/route_drc.rpt -verbose 1
+route_respin
 foreach inst $used_spares {
     $inst setDoNotTouch 1
 }
@@ -814,8 +959,7 @@ for {set round 1} {$round <= $env(ANTENNA_ROUNDS)} {incr round} {
         }
     }
     global_route -end_incremental
-    detailed_route -bottom_routing_layer $env(MIN_ROUTING_LAYER) -top_routing_layer $env(MAX_ROUTING_LAYER) \
-        -output_drc $env(STAGE_DIR)/route_drc.rpt -verbose 1
+    route_respin
 }
 close $report
 

@@ -138,6 +138,9 @@ GDS_CELLS := $(KIT_REF)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(foreach m,$(MA
 # Longest wire, in microns, between the spare inverters that carry a new signal across the block. At
 # ss an inv_2 keeps such a wire within 0.4 ns of slew, the 0.5 ns limit less the repair margin.
 REPEATER_SPACING := 150
+# During the respin's route the untouched wires are held where they are, but for those within this many
+# microns of a pin of a changed net.
+ROUTE_RELEASE := 0.3
 
 # REVISION B0
 ifeq ($(REVISION),b0)
