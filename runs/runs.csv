@@ -43,3 +43,6 @@ r34,39688ce,cts,,,,,,,,,B0 tree variants at the tree stage on the sign-off workl
 r34,39688ce,signoff,0.418,0.000,0.108,,0,438230,31546,,B0 laid out from the kept tree and signed off in the build with --record: SIGNOFF PASS (29 checks); clock_power_mw 8.85 power_mw 82.00; own clock report port registers 0.114 ns; every B0 own check passed
 r34,1d2712a,eco,,,,,,,,,A1 nets rerouted against A0's DEF: 657 as it stands (182 changed by the script and 475 moved; 285 of those round cluster spare_94 with met4 92% used); crowded clusters counted up to 300 um further 767 (209 by the script and setup -1.53 ns); A0's wires given back where clean 568; repair from that layout 549; none kept
 r34,a476dd1,signoff,0.160,0.000,0.115,,0,433909,32074,,clean make signoff in 4603 s exit 0: pte SIGNOFF PASS (30 checks); pte_a1 SIGNOFF OPEN (30 passed; goals open: 659 nets rerouted; listed in signoff/pending); pte_b0 SIGNOFF PASS (30 checks; setup +0.418 hold +0.108 clock_power_mw 8.85 power_mw 82.00); every own check and failing case passed; A0 and B0 DEFs equal the builds of 1d2712a and 39688ce
+r35,2d168ce,eco,,,,,,,,,A1 route with the untouched wires held (trial on A0 of a476dd1; nets counted by DEF comparison; sign-off reads about 6 more): none held 653; all but nets over changed cells 440; all but nets over pins of changed nets 353; all but nets over outputs of taken spares 284; all held and released on demand 222 with one pin at 0.76 ns slew; none kept
+r35,2d168ce,eco,,,,,,,,,A0 with a buf_8 in each spare cluster (1989 spares in 221 clusters) and chains costed by the nets they change: script takes 73 spares and changes 130 nets (was 95 and 182); held route 205 nets with 17 pins over 0.5 ns slew; slew repair by release 428 to 447 nets and two nets still over the limit; none kept
+r35,87343ab,signoff,0.158,0.000,0.114,,0,433909,32340,,A1 with the held route kept (untouched wires held but within 0.3 um of a changed pin): sign-off in the build SIGNOFF OPEN pte_a1 (30 passed; goals open: 378 nets rerouted against 659); figures recorded with --record

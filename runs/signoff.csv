@@ -21,14 +21,14 @@ pte_a1,core_area_um2,2.85286e+06
 pte_a1,die_area_um2,3.00592e+06
 pte_a1,excepted_endpoints,5398
 pte_a1,exceptions,12
-pte_a1,hold_slack_ns,0.114535
+pte_a1,hold_slack_ns,0.113909
 pte_a1,max_delays_ns,11.36
 pte_a1,period_ns,11.36
-pte_a1,power_mw,106.883
-pte_a1,setup_slack_ns,0.15949
+pte_a1,power_mw,106.886
+pte_a1,setup_slack_ns,0.1578
 pte_a1,synth_cells,32340
 pte_a1,timed_endpoints,36949
-pte_a1,wire_length_um,1.97502e+06
+pte_a1,wire_length_um,1.97531e+06
 pte_b0,bench_block_cycles,2304
 pte_b0,bench_latency_cycles,2377
 pte_b0,cell_area_um2,438230
