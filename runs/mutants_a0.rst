@@ -300,3 +300,23 @@ With the extra runs the survivors are 2, 4, 22, 100 and 108 of seed 2, 7, 10, 13
 and 109 of seed 3, and 29 and 107 of seed 4: the equivalent ones above and no. 4 of seed 2. Coverage
 with the extra runs is 100% of lines (1,033 of 1,033) and 99.75% of branches (402 of 403), as by the own
 bench alone.
+
+Further draws on the mended RTL
+-------------------------------
+
+Seeds 2, 3 and 4 ran again on the mended RTL with the bench of commit ``4e5e29a`` (the extra runs
+included), each with its own output folder, ``signoff run signoff/pte.toml --only mutants --seed N
+-j 4`` (563 s, 638 s and 416 s, run r35).
+
+=====  =========================  =========================  ===================================
+Seed   release 1.1, extra runs      mended RTL, extra runs       mended RTL, by the own bench alone
+=====  =========================  =========================  ===================================
+2      27 of 30, 18 of 20         27 of 30, 18 of 20           86.7%, 85%
+3      26 of 30, 16 of 20         26 of 30, 16 of 20           83.3%, 70%
+4      29 of 30, 19 of 20         29 of 30, 19 of 20           96.7%, 90%
+=====  =========================  =========================  ===================================
+
+The survivors stand at the same places, with the verdicts above. The mends added mutation points, so
+some numbers moved: seed 2's survivors are 2, 3 (``acknowledge``, formerly 4), 22, 99 (``axis_used``,
+formerly 100) and 107 (lane 7's ``term_valid``, formerly 108); seed 3's are 7, 10, 13, 17, 101, 102,
+105 and 109; seed 4's are 29 and 108 (``next_window < 12``, formerly 107).

@@ -118,3 +118,26 @@ numbers and the verdicts of its own.
 With the extra runs the survivors of seed 2 are 2, 4, 22, 100 and 109, the equivalent ones above and
 no. 4. Coverage with the extra runs is 100% of lines (1,053 of 1,053) and 99.76% of branches (420 of
 421).
+
+Further draws on the mended RTL
+-------------------------------
+
+Seeds 2, 3 and 4 ran again on A1's patched copy of the mended RTL with the bench of commit ``4e5e29a``
+(the extra runs included), ``signoff run signoff/pte_a1.toml --only mutants --seed N -j 4`` (580 s,
+667 s and 424 s, run r35).
+
+=====  =========================  =========================  ===================================
+Seed   release 1.1, extra runs      mended RTL, extra runs       mended RTL, by the own bench alone
+=====  =========================  =========================  ===================================
+2      27 of 30, 18 of 20         27 of 30, 18 of 20           86.7%, 85%
+3      24 of 30, 17 of 20         24 of 30, 17 of 20           76.7%, 80%
+4      29 of 30, 19 of 20         29 of 30, 19 of 20           96.7%, 90%
+=====  =========================  =========================  ===================================
+
+Seed 3 still misses the bar over all modules (24 of 30, 26 needed), and its check fails, with the same
+six survivors (4, 7, 10, 13, 17 and 26), all equivalent by the reasons above and not proved by the
+check. Seed 2's survivors are 2, 3 (``acknowledge``, formerly 4), 22, 99 (``axis_used``, formerly 100)
+and 108 (lane 7's ``term_valid``, formerly 109), and seed 4's 30 and 109 (``next_window < 12``,
+formerly 108), with the verdicts above. By the own bench alone seeds 2 and 3 count one control mutant
+fewer than the earlier figures (85% and 80%, against 90% and 85%); with the extra runs the figures are
+unchanged. The default draw, the sign-off figure, passes.

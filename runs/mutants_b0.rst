@@ -216,3 +216,50 @@ no. 112), with release 1.2's verdicts, and one new survivor from the power chang
        ``scrambler_ready`` is high and ``scrambler_load`` low, and ``next_ready`` is low in every
        cycle of the collect phase. Both versions therefore hand on the same 36 values. The locked
        bench cannot catch it, and seed 2 stands one mutant under release 1.2's 28 of 30.
+
+Further draws on the mended RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Seeds 2, 3 and 4 ran again on B0's patched copy of the mended RTL with the bench of commit ``4e5e29a``
+(the extra runs included), ``signoff run signoff/pte_b0.toml --only mutants --seed N -j 4`` (697 s,
+832 s and 552 s, run r35).
+
+=====  ===========================  ===========================  =====================
+Seed   release 1.3, extra runs      mended RTL, extra runs       by the own bench alone
+=====  ===========================  ===========================  =====================
+2      27 of 30, 18 of 20           27 of 30, 17 of 20           86.7%, 85%
+3      26 of 30, 18 of 20           27 of 30, 18 of 20           90.0%, 85%
+4      30 of 30, 19 of 20           30 of 30, 19 of 20           96.7%, 90%
+=====  ===========================  ===========================  =====================
+
+Every draw meets both bars. Seed 4's survivor, 106, is release 1.3's 105 (``next_window < 12``).
+Seed 3's survivors are 10, 13, 28, 103 and 109, with the verdicts above; release 1.3's 32 was set aside
+by the check this time and redrawn. Seed 2 drew the scrambler's collect-gate mutant (no. 4 above) again,
+as no. 3, and the check set it aside this time and redrew it. Seed 2's survivors are 2 (lane 1's ``rotate_valid`` reset), 4 (``acknowledge`` without its
+reset), 102 (``axis_used``) and 110 (lane 7's ``term_valid``), with the verdicts above, and two that
+release 1.3's draw did not hold:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 56
+
+   * - Seed, no.
+     - Place and change
+     - Verdict
+   * - 2, 31
+     - ``pte_lane.sv:52``, ``sym_valid_in | sym_valid_out`` stuck at 1 in lane 0's ``lane_active``
+     - Equivalent, as A0's no. 22 of seed 2 at the same place.
+   * - 2, 106
+     - ``pte_sample_writer.sv:203``, ``port_write_valid`` stuck at 1
+     - Not shown equivalent; by reading the RTL, a gap of the bench (no run was made to show the
+       difference). With the write valid held high, the
+       RAM that ``port_write_ram`` names is written in every cycle, with the address and data
+       registers of the port, which load in every cycle from the stream's current marks, address and
+       data. A cycle without a transfer then writes the held sample again where the held marks
+       point. After a sample with a frame mark that is word 0 of the buffer that the frame start has
+       just left, which in B0 holds window 0's erased mark of a frame that may still be processed.
+       The bench holds ``s_axis_tdata`` and ``s_axis_tuser`` after a transfer, and no run starts a
+       frame with an erased mark that differs from the frame still being processed, so no run fails.
+       The bench may change only for the two mends, so no run was added; the survivor is listed open.
+
+Seed 2 therefore stands one control mutant under release 1.3's draw (17 of 20, bar 14).

@@ -101,3 +101,26 @@ What would be needed, and was not done: a gate for ``header[3]``'s test taken fr
 already builds, so that the register output gets no new load, and spare clusters kept out of the
 channel crossing where ``spare_94`` stands, so that the held marks' gates find free tracks. Both change
 A0 as well as the respin.
+
+Sign-off
+--------
+
+The clean ``make signoff`` of ``4e5e29a`` (a clone beside the lock, empty build folder and HOME) ended
+with exit status 0 after 5,242 s. A0's and B0's DEFs equal those of ``a476dd1`` byte for byte, and A1's
+that of the build above. Every own check of the three levels passed with its failing case
+(``runs/signoff_clean_4e5e29a.txt``)::
+
+    SIGNOFF PASS pte: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    OPEN  goals        7 of 8 items passed, 0 s
+            fail nets_rerouted: 378 (at most 200) [open: ...]
+    SIGNOFF OPEN pte_a1 (not signed off): 30 passed; open: goals; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS pte_b0: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Further mutant draws
+--------------------
+
+Seeds 2, 3 and 4 ran on the mended RTL at all three levels, one at a time with four jobs each, beside the
+clean run. The figures and survivors are in ``runs/mutants_a0.rst``, ``runs/mutants_a1.rst`` and
+``runs/mutants_b0.rst``. A0 and A1 give the figures of their earlier draws, with A1's seed 3 under the
+bar as before. B0's seed 2 catches one control mutant fewer than at release 1.3: ``port_write_valid``
+stuck at 1, which by reading is a gap of the bench.

@@ -46,3 +46,5 @@ r34,a476dd1,signoff,0.160,0.000,0.115,,0,433909,32074,,clean make signoff in 460
 r35,2d168ce,eco,,,,,,,,,A1 route with the untouched wires held (trial on A0 of a476dd1; nets counted by DEF comparison; sign-off reads about 6 more): none held 653; all but nets over changed cells 440; all but nets over pins of changed nets 353; all but nets over outputs of taken spares 284; all held and released on demand 222 with one pin at 0.76 ns slew; none kept
 r35,2d168ce,eco,,,,,,,,,A0 with a buf_8 in each spare cluster (1989 spares in 221 clusters) and chains costed by the nets they change: script takes 73 spares and changes 130 nets (was 95 and 182); held route 205 nets with 17 pins over 0.5 ns slew; slew repair by release 428 to 447 nets and two nets still over the limit; none kept
 r35,87343ab,signoff,0.158,0.000,0.114,,0,433909,32340,,A1 with the held route kept (untouched wires held but within 0.3 um of a changed pin): sign-off in the build SIGNOFF OPEN pte_a1 (30 passed; goals open: 378 nets rerouted against 659); figures recorded with --record
+r35,4e5e29a,signoff,0.158,0.000,0.114,,0,433909,32340,,clean make signoff in 5242 s exit 0: pte SIGNOFF PASS (30 checks); pte_a1 SIGNOFF OPEN (30 passed; goals open: 378 nets rerouted; listed in signoff/pending); pte_b0 SIGNOFF PASS (30 checks); every own check and failing case passed; A0 and B0 DEFs equal those of a476dd1; A1 DEF equals the build of 87343ab
+r35,4e5e29a,mutants,,,,,,,,,further draws on the mended RTL with the extra runs (all then control): A0 seeds 2 to 4 27/18 26/16 29/19; A1 27/18 24/17 (seed 3 misses the 26 bar as before) 29/19; B0 27/17 27/18 30/19; new B0 survivors 31 (equivalent) and 106 (port_write_valid stuck at 1; a bench gap by reading) in runs/mutants_b0.rst

@@ -23,25 +23,28 @@ scrambles a frame of pilots for Gold codes 0 and 3,070 by stepping the standard'
 the pilots' delay and bin; the `ring_reset` run sends traffic from each of the first five edges after a ring
 reset. All three revisions were laid out again from the mended RTL (run r33, `runs/r33_mends_relayout.rst`).
 
-A clean `make signoff` of `a476dd1`, in a clone beside the lock with an empty build folder and an empty HOME,
+A clean `make signoff` of `4e5e29a`, in a clone beside the lock with an empty build folder and an empty HOME,
 rebuilt all three revisions to GDS and views, ran every own check with its failing case and ended with exit status
-0 after 4,603 s (`runs/signoff_clean_a476dd1.txt`). It gives **SIGNOFF PASS** for `pte` and `pte_b0` and
+0 after 5,242 s (`runs/signoff_clean_4e5e29a.txt`). It gives **SIGNOFF PASS** for `pte` and `pte_b0` and
 SIGNOFF OPEN for `pte_a1`, whose only open item is its goal of rerouted nets, listed in `signoff/pending`. A1 is
 therefore not signed off with the mended RTL. No release is made from these layouts, so release 1.3 stays the last
 release of all three revisions, with its two faults.
 
 - A0 (`pte`): **SIGNOFF PASS** (30 checks, the record among them), with setup +0.160 ns, hold +0.115 ns,
   106.86 mW, 32,074 synthesized cells, 1,547 spares (3.41%) and the `clk` insertion at 4.40 to 4.66 ns (mean
-  4.47) at ss. The DEF equals that of the clean runs of `5734929` and `1d2712a`, byte for byte. Its core is three
+  4.47) at ss. The DEF equals that of the clean runs of `5734929`, `1d2712a` and `a476dd1`, byte for byte. Its core is three
   sites (1.38 um) wider than release 1.3's and B0's, since the floorplan sizes it from the cell area: the die is
   3,027.7 x 992.8 um.
-- A1 (`pte_a1`): SIGNOFF OPEN. 30 checks pass, setup +0.159 ns and hold +0.115 ns among them, and so do the
+- A1 (`pte_a1`): SIGNOFF OPEN. 30 checks pass, setup +0.158 ns and hold +0.114 ns among them, and so do the
   respin rule (no cell added, removed, moved or resized), the layer XOR through li1, the equivalence proof and
-  every own check. The goal of at most 200 nets rerouted is missed at 659. The script takes 95 spares and changes
+  every own check. The goal of at most 200 nets rerouted is missed at 378. The script takes 95 spares and changes
   182 nets, 63 of them tie nets of the clusters that it takes from and about 60 the nets of repeater chains that
-  carry the marks and the flag up to 1,700 um. The router moves some 475 neighbouring wires to fit them, 285 of
-  them round one spare cluster where the channels between the macros cross. Seven ways of routing the respin and
-  of choosing its spares missed the goal (runs r33 and r34). The goal is kept as it was set.
+  carry the marks and the flag up to 1,700 um. Its route now holds every other wire but those within 0.3 um of a
+  changed pin (commit `87343ab`, `doc/respin.rst`, section Routing), so the router moves about 196 neighbouring
+  wires to fit them, where it moved some 475 with every wire free (659 nets rerouted). Nine ways of routing the
+  respin and of choosing its spares missed the goal; those that came closer, with stronger spare repeaters in A0
+  (130 nets changed by the script) or with fewer wires free, left nets over the slew limit (runs r33 to r35). The
+  goal is kept as it was set.
 - B0 (`pte_b0`): **SIGNOFF PASS** (30 checks), with setup +0.418 ns, hold +0.108 ns, `power_mw` 82.00 (at most
   88) and `clock_power_mw` 8.85 (at most 9.0). The tree builder now uses `clkbuf_16` only at the root, since as
   leaves on the new placement it drew 0.46 mW more (run r34). Clock-pin slew is 127 ps at tt (at most 150), port
@@ -51,8 +54,12 @@ release of all three revisions, with its two faults.
   typical views). 31,546 synthesized cells, 1,235 spares (2.83%).
 - Coverage and the default mutant draw by sign-off in the same run: A0 100% of lines, 99.8% of branches, 27 of
   30 and 19 of 20 mutants; A1 the same coverage, 27 of 30 and 18 of 20; B0 the same coverage, 29 of 30 and 18 of
-  20 (28 of 30 and 17 of 20 by its own bench alone). These equal release 1.3's figures. The further draws (seeds
-  2 to 4) were not run on the mended RTL.
+  20 (28 of 30 and 17 of 20 by its own bench alone). These equal release 1.3's figures.
+- Further draws on the mended RTL, seeds 2, 3 and 4 with the extra runs (run r35): A0 27 and 18, 26 and 16, 29
+  and 19, as at release 1.1; A1 27 and 18, 24 and 17, 29 and 19, as before, so seed 3 still misses the bar of 26
+  over all modules with six survivors that are equivalent by reading but not proved; B0 27 and 17, 27 and 18, 30
+  and 19. B0's seed 2 holds a new survivor that is not equivalent by reading, `port_write_valid` stuck at 1 in the
+  sample writer, which no run observes (`runs/mutants_b0.rst`).
 - CI (`.ci/run` on a clean clone of `0f79129`, with an empty HOME) passed 28 of 28 steps in 557 s (`runs/ci_runs.rst`).
 
 ## Release 1.3
@@ -109,9 +116,9 @@ A0's and A1's figures come from the clean `make signoff` of release 1.0 (commit 
 layout f14 of run r31), its `shift` figures from sign-off's slack check on the same layout rebuilt in run r32, and
 the further draws of B0 from run r32. A0's and A1's coverage and mutant figures come from the clean and release
 runs of `c5bff87` and from the further draws. `runs/runs.csv` holds
-every run, `runs/signoff.csv` the recorded sign-off figures of the mended RTL: A0's and A1's written by the clean run of
-`1d2712a`, B0's by the run of `39688ce` (run r34), and the clean `make signoff` of `a476dd1` compared all three with
-them.
+every run, `runs/signoff.csv` the recorded sign-off figures of the mended RTL: A0's written by the clean run of
+`1d2712a`, A1's by the run of `87343ab` (run r35), B0's by the run of `39688ce` (run r34), and the clean `make
+signoff` of `4e5e29a` compared all three with them.
 
 | target | limit | A0 (`pte`) | A1 (`pte_a1`) | B0 (`pte_b0`) |
 |---|---|---|---|---|
@@ -144,24 +151,28 @@ A0, A1 and B0 are signed off at release 1.3 (commit `de5a03d`) by the clean `mak
 its build (see Release 1.3). Release 1.3 carries the two function faults that the RTL now mends. `tb/pending` holds
 no row; `signoff/pending` holds one, A1's rerouted nets.
 
-The mended RTL (runs r33 and r34, see the section above):
+The mended RTL (runs r33 to r35, see the section above):
 
 - Closed: both function faults are mended in the RTL, the model and the specification, and the testbench's
   `edges` and `ring_reset` runs fail on each of them at A0, A1 and B0. A0 and B0 are laid out again and signed
-  off by the clean `make signoff` of `a476dd1`, every own check with its failing case passing at all three
+  off by the clean `make signoff` of `4e5e29a`, every own check with its failing case passing at all three
   levels. CI runs B0's coverage and mutants, B0's flow through global placement with its equivalence, early
   sign-off and floorplan, scan and four-state checks, each with its failing case, and A1's early sign-off on its
   synthesized patched netlist.
-- Open: A1 misses its goal of at most 200 nets rerouted (659), so it is not signed off with the mended RTL; the
-  row in `signoff/pending` gives the cause. A respin with stronger spare repeaters in A0, which would shorten the
-  chains, was not tried. A0 and A1 of the mended RTL are 1.38 um wider than release 1.3 and B0, so B0 no longer
-  has exactly their outline. In a trial with A0's core held at release 1.3's size, the routed repair's midpoint
+- Open: A1 misses its goal of at most 200 nets rerouted (378), so it is not signed off with the mended RTL; the
+  row in `signoff/pending` gives the cause. Stronger spare repeaters in A0 were tried (run r35) and not kept: with
+  them the closest layout came to about 211 nets but left four nets over the slew limit. A0 and A1 of the mended
+  RTL are 1.38 um wider than release 1.3 and B0, so B0 no longer has exactly their outline. In a trial with A0's core held at release 1.3's size, the routed repair's midpoint
   buffer made one net worse (0.91 ns). No release is made from the mended RTL.
 - Open, found while the tests were written and not changed: the framing flop has no reset and clears only at a
   `ring_clk` edge with `ring_in_valid` at 0, so a ring that sends valid bytes with no gap from power-up leaves the
   framing unknown until the first gap; the benches raise `ring_rst_n` well before a `ring_clk` edge, so a
   synchronizer that takes the rise one edge late is not simulated; B0's bench took 48 to 59 s on a loaded
   machine, against the bench check's 40 s guide.
+- Open, from the further mutant draws on the mended RTL (run r35): A1's seed 3 misses the bar over all modules
+  (24 of 30, 26 needed), as it did before, and B0's seed 2 holds `port_write_valid` stuck at 1, which by reading
+  can rewrite a live frame's erased mark of window 0 and which no run observes. The bench may change only for the
+  two mends, so no run was added for it.
 
 The rest of this section and the table above give release 1.3.
 
