@@ -35,6 +35,8 @@ d248ac1     28 passed, 0 failed  the mended RTL and its tests, B0's coverage, mu
 7635199     28 passed, 0 failed  the records of run r33 and A1's shorter NAND hops; 608 s, alone
 0f79129     28 passed, 0 failed  B0's tree without clkbuf_16 leaves, the pending row of A1's rerouted
                                  nets and the records of run r34; 557 s, alone
+1566c2c     28 passed, 0 failed  A1's held route, the records of run r35, its clean make signoff and
+                                 the further mutant draws; 746 s, alone
 ==========  ===================  ==================================================================
 
 The landing of release 1.2 (commit a3b9826) was not run through ``.ci/run`` here before it landed, and

@@ -60,7 +60,8 @@ release of all three revisions, with its two faults.
   over all modules with six survivors that are equivalent by reading but not proved; B0 27 and 17, 27 and 18, 30
   and 19. B0's seed 2 holds a new survivor that is not equivalent by reading, `port_write_valid` stuck at 1 in the
   sample writer, which no run observes (`runs/mutants_b0.rst`).
-- CI (`.ci/run` on a clean clone of `0f79129`, with an empty HOME) passed 28 of 28 steps in 557 s (`runs/ci_runs.rst`).
+- CI (`.ci/run` on a clean clone of `1566c2c`, with an empty HOME) passed 28 of 28 steps in 746 s (`runs/ci_runs.rst`);
+  the only commit after it records that run.
 
 ## Release 1.3
 
