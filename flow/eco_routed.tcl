@@ -363,7 +363,10 @@ thicker_layers eco_layers
 # beside the driver, so the driver's own net ends at the worst pin. Where the driver is a register and
 # the worst pin a cell's, the worst pin moves behind the buffer too, so the register's weak output
 # drives only the buffer: a register that kept a far cell pin and gained the buffer's input was read at
-# 0.525 ns by sign-off and 0.499 ns here. The changed nets are routed again.
+# 0.525 ns by sign-off and 0.499 ns here. So does a cell pin where every other load lies within 50 um of
+# it, since there is then no branch: the buffer's wire would run beside the driver's to the same place.
+# On A0 of the mended RTL such a second wire into the channel between the sample RAMs found the channel's
+# mouth full, ran 2.4 mm round a RAM and left 0.91 ns of slew. The changed nets are routed again.
 set_max_transition $slew_target [current_design]
 set worst_pins [dict create]
 foreach row [slew_rows -violators -no_line_splits] {
@@ -391,6 +394,28 @@ dict for {net_name entry} $worst_pins {
     }
     set keep_worst [expr {($worst_cell ne "NULL" && [[$worst_cell getMaster] isBlock]) || $driver_cell eq "NULL" ||
         ![regexp {__s?df} [[$driver_cell getMaster] getName]]}]
+    if {$keep_worst && $driver_cell ne "NULL" && $worst_cell ne "NULL" && ![[$worst_cell getMaster] isBlock]} {
+        set worst_iterm [$block findITerm [string map {\\ {}} $worst]]
+        lassign [$worst_iterm getAvgXY] found worst_x worst_y
+        set loads_together 0
+        foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
+            if {[get_full_name $pin] eq $worst} {
+                continue
+            }
+            set iterm [$block findITerm [string map {\\ {}} [get_full_name $pin]]]
+            if {$iterm ne "NULL"} {
+                lassign [$iterm getAvgXY] found x y
+            }
+            if {$iterm eq "NULL" || abs($x - $worst_x) + abs($y - $worst_y) > [dbu 50]} {
+                set loads_together 0
+                break
+            }
+            set loads_together 1
+        }
+        if {$loads_together} {
+            set keep_worst 0
+        }
+    }
     set others {}
     foreach pin [get_pins -of_objects [get_nets $net_name]] {
         if {[get_property $pin direction] eq "input" && ([get_full_name $pin] ne $worst || !$keep_worst)} {

@@ -41,9 +41,10 @@ AREA_GROWTH := 1.22
 TREE_GROWTH := 1.07
 CORE_ASPECT := 3.0
 CORE_MARGIN := 20
-# Rows and sites of a fixed core, which then replaces the size derived from the cell area.
-CORE_ROWS :=
-CORE_SITES :=
+# Rows and sites of the core fixed at RTL freeze, which replace the size derived from the cell area.
+# Every revision keeps this outline, so all three take the same slot on the chip.
+CORE_ROWS := 351
+CORE_SITES := 6493
 MACRO_SPACING := 60
 MACRO_HALO_X := 6
 MACRO_HALO_Y := 4
@@ -144,10 +145,6 @@ ROUTE_RELEASE := 0.3
 
 # REVISION B0
 ifeq ($(REVISION),b0)
-# The 100 MHz speed grade keeps A0's outline in the same slot on the chip: 351 rows of 6,493 sites.
-CORE_ROWS := 351
-CORE_SITES := 6493
-
 # A strip at the west end put its chain's ends 2.9 mm from the scan ports at the east edge, and
 # scan_in[0] missed its 4.5 ns budget by 1.26 ns at 10.0 ns. Loops start and end at the east.
 SCAN_CHAIN_SHAPE := loops
