@@ -3,7 +3,8 @@ source [file join [file dirname [info script]] geometry.tcl]
 
 # CORE SIZE
 # The core is sized so that the standard cells of the finished block (scan flops, taps, spares,
-# buffers and clock tree) fill CORE_UTILIZATION percent of the core less the macro footprints.
+# buffers and clock tree) fill CORE_UTILIZATION percent of the core less the macro footprints. Once the
+# outline is fixed, CORE_ROWS and CORE_SITES give it and replace that size.
 set dbu [$tech getDbUnitsPerMicron]
 set site_width 0.46
 set row_height 2.72
@@ -73,7 +74,7 @@ set sites [expr {round($core_area / ($best_rows * $row_height) / $site_width)}]
 if {$sites * $site_width < $least_width} {
     set sites [expr {int(ceil($least_width / $site_width))}]
 }
-# A later stepping in the same slot on the chip keeps A0's outline, given as rows and sites.
+# The outline fixed at RTL freeze, given as rows and sites.
 if {$env(CORE_ROWS) ne ""} {
     set best_rows $env(CORE_ROWS)
     set sites $env(CORE_SITES)
