@@ -11,9 +11,9 @@ in the interface specification, and the design in the specification.
 Outline and pins
 ================
 
-The core is planned at about 2.92 x 0.97 mm with a routing margin of about
-20 um on every side, which gives a die of about 2.96 x 1.01 mm. The first
-synthesis sets these figures again, and they are fixed at RTL freeze.
+The outline is fixed at RTL freeze, and all three revisions keep it: a core of
+351 rows of 6,493 sites (2,986.8 x 954.7 um) with a routing margin of about
+20 um on every side, which gives a die of 3,026.3 x 992.8 um.
 
 .. list-table::
    :header-rows: 1
@@ -61,9 +61,10 @@ domain, and the interface specification gives what each reset alone does at
 the ports.
 
 The block's trees add the insertion delays below between each clock pin and
-the registers. The figures are from the extracted final layout of A0 (run r16,
-commit 6b58735), rising edge, the mean of early and late arrival. Revision A1
-keeps the same trees.
+the registers. The figures are from the extracted final layout of A0 at
+release 1.4 (``make check-clocks-routed`` in the clean ``make signoff`` of
+run r36), rising edge, the mean of early and late arrival. Revision A1 keeps
+the same trees.
 
 .. list-table::
    :header-rows: 1
@@ -75,34 +76,34 @@ keeps the same trees.
      - Skew (ns)
    * - ``clk``
      - ss_100C_1v60
-     - 5,352
-     - 4.30 to 4.42, mean 4.36
-     - 0.121
+     - 5,365
+     - 4.92 to 5.13, mean 4.98
+     - 0.218
    * - ``clk``
      - ff_n40C_1v95
-     - 5,352
-     - 1.57 to 1.62, mean 1.59
-     - 0.052
+     - 5,365
+     - 1.76 to 1.86, mean 1.80
+     - 0.102
    * - ``ring_clk``
      - ss_100C_1v60
-     - 146
-     - 1.45 to 1.48, mean 1.46
-     - 0.023
+     - 143
+     - 2.74 to 2.79, mean 2.75
+     - 0.054
    * - ``ring_clk``
      - ff_n40C_1v95
-     - 146
-     - 0.54 to 0.55, mean 0.55
-     - 0.008
+     - 143
+     - 1.00 to 1.02, mean 1.01
+     - 0.020
 
 Most ``clk`` registers sit behind the clock gates of the lanes, the
 interpolator, the energy unit and the peak search, and the tree is balanced to
 the deepest of these branches. The run record r17 gives where the delay
-builds up. The difference of about 2.8 ns between the corners follows the cell
+builds up. The difference of about 3.2 ns between the corners follows the cell
 delays of the tree.
 
 B0's trees are its own. The figures below are from the extracted final
-layout of B0 at release 1.3 (layout f14 of run r31, rebuilt byte for byte and
-read by ``make b0-check-clocks-routed`` in run r33), on the same terms. The peak search's result
+layout of B0 at release 1.4 (``make b0-check-clocks-routed`` in the same
+run), on the same terms. The peak search's result
 registers run on the free clock in B0, so no gated branch reaches across the
 block. The builder's tree varies with placement, so each layout has its own
 figures.
@@ -117,33 +118,33 @@ figures.
      - Skew (ns)
    * - ``clk``
      - ss_100C_1v60
-     - 5,780
-     - 3.78 to 4.16, mean 3.88
-     - 0.375
+     - 5,802
+     - 4.43 to 4.92, mean 4.59
+     - 0.496
    * - ``clk``
      - ff_n40C_1v95
-     - 5,780
-     - 1.35 to 1.49, mean 1.41
-     - 0.141
+     - 5,802
+     - 1.58 to 1.73, mean 1.63
+     - 0.142
    * - ``ring_clk``
      - ss_100C_1v60
-     - 147
-     - 1.40 to 1.42, mean 1.41
-     - 0.020
+     - 145
+     - 1.87 to 1.91, mean 1.88
+     - 0.037
    * - ``ring_clk``
      - ff_n40C_1v95
-     - 147
-     - 0.52 to 0.53, mean 0.53
-     - 0.016
+     - 145
+     - 0.67 to 0.68, mean 0.67
+     - 0.013
 
 Port budgets count from the mean clock arrival at the block's port registers,
 so the input and output delays of the interface specification are relative to
 a clock edge at those registers, not at the pin. The Liberty view of each
 corner carries the insertion delay of that corner in its arcs, and it is the
 reference for balancing. The chip's clock tree should balance each clock pin
-with the insertion delay of the same corner, for example 4.36 ns at ss and
-1.59 ns at ff for ``clk`` of A0 and A1, and 3.88 ns and 1.41 ns for B0 at
-release 1.3.
+with the insertion delay of the same corner, for example 4.98 ns at ss and
+1.80 ns at ff for ``clk`` of A0 and A1, and 4.59 ns and 1.63 ns for B0 at
+release 1.4.
 
 Register ring
 =============
@@ -193,11 +194,11 @@ and east edges. The static IR limit of 3% per rail (54 mV at 1.8 V) is the
 block's own, measured from those strap ends, and the chip's drop up to them
 is not part of it. Each rail carries up to about 50 mA, with 5 mW assumed per
 SRAM macro. This current is an estimate. B0 keeps the same grid and feed
-points, with 5.7 mW assumed per macro at 100 MHz. At release 1.3 its static
-drop is 0.34% (6.1 mV, run r33) and its power in the workload run at tt is 82.18 mW, of which
-48.2 mW is in the SRAMs (45.6 mW assumed and 2.61 mW by their Liberty views),
-and 8.73 mW in the clock network (run r31), against 106.1 mW for A0 at
-88 MHz.
+points, with 5.7 mW assumed per macro at 100 MHz. At release 1.4 its static
+drop is 0.34% (6.0 mV) and its power in the workload run at tt is 82.00 mW, of
+which 48.2 mW is in the SRAMs (45.6 mW assumed and 2.61 mW by their Liberty
+views) and 8.85 mW in the clock network, against 107.3 mW for A0 at 88 MHz and
+a static drop of 0.41% (7.4 mV) for A0 and A1 (run r36).
 
 Hand-off views
 ==============
@@ -229,8 +230,8 @@ corner's library alone.
 The SRAM macros have typical views only, so every Liberty arc through a macro
 is an estimate at the slow and fast corners. Inside the block the
 constraints derate those views by 10%. The worst slack of the paths that
-start or end at an SRAM pin, on the extracted A0 layout of commit 6b58735
-(record ``sram_paths_a0``), is as follows. These figures are estimates.
+start or end at an SRAM pin, on the extracted A0 layout of release 1.4
+(``make sram-paths``, run r36), is as follows. These figures are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -243,38 +244,39 @@ start or end at an SRAM pin, on the extracted A0 layout of commit 6b58735
      - Hold, other paths (ns)
    * - func, capture
      - ss
-     - +0.725
-     - +0.032
-     - +0.448
-     - +0.372
+     - +1.157
+     - +0.036
+     - +0.521
+     - +0.430
    * - func, capture
      - ff
-     - +3.518
-     - +4.399
-     - +0.130
-     - +0.080
+     - +3.668
+     - +4.014
+     - +0.180
+     - +0.109
    * - shift
      - ss
-     - +14.186
-     - +2.460
-     - +0.448
-     - +0.372
+     - +14.618
+     - +2.016
+     - +0.521
+     - +0.430
    * - shift
      - ff
-     - +16.979
-     - +8.234
-     - +0.130
-     - +0.080
+     - +17.129
+     - +8.110
+     - +0.180
+     - +0.109
 
 The other paths are timed by the flow's own timer on the same layout. The
-sign-off command, which reads the same layout, gave +0.151 ns setup and
-+0.080 ns hold for all paths together.
+sign-off command, which reads the same layout, gave +0.183 ns setup and
++0.106 ns hold for all paths together.
 
 Revisions
 =========
 
-Two revisions ship, with the same outline, pins, LEF abstract and power
-grid.
+Three revisions ship, with the same outline and power grid. A0 and A1 have
+the same pins and LEF abstract. B0's pins lie on the same edges and in the
+same windows, in an order of their own (see Revision B0).
 
 * A0 (``pte``) is the base revision.
 * A1 (``pte_a1``) is a metal-only respin of A0, made by a script on A0's
@@ -307,9 +309,9 @@ to the flag and what a STATUS read returns around each reset. Software that
 does not use them sees A1 as A0: a stream without erased marks gives the same
 correction words, and bit 2 of STATUS may be ignored.
 
-The respin took 60 spare gates and 6 spare flops, and no antenna diode. The
+The respin took 84 spare gates and 6 spare flops, and no antenna diode. The
 spares left for a later change are below. The respin notes give the
-gate-level change and the run record r18 the cells taken.
+gate-level change and the run record r36 the cells taken by kind.
 
 .. list-table::
    :header-rows: 1
@@ -318,23 +320,23 @@ gate-level change and the run record r18 the cells taken.
      - In A0
      - Left after A1
    * - ``sdfrtp`` flops
-     - 216
-     - 210
+     - 225
+     - 219
    * - ``inv_2``
-     - 216
-     - 182
+     - 450
+     - 393
    * - ``nand2_2``
-     - 216
-     - 202
+     - 450
+     - 437
    * - ``nor2_2``
-     - 216
-     - 210
+     - 225
+     - 219
    * - ``mux2_1``
-     - 216
-     - 210
+     - 225
+     - 217
    * - ``diode_2``
-     - 216
-     - 216
+     - 225
+     - 225
 
 Near the interpolator's read registers and the ring node most inverters and
 NAND gates are taken, so a later change there will find its spares further
@@ -342,16 +344,21 @@ away.
 
 A1 keeps A0's clock trees, so the insertion delays above hold for both
 revisions. Its supply feed points, pins and IR drop limit are A0's. The
-SRAM-view caveat holds for A1 too. Its worst SRAM path is the new read of the
-erased mark, +0.336 ns at ss on the derated typical view, an estimate.
+SRAM-view caveat holds for A1 too. Its worst SRAM paths keep +1.168 ns of
+setup at ss and +0.180 ns of hold at ff on the derated typical views (run
+r36), estimates.
 
 Revision B0
 -----------
 
 B0 (``pte_b0``) is the 100 MHz speed grade, a new base stepping with every
 mask new. It carries A1's function with both changes on, and the same ports,
-registers, pin edges and orders, outline, LEF abstract and supply pins, so it
-takes A1's slot. It differs from A1 in these points.
+registers, outline, supply pins and pin edges, with each edge's pins in the
+same window between the macro rows, so it takes A1's slot. The order and
+place of the pins within each window are B0's own, because the flow places
+the pins of each layout by its placement, so the chip's wires to B0 differ
+from those to A1 (release 1.4 has 72 of 74 west pins and 39 of 42 east pins
+in other places). It differs from A1 in these points.
 
 .. list-table::
    :header-rows: 1
@@ -367,20 +374,20 @@ takes A1's slot. It differs from A1 in these points.
      - 2,375 cycles
      - 2,377 cycles (a block still takes 2,304)
    * - ``clk`` insertion, mean at ss and ff
-     - 4.36 and 1.59 ns
-     - 3.88 and 1.41 ns (run r31)
+     - 4.98 and 1.80 ns
+     - 4.59 and 1.63 ns
    * - setup and hold slack at sign-off
-     - +0.151 and +0.080 ns
-     - +0.642 and +0.077 ns (clean ``make signoff`` of release 1.3)
+     - +0.167 and +0.105 ns
+     - +0.419 and +0.108 ns (clean ``make signoff`` of release 1.4)
    * - power, workload run at tt
-     - 106.1 mW
-     - 82.18 mW (clean ``make signoff`` of release 1.3)
+     - 107.3 mW
+     - 82.00 mW (clean ``make signoff`` of release 1.4)
    * - standard-cell utilization (own definition)
-     - 46.0%
-     - 48.0% (run r32)
+     - 47.3%
+     - 47.7%
    * - spare cells
-     - 1,014 left after the respin
-     - 1,140, none taken (run r32)
+     - 1,485 left after the respin
+     - 1,235, none taken (run r36)
 
 The ring register map, the ID register and the reset behaviour are A1's.
 Software sees B0 as A1 at a higher clock; only the correction word's latency
@@ -392,13 +399,13 @@ outside shift, where A0's and A1's show the last flop of the chain.
 Status
 ======
 
-These notes describe release 1.3, in which all three revisions are routed
-and pass the complete sign-off, and ``make views``, ``make a1-views`` and
-``make b0-views`` write every view listed above for each. Timing through the
-SRAMs rests on their typical-only views, so those figures are estimates.
-
-Release 1.3 carries two function faults that the RTL now mends. The Q bit of
-every PL scrambling value had an extra term, so the estimator does not find
-the pilots of a standard DVB-S2X signal, and the ring node took the data byte
-of a packet whose header came during its ring reset as a header after it.
-The README gives the state of the layouts with the mends and the runs.
+These notes describe release 1.4, in which all three revisions are routed
+from the RTL that mends release 1.3's two function faults (the PL scrambling
+value's Q bit and the ring node's framing across a ring reset), in the outline
+fixed at RTL freeze. ``make views``, ``make a1-views`` and ``make b0-views``
+write every view listed above for each. A0 and B0 pass the complete
+sign-off. A1 is not signed off: it passes every check but its own goal of at
+most 200 rerouted nets, which it misses at 413, so its metal change is larger
+than planned, though every cell and every layer through li1 stays A0's.
+Timing through the SRAMs rests on their typical-only views, so those figures
+are estimates.

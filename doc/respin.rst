@@ -231,15 +231,14 @@ That is 18 logic gates and three flops, against the requirements' estimate of
 about 12 gates. The two SRAM marks arrive half a cycle after the falling clock
 edge, so they are selected by NAND gates, which are faster than a mux at ss.
 That costs four inverters for the select, its complement and the bank
-polarities (two in A1, A4 and A9). On the layout of the mended RTL the long
-wires take 24 repeaters in chains: the e0 mark to the held marks (three
-stages), the e1 mark (five), the slot mark across the lane zone to the energy
-input (14) and F3's mark to the write stage (two). Another 20 carry new inputs
+polarities (two in A1, A4 and A9). On the layout of release 1.4 the long
+wires take 24 repeaters in chains: the e0 mark to the held marks (four
+stages), the e1 mark (four), the slot mark across the lane zone to the energy
+input (12) and F3's mark to the write stage (four). Another 19 carry new inputs
 that lie further than 150 um from their drivers: both held marks to the slot
-mux, the load enable to the held marks, the read buffer's select and its
-complement to the select gates, and ``u_energy.input_address[6]`` to A11.
-Change A thus takes 62 spare gates and three spare flops. The run record r33
-gives the cells taken.
+mux, the load enable to the held marks, and the read buffer's select and its
+complement to the select gates. Change A thus takes 61 spare gates and three
+spare flops. The run record r36 gives the cells taken by kind.
 
 Change B, overflow flag
 -----------------------
@@ -371,8 +370,8 @@ the mux is an ``a22o`` and that the select comes from an ``or2``, or an
      - ``eco_b8`` (new D of ``u_ring_node.out_data[2]``)
 
 That is 9 logic gates, against the requirements' estimate of under 10, one
-core flop and two synchronizer flops, and 18 repeaters in the chains of F4.Q
-(12) and B7 (four) and for the far load of the read-hit select (two). B1 and B2 give F4.D = F4 | (valid & carry) with one
+core flop and two synchronizer flops, and on the layout of release 1.4 14
+repeaters in the chains of F4.Q (12) and B7 (two). B1 and B2 give F4.D = F4 | (valid & carry) with one
 load on F4's weak output. B7 is low in the data byte's cycle of a STATUS read
 of this node while the synchronized flag is 1, and B8 then forces bit 2 of
 the returned byte to 1. In every other cycle ``out_data[2]`` takes its old D
@@ -414,7 +413,7 @@ Spares used
 
 The ECO script writes the spares it takes, with their places and purposes,
 to ``eco.rpt`` in its stage folder, after the choice and before routing. The
-run record r33 keeps the counts for the layout of the mended RTL, and r18 the
+run record r36 keeps the counts for the layout of release 1.4, and r18 the
 list for release 1.3's.
 
 Routing
@@ -430,7 +429,9 @@ a pin was shut in so that the held route stopped, a last route with every
 wire free mends them. The script stops with an error if a net is still over
 the slew limit then.
 
-Holding the other wires keeps the respin's metal change small. On the mended
-RTL's A0 the script changes 182 nets. With every wire free the router moved
-some 475 neighbouring wires to fit them, for 659 nets rerouted (run r34); the
-held route moves about 196, for 378 (run r35).
+Holding the other wires keeps the respin's metal change small. On release
+1.4's A0 the script changes 164 nets and the held route moves about 249
+neighbouring wires, for 413 nets rerouted (run r36), against the goal of at
+most 200. On the wider A0 of the mended RTL's first layout, the router moved
+some 475 neighbouring wires with every wire free (659 nets rerouted, run r34)
+and about 196 with the held route (378, run r35).

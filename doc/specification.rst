@@ -889,6 +889,12 @@ about (0.43 + 1.90) / 2.83 = 82%, which is the same design at 46% on the
 project's definition. A routing margin of about 20 um lies between the core
 and the die on every side.
 
+The outline is fixed at RTL freeze: 351 rows of 6,493 sites, a 2,986.8 x
+954.7 um core and a 3,026.3 x 992.8 um die, which every revision keeps. The
+flow takes it as given and no longer derives it from the cell area. With the
+RTL of release 1.4 the floorplan check projects 46.0% for A0 at the end of
+the flow.
+
 Zones
 -----
 
@@ -1082,8 +1088,9 @@ against 2,000. The plan's figures for these units were allowances set before
 their RTL existed, and the difference lies there, not in the lanes.
 
 The layout adds scan, the clock trees, repair buffers, hold buffers and
-spares. The routed block holds 42,853 cells without taps and fill (run r16),
-of which 1,080 are spares. This is the size that chip integration sees.
+spares. The routed block of release 1.4 holds 44,298 standard cells without
+taps and fill, of which 1,575 are spare gates and flops (run r36). This is the
+size that chip integration sees.
 
 Revision B0
 ===========
@@ -1186,7 +1193,9 @@ Floorplan, scan and clocks
 --------------------------
 
 B0 keeps A0's outline (351 rows of 6,493 sites, a 3,026.3 x 992.8 um die),
-its pin edges and orders, its macro places and its power grid. Scan keeps
+its pin edges and the pin window of each edge, its macro places and its power
+grid. The pin placer orders the pins within each window by the placement, so
+B0's order differs from A0's. Scan keeps
 eight core chains on ``clk`` and one ring chain. Each core chain is a loop
 across the block: west along the south half of a band and back east along its
 north half, so that it starts and ends near the scan ports at the east edge.
@@ -1208,8 +1217,9 @@ changed nets again, because sign-off's extraction reads some long nets up to
 pushed far from their clusters back to them, and routes a net that stays
 near the limit again on met3 and met4, or back under met3 where that breaks
 an antenna rule (run r24). A net whose driver cannot grow then drives its
-worst pin and a buffer beside it for the other loads, a register only the
-buffer, and a net still near the limit gets a buffer halfway along its wire
+worst pin and a buffer beside it for the other loads. A register drives only
+the buffer, and so does a gate whose loads all lie within 50 um of each other
+(run r36). A net still near the limit gets a buffer halfway along its wire
 (run r33).
 
 Power

@@ -37,6 +37,8 @@ d248ac1     28 passed, 0 failed  the mended RTL and its tests, B0's coverage, mu
                                  nets and the records of run r34; 557 s, alone
 1566c2c     28 passed, 0 failed  A1's held route, the records of run r35, its clean make signoff and
                                  the further mutant draws; 746 s, alone
+33ae1f2     28 passed, 0 failed  release 1.4's commit, A0 at the frozen outline; 712 s, beside the
+                                 clean make signoff of the same commit
 ==========  ===================  ==================================================================
 
 The landing of release 1.2 (commit a3b9826) was not run through ``.ci/run`` here before it landed, and

@@ -48,3 +48,7 @@ r35,2d168ce,eco,,,,,,,,,A0 with a buf_8 in each spare cluster (1989 spares in 22
 r35,87343ab,signoff,0.158,0.000,0.114,,0,433909,32340,,A1 with the held route kept (untouched wires held but within 0.3 um of a changed pin): sign-off in the build SIGNOFF OPEN pte_a1 (30 passed; goals open: 378 nets rerouted against 659); figures recorded with --record
 r35,4e5e29a,signoff,0.158,0.000,0.114,,0,433909,32340,,clean make signoff in 5242 s exit 0: pte SIGNOFF PASS (30 checks); pte_a1 SIGNOFF OPEN (30 passed; goals open: 378 nets rerouted; listed in signoff/pending); pte_b0 SIGNOFF PASS (30 checks); every own check and failing case passed; A0 and B0 DEFs equal those of a476dd1; A1 DEF equals the build of 87343ab
 r35,4e5e29a,mutants,,,,,,,,,further draws on the mended RTL with the extra runs (all then control): A0 seeds 2 to 4 27/18 26/16 29/19; A1 27/18 24/17 (seed 3 misses the 26 bar as before) 29/19; B0 27/17 27/18 30/19; new B0 survivors 31 (equivalent) and 106 (port_write_valid stuck at 1; a bench gap by reading) in runs/mutants_b0.rst
+r36,5686b67,eco,,,,,,,,,A0 with the core held at 351 rows of 6493 sites: routed repair stopped with two pins over 0.5 ns (0.91 ns at a midpoint buffer's input; the branch buffer's second wire into the sample RAMs' channel ran 2360 um round a RAM); not kept
+r36,927fed8,signoff,0.183,0.000,0.106,,0,434505,32074,46.0,A0 at the frozen outline with a gate's loads that lie together wholly behind the branch buffer: 22 branches and 2 midpoint buffers; sign-off in the build with --record SIGNOFF PASS (29 checks); power_mw 107.29; utilization by the floorplan check's projection
+r36,927fed8,signoff,0.167,0.000,0.105,,0,434505,32340,,A1 on that A0: 90 spares and 164 nets changed by the script; held route 44113 nets held and 1407 free; sign-off in the build with --record SIGNOFF OPEN (goals open: 413 nets rerouted; DEF comparison 407)
+r36,927fed8,signoff,0.419,0.000,0.108,,0,438209,31546,,B0 with the same routed-repair rule (one net now wholly behind its branch buffer and no midpoint buffer): sign-off in the build with --record SIGNOFF PASS (29 checks); power_mw 82.00 clock_power_mw 8.85
