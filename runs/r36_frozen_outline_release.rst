@@ -117,3 +117,36 @@ B0        shift   +15.314      +0.195      +3.458       +0.113
 ``capture`` gives ``func``'s figures. The worst SRAM path in setup is the read of
 ``u_sample_ram_e1`` into the interpolator's even capture register in A0 and A1
 (``dout1[11]``), and of ``u_sample_ram_o1`` into the odd one in B0.
+
+The LEF views
+-------------
+
+A0's and A1's LEF views are the same file. B0's has the same outline, pins, edges and pin layers, and
+its west pins span the same window, 442.19 to 550.99 um, but a comparison of the pin rectangles finds
+72 of the 74 west pins and 39 of the 42 east pins in other places, in another order. The flow's pin
+placer orders each edge's pins by the placement of their logic, so every layout gets its own order.
+B0's target of the same pin edges and orders as A0 is therefore missed. No new layout was made for it
+in this run.
+
+Sign-off of release 1.4
+-----------------------
+
+The clean ``make signoff`` of ``33ae1f2`` ran in a clone beside the lock, with an empty build folder and an
+empty HOME, and ended with exit status 0 after 5,692 s. All three DEFs equal those of the build above, byte
+for byte, and every own check passed with its failing case (``runs/signoff_clean_33ae1f2.txt``)::
+
+    SIGNOFF PASS pte: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    OPEN  goals        7 of 8 items passed, 0 s
+            fail nets_rerouted: 413 (at most 200) [open: ...]
+    SIGNOFF OPEN pte_a1 (not signed off): 30 passed; open: goals; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS pte_b0: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The release runs on its build, with three cores each and their own output folders, beside the clean run's own
+sign-off runs (``runs/signoff_release_33ae1f2.txt``)::
+
+    SIGNOFF PASS pte: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL pte_a1 (not signed off): 30 passed; failed: goals; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS pte_b0: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+A release run allows no open item, so A1's listed miss fails it there. CI passed on a clean clone of
+``33ae1f2`` (28 of 28 steps in 712 s) beside the clean run.

@@ -52,3 +52,4 @@ r36,5686b67,eco,,,,,,,,,A0 with the core held at 351 rows of 6493 sites: routed 
 r36,927fed8,signoff,0.183,0.000,0.106,,0,434505,32074,46.0,A0 at the frozen outline with a gate's loads that lie together wholly behind the branch buffer: 22 branches and 2 midpoint buffers; sign-off in the build with --record SIGNOFF PASS (29 checks); power_mw 107.29; utilization by the floorplan check's projection
 r36,927fed8,signoff,0.167,0.000,0.105,,0,434505,32340,,A1 on that A0: 90 spares and 164 nets changed by the script; held route 44113 nets held and 1407 free; sign-off in the build with --record SIGNOFF OPEN (goals open: 413 nets rerouted; DEF comparison 407)
 r36,927fed8,signoff,0.419,0.000,0.108,,0,438209,31546,,B0 with the same routed-repair rule (one net now wholly behind its branch buffer and no midpoint buffer): sign-off in the build with --record SIGNOFF PASS (29 checks); power_mw 82.00 clock_power_mw 8.85
+r36,33ae1f2,signoff,0.183,0.000,0.106,,0,434505,32074,47.3,clean make signoff in 5692 s exit 0: pte SIGNOFF PASS (30 checks); pte_a1 SIGNOFF OPEN (30 passed; goals open: 413 nets rerouted; listed in signoff/pending); pte_b0 SIGNOFF PASS (30 checks; setup +0.419 hold +0.108 power_mw 82.00 clock_power_mw 8.85); every own check and failing case passed; all three DEFs equal the build of 927fed8; release runs pte PASS pte_a1 FAIL (goals) pte_b0 PASS; release 1.4

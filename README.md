@@ -10,62 +10,66 @@ B0 (`pte_b0`) is the 100 MHz speed grade: a new base stepping with A1's function
 
 ![Routed layout of revision B0](runs/pte_b0_route.png)
 
-The routed layout of A0 is in `runs/pte_route.png`. Both pictures show the layouts of the mended RTL (commit `a476dd1`).
+The routed layout of A0 is in `runs/pte_route.png`. Both pictures show the layouts of release 1.4 (commit `33ae1f2`).
 
-## The mended RTL, after release 1.3
+## Release 1.4
 
-Release 1.3 carries two function faults, in every revision. The Q bit of each PL scrambling value had an extra
-term, `y[16]`, so 19 of the 36 values of a pilot block differ from ETSI EN 302 307-1, section 5.5.4, and the
-estimator does not find the pilots of a standard signal. The ring node took the data byte of a packet whose header
-came during its ring reset as a header after it, and forwarded it. Commit `30e3d35` mends both in the RTL, the
-model and the specification, and commit `1f20544` adds the tests that fail on release 1.3's RTL: the `edges` run
-scrambles a frame of pilots for Gold codes 0 and 3,070 by stepping the standard's sequences, and the word must give
-the pilots' delay and bin; the `ring_reset` run sends traffic from each of the first five edges after a ring
-reset. All three revisions were laid out again from the mended RTL (run r33, `runs/r33_mends_relayout.rst`).
+Release 1.4 is commit `33ae1f2`, revisions A0 (`pte`), A1 (`pte_a1`) and B0 (`pte_b0`), all three laid out from the
+mended RTL in the outline fixed at RTL freeze. **A1 is not signed off**: it misses its own goal of at most 200
+rerouted nets, at 413, and is released with that miss listed. A0 and B0 are signed off.
 
-A clean `make signoff` of `4e5e29a`, in a clone beside the lock with an empty build folder and an empty HOME,
-rebuilt all three revisions to GDS and views, ran every own check with its failing case and ended with exit status
-0 after 5,242 s (`runs/signoff_clean_4e5e29a.txt`). It gives **SIGNOFF PASS** for `pte` and `pte_b0` and
-SIGNOFF OPEN for `pte_a1`, whose only open item is its goal of rerouted nets, listed in `signoff/pending`. A1 is
-therefore not signed off with the mended RTL. No release is made from these layouts, so release 1.3 stays the last
-release of all three revisions, with its two faults.
+What changed since release 1.3:
 
-- A0 (`pte`): **SIGNOFF PASS** (30 checks, the record among them), with setup +0.160 ns, hold +0.115 ns,
-  106.86 mW, 32,074 synthesized cells, 1,547 spares (3.41%) and the `clk` insertion at 4.40 to 4.66 ns (mean
-  4.47) at ss. The DEF equals that of the clean runs of `5734929`, `1d2712a` and `a476dd1`, byte for byte. Its core is three
-  sites (1.38 um) wider than release 1.3's and B0's, since the floorplan sizes it from the cell area: the die is
-  3,027.7 x 992.8 um.
-- A1 (`pte_a1`): SIGNOFF OPEN. 30 checks pass, setup +0.158 ns and hold +0.114 ns among them, and so do the
-  respin rule (no cell added, removed, moved or resized), the layer XOR through li1, the equivalence proof and
-  every own check. The goal of at most 200 nets rerouted is missed at 378. The script takes 95 spares and changes
-  182 nets, 63 of them tie nets of the clusters that it takes from and about 60 the nets of repeater chains that
-  carry the marks and the flag up to 1,700 um. Its route now holds every other wire but those within 0.3 um of a
-  changed pin (commit `87343ab`, `doc/respin.rst`, section Routing), so the router moves about 196 neighbouring
-  wires to fit them, where it moved some 475 with every wire free (659 nets rerouted). Nine ways of routing the
-  respin and of choosing its spares missed the goal; those that came closer, with stronger spare repeaters in A0
-  (130 nets changed by the script) or with fewer wires free, left nets over the slew limit (runs r33 to r35). The
-  goal is kept as it was set.
-- B0 (`pte_b0`): **SIGNOFF PASS** (30 checks), with setup +0.418 ns, hold +0.108 ns, `power_mw` 82.00 (at most
-  88) and `clock_power_mw` 8.85 (at most 9.0). The tree builder now uses `clkbuf_16` only at the root, since as
-  leaves on the new placement it drew 0.46 mW more (run r34). Clock-pin slew is 127 ps at tt (at most 150), port
-  registers stand within 0.114 ns of the mean `clk` arrival at ss (at most 0.300), and the static drop is 0.34%
-  (6.0 mV). `clk` insertion is 4.43 to 4.93 ns (mean 4.59) at ss and 1.58 to 1.73 ns (mean 1.63) at ff, deeper
-  than release 1.3's 3.88 ns mean. SRAM paths: setup +1.208 ns at ss, hold +0.195 ns at ff (estimates on the
-  typical views). 31,546 synthesized cells, 1,235 spares (2.83%).
-- Coverage and the default mutant draw by sign-off in the same run: A0 100% of lines, 99.8% of branches, 27 of
-  30 and 19 of 20 mutants; A1 the same coverage, 27 of 30 and 18 of 20; B0 the same coverage, 29 of 30 and 18 of
-  20 (28 of 30 and 17 of 20 by its own bench alone). These equal release 1.3's figures.
-- Further draws on the mended RTL, seeds 2, 3 and 4 with the extra runs (run r35): A0 27 and 18, 26 and 16, 29
-  and 19, as at release 1.1; A1 27 and 18, 24 and 17, 29 and 19, as before, so seed 3 still misses the bar of 26
-  over all modules with six survivors that are equivalent by reading but not proved; B0 27 and 17, 27 and 18, 30
-  and 19. B0's seed 2 holds a new survivor that is not equivalent by reading, `port_write_valid` stuck at 1 in the
-  sample writer, which no run observes (`runs/mutants_b0.rst`).
-- CI (`.ci/run` on a clean clone of `1566c2c`, with an empty HOME) passed 28 of 28 steps in 746 s (`runs/ci_runs.rst`);
-  the only commit after it records that run.
+- Two function faults of release 1.3 are mended in the RTL, the model and the specification (commit `30e3d35`).
+  The Q bit of each PL scrambling value had an extra term, `y[16]`, so 19 of the 36 values of a pilot block
+  differed from ETSI EN 302 307-1, section 5.5.4, and the estimator did not find the pilots of a standard signal.
+  The ring node took the data byte of a packet whose header came during its ring reset as a header after it, and
+  forwarded it. The testbench's `edges` run scrambles a frame of pilots for Gold codes 0 and 3,070 by stepping the
+  standard's sequences, and the `ring_reset` run sends traffic from each of the first five edges after a ring
+  reset; both fail on release 1.3's RTL (commit `1f20544`).
+- All three revisions have 351 rows of 6,493 sites: a 2,986.8 x 954.7 um core and a 3,026.3 x 992.8 um die.
+  A0's floorplan no longer sizes the core from the cell area, which had made the mended A0 three sites wider.
+  At this outline A0's utilization is 47.3% by the routed floorplan check, against the 46% that sized it.
+  The routed repair now puts a gate's loads wholly behind its branch buffer where they lie together, which A0
+  needed at this outline (run r36, `runs/r36_frozen_outline_release.rst`). B0 keeps its layout but for one net
+  that the same rule changes.
+
+Sign-off of release 1.4:
+
+- `make signoff` from a clean clone of `33ae1f2`, beside the lock, with an empty build folder and an empty HOME,
+  rebuilt all three revisions to GDS and views and ended with exit status 0 after 5,692 s. Every own check of
+  the three levels passed with its failing case (`runs/signoff_clean_33ae1f2.txt`). The sign-off command gave
+  **SIGNOFF PASS** for `pte` and `pte_b0` (30 checks each, the record among them) and SIGNOFF OPEN for `pte_a1`,
+  whose only open item is `nets_rerouted`, listed in `signoff/pending`.
+- The release runs on the same build, `signoff run signoff/NAME.toml --release`, each with its own output folder,
+  gave **SIGNOFF PASS** for `pte` and `pte_b0`, and SIGNOFF FAIL for `pte_a1`, whose one failed check is the
+  goal of rerouted nets, since a release run allows no open item (`runs/signoff_release_33ae1f2.txt`).
+- A0 (`pte`): **SIGNOFF PASS**, setup +0.183 ns, hold +0.106 ns, 107.29 mW on the workload at tt, static drop
+  0.41% (7.38 mV), 32,074 synthesized cells and 44,298 placed.
+- A1 (`pte_a1`): SIGNOFF OPEN, **not signed off**. 30 checks pass, setup +0.167 ns and hold +0.105 ns among them,
+  and so do the respin rule (no cell added, removed, moved or resized), the layer XOR through li1, the
+  equivalence proof and every own check. The goal of at most 200 nets rerouted is missed at 413. The script
+  takes 90 spares and changes 164 nets, and the router moves about 249 neighbouring wires to fit them, although
+  the respin's route holds every other wire but those within 0.3 um of a changed pin. Nine ways of routing the
+  respin and of choosing its spares missed the goal in runs r33 to r35; those that came closer left nets over the
+  slew limit. The goal is kept as it was set.
+- B0 (`pte_b0`): **SIGNOFF PASS**, setup +0.419 ns, hold +0.108 ns, `power_mw` 82.00 (at most 88) and
+  `clock_power_mw` 8.85 (at most 9.0), static drop 0.34% (6.0 mV).
+- Coverage and the default mutant draw by sign-off in the same run: A0 100% of lines, 99.75% of branches, 27 of
+  30 and 19 of 20 mutants; A1 100% and 99.76%, 27 of 30 and 18 of 20; B0 100% and 99.76%, 29 of 30 and 18 of 20
+  (28 of 30 and 17 of 20 by its own bench alone).
+- Further draws, seeds 2, 3 and 4 with the extra runs, on the mended RTL and bench, which release 1.4 keeps
+  (run r35): A0 27 and 18, 26 and 16, 29 and 19; A1 27 and 18, 24 and 17, 29 and 19, so seed 3 misses the bar of
+  26 over all modules with six survivors that are equivalent by reading but not proved; B0 27 and 17, 27 and 18,
+  30 and 19, with a survivor that is not equivalent by reading, `port_write_valid` stuck at 1 in the sample
+  writer, which no run observes (`runs/mutants_b0.rst`).
+- CI (`.ci/run` on a clean clone of `33ae1f2`, with an empty HOME) passed 28 of 28 steps in 712 s, beside the clean
+  `make signoff` (`runs/ci_runs.rst`). The commits after it change documents, run records and pictures only.
 
 ## Release 1.3
 
-Release 1.3 is commit `de5a03d`, revisions A0 (`pte`), A1 (`pte_a1`) and B0 (`pte_b0`). It recovers B0's power:
+Release 1.3 is commit `de5a03d`, revisions A0 (`pte`), A1 (`pte_a1`) and B0 (`pte_b0`), and carries the two function
+faults that release 1.4 mends. It recovers B0's power:
 B0 has not taped out, and its limits gained a workload power of at most 88 mW and a clock network of at most
 9.0 mW at 100 MHz. A0 and A1 rebuild to release 1.2's DEF, byte for byte.
 
@@ -110,72 +114,71 @@ runs of each landing are listed in `runs/ci_runs.rst`.
 
 ## Targets and results
 
-The table gives release 1.3, which carries the two faults; the layouts of the mended RTL are described in the
-section above.
-A0's and A1's figures come from the clean `make signoff` of release 1.0 (commit `4f5a082`), which the clean runs of
-`656dbdd`, `b591762`, `c5bff87` and `de5a03d` reproduced. B0's come from the clean run of `de5a03d` (release 1.3,
-layout f14 of run r31), its `shift` figures from sign-off's slack check on the same layout rebuilt in run r32, and
-the further draws of B0 from run r32. A0's and A1's coverage and mutant figures come from the clean and release
-runs of `c5bff87` and from the further draws. `runs/runs.csv` holds
-every run, `runs/signoff.csv` the recorded sign-off figures of the mended RTL: A0's written by the clean run of
-`1d2712a`, A1's by the run of `87343ab` (run r35), B0's by the run of `39688ce` (run r34), and the clean `make
-signoff` of `4e5e29a` compared all three with them.
+The table gives release 1.4. Its figures come from the clean `make signoff` of `33ae1f2` and from the sign-off runs
+of the same layouts in the build that recorded them in `runs/signoff.csv` (run r36); the SRAM paths of A0 and A1
+from `make sram-paths` on those layouts (run r36), the further draws from run r35 on the same RTL and bench.
+`runs/runs.csv` holds every run.
 
 | target | limit | A0 (`pte`) | A1 (`pte_a1`) | B0 (`pte_b0`) |
 |---|---|---|---|---|
-| core clock `clk` at ss, 1.60 V, 100 C, 5% OCV, 3% setup uncertainty | A0, A1: 88 MHz (11.36 ns); B0: 100 MHz (10.0 ns); slack >= 0 | setup +0.151 ns (`func`, `capture`), TNS 0 | setup +0.151 ns, TNS 0 | setup +0.642 ns, TNS 0 (release 1.3) |
-| hold at every corner, 50 ps uncertainty | slack >= 0 | +0.080 ns (ff_n40C_1v95) | +0.080 ns | +0.077 ns (release 1.3) |
-| ring clock and scan shift | 25 MHz | `shift` setup +2.394 ns | `shift` setup +2.390 ns | `shift` setup +7.708 ns, output setup +1.944 ns at ss (release 1.3) |
-| paths at SRAM pins (estimates: typical-only SRAM views, 10% derate) | slack >= 0 | setup +0.725 ns (ss), hold +0.130 ns (ff) | setup +0.336 ns (ss), hold +0.130 ns (ff) | setup +1.178 ns (ss), hold +0.136 ns (ff) (release 1.3) |
-| port budgets from the mean clock arrival | in 4.5 ns, out 5.0 ns, ring 20 ns | port registers within 0.071 ns of the mean | same trees | port registers within 0.224 ns of the mean at ss (release 1.3) |
-| clock tree | sign-off's skew and slew limits | skew 0.166 ns, clock-pin slew 102 ps at tt | skew 0.157 ns, clock-pin slew 102 ps at tt | skew 0.417 ns, clock-pin slew 132 ps at tt (release 1.3) |
-| `clk` insertion delay | report (runs r17, r25) | 4.30 to 4.42 ns at ss, 1.57 to 1.62 ns at ff | same trees | 3.78 to 4.16 ns at ss, 1.35 to 1.49 ns at ff (release 1.3, run r31) |
-| utilization, standard cells over the core less the macros | 46% for A0; B0: what the same outline gives | 46.0% (sign-off's own figure, which counts the macros: 82.0%) | 46.0% | 48.0% by the floorplan check (release 1.3) |
-| outline and die area | about 3:1, die at most 3.02e6 um2 | core 2,986.8 x 954.7 um (3.13:1), die 3,026.3 x 992.8 um = 3.005e6 um2 | same | same |
+| core clock `clk` at ss, 1.60 V, 100 C, 5% OCV, 3% setup uncertainty | A0, A1: 88 MHz (11.36 ns); B0: 100 MHz (10.0 ns); slack >= 0 | setup +0.183 ns (`func`, `capture`), TNS 0 | setup +0.167 ns, TNS 0 | setup +0.419 ns, TNS 0 |
+| hold at every corner, 50 ps uncertainty | slack >= 0 | +0.106 ns (ff_n40C_1v95) | +0.105 ns | +0.108 ns |
+| ring clock and scan shift | 25 MHz | `shift` setup +6.893 ns, output setup +2.016 ns at ss | +6.396 ns, +2.003 ns | +7.732 ns, +3.465 ns |
+| paths at SRAM pins (estimates: typical-only SRAM views, 10% derate) | slack >= 0 | setup +1.157 ns (ss), hold +0.180 ns (ff) | setup +1.168 ns (ss), hold +0.180 ns (ff) | setup +1.214 ns (ss), hold +0.195 ns (ff) |
+| port budgets from the mean clock arrival | in 4.5 ns, out 5.0 ns, ring 20 ns | port registers within 0.169 ns of the mean at ss | 0.197 ns | 0.114 ns |
+| clock tree | sign-off's skew and slew limits | skew 0.251 ns, clock-pin slew 97 ps at tt | skew 0.284 ns, 98 ps | skew 0.506 ns, 127 ps |
+| `clk` insertion delay | report | 4.92 to 5.13 ns at ss (mean 4.98), 1.76 to 1.86 ns at ff (mean 1.80) | same trees | 4.43 to 4.92 ns at ss (mean 4.59), 1.58 to 1.73 ns at ff (mean 1.63) |
+| utilization, standard cells over the core less the macros | 46% for A0; B0: what the same outline gives | 47.3% by the routed floorplan check (46% +- 3); sign-off's own figure, which counts the macros, 82.4% | the same cells | 47.7% by the routed floorplan check |
+| outline and die area | about 3:1, die at most 3.02e6 um2; fixed at RTL freeze | core 2,986.8 x 954.7 um (3.13:1), die 3,026.3 x 992.8 um = 3.005e6 um2 | same | same |
 | signal layers | met1 to met4, met5 for the grid | no signal wire on met5, DRC clean | same | same |
-| static IR drop per rail, fed at the met5 strap ends | 3%, with 5 mW per macro (5.7 mW for B0) | 0.40% (7.2 mV) | 0.40% (7.2 mV) | IR check passed (release 1.3) |
-| spare cells | 2% of instances, every cell within 80 um of a spare gate and a spare flop | 2.52% (1,080 spares), farthest cell 60.7 um from a spare gate, 70.2 um from a spare flop | 60 gates and 6 flops taken: 1,014 of the 1,080 spares left, and all 216 spare diodes | 2.64% (1,140 spares), farthest cell 61.6 um from a spare gate, 71.2 um from a spare flop (release 1.3) |
-| size | about 38,000 cells, at most 76,000 | 32,062 synthesized at 8 lanes, 42,853 placed | 32,308 synthesized, 42,853 placed | 31,742 synthesized, 43,182 placed (release 1.3) |
+| static IR drop per rail, fed at the met5 strap ends | 3%, with 5 mW per macro (5.7 mW for B0) | 0.41% (7.4 mV) | 0.41% (7.4 mV) | 0.34% (6.0 mV) |
+| spare cells | 2% of instances, every cell within 80 um of a spare gate and a spare flop | 1,575 spares in 225 clusters (3.56% of instances), farthest cell 60.4 um from a spare gate, 74.3 um from a spare flop | 84 gates and 6 flops taken: 1,485 left, and all 225 spare diodes | 1,235 spares (2.83% of instances), farthest cell 60.1 um from a spare gate, 71.1 um from a spare flop |
+| size | about 38,000 cells, at most 76,000 | 32,074 synthesized at 8 lanes, 44,298 placed | 32,340 synthesized, 44,298 placed | 31,546 synthesized, 43,566 placed |
 | block length at 8 lanes | at most 2,304 cycles | 2,304 | 2,304 | 2,304 |
 | latency, last pilot sample to `corr_valid` | at most 2,600 cycles | 2,375 | 2,375 | 2,377 |
-| coverage | 90% of lines and branches | 100% of lines, 99.75% of branches, by the own bench and with the extra runs | 100% of lines, 99.76% of branches, the same with the extra runs | 100% of lines, 99.76% of branches, the same with the extra runs |
-| mutants (default draw, the sign-off figure; then seeds 2, 3 and 4 with the extra runs) | 85% of 30, 70% of 20 in control | 90% (27 of 30), 95% (19 of 20), by the own bench and with the extra runs; seeds 2 to 4: 27 of 30 and 18 of 20, 26 and 16, 29 and 19; survivors in `runs/mutants_a0.rst` | 90% (27 of 30), 90% (18 of 20), by the own bench and with the extra runs; seeds 2 to 4: 27 and 18, 24 and 17, 29 and 19; survivors in `runs/mutants_a1.rst` | release 1.3: 93.3% (28 of 30), 85% (17 of 20) by the own bench (release run), 96.7% (29 of 30), 90% (18 of 20) with the extra runs; seeds 2 to 4: 27 and 18, 26 and 18, 30 and 19; survivors in `runs/mutants_b0.rst` |
-| respin rule | no cell added, removed, moved or resized; layers through li1 unchanged | | 0, 0, 0, 0; layer XOR clean on 32 layers below mcon; 173 nets rerouted (goal at most 200) | not a respin: every mask is new |
+| coverage | 90% of lines and branches | 100% of lines, 99.75% of branches, by the own bench and with the extra runs | 100% of lines, 99.76% of branches | 100% of lines, 99.76% of branches |
+| mutants (default draw, the sign-off figure; then seeds 2, 3 and 4 with the extra runs) | 85% of 30, 70% of 20 in control | 90% (27 of 30), 95% (19 of 20); seeds 2 to 4: 27 of 30 and 18 of 20, 26 and 16, 29 and 19; survivors in `runs/mutants_a0.rst` | 90% (27 of 30), 90% (18 of 20); seeds 2 to 4: 27 and 18, 24 and 17 (under the bar), 29 and 19; survivors in `runs/mutants_a1.rst` | 96.7% (29 of 30), 90% (18 of 20) with the extra runs, 28 of 30 and 17 of 20 by its own bench; seeds 2 to 4: 27 and 17, 27 and 18, 30 and 19; survivors in `runs/mutants_b0.rst` |
+| respin rule | no cell added, removed, moved or resized; layers through li1 unchanged | | 0, 0, 0, 0; layer XOR clean through li1; **413 nets rerouted against a goal of at most 200: missed, not signed off** | not a respin: every mask is new |
 | equivalence | proved | synthesized and routed netlists equal to the RTL | routed netlist equal to the synthesized patched RTL (equivalence checker), and to A0's synthesis with the changed cones (sign-off) | synthesized and routed netlists equal to B0's patched RTL (sign-off) |
 | DRC, LVS, antennas | clean | clean (SRAMs checked as black boxes) | clean | clean |
-| full scan | 8 core chains and 1 ring chain | 9 chains, 5,498 flops, shifted in simulation on the routed netlist | same chains, shifted on A1's netlist | 9 chains, 5,927 flops (release 1.3), the core chains as loops with outputs gated by `scan_en`, shifted in simulation on the routed netlist |
-| power (workload run, tt) | estimate | 106.1 mW, 73.1 mW of it in the SRAMs | 106.1 mW | 82.18 mW (goal at most 88), clock network 8.73 mW (goal at most 9.0), release 1.3 |
+| full scan | 8 core chains and 1 ring chain | 9 chains, 5,508 flops, shifted in simulation on the routed netlist | same chains, shifted on A1's netlist | 9 chains, 5,947 flops, the core chains as loops with outputs gated by `scan_en`, shifted in simulation on the routed netlist |
+| power (workload run, tt) | estimate | 107.3 mW, 73.1 mW of it in the SRAMs | 107.3 mW | 82.00 mW (goal at most 88), clock network 8.85 mW (goal at most 9.0) |
 
 ## What is closed and what is open
 
-A0, A1 and B0 are signed off at release 1.3 (commit `de5a03d`) by the clean `make signoff` and the release runs on
-its build (see Release 1.3). Release 1.3 carries the two function faults that the RTL now mends. `tb/pending` holds
-no row; `signoff/pending` holds one, A1's rerouted nets.
+Release 1.4 (commit `33ae1f2`): A0 and B0 are signed off by the clean `make signoff` and the release runs on its
+build; **A1 is not signed off**, since it misses its goal of rerouted nets (see Release 1.4). `tb/pending` holds
+no row; `signoff/pending` holds one, A1's rerouted nets, which is not a `tool:` row.
 
-The mended RTL (runs r33 to r35, see the section above):
+Release 1.4 (runs r33 to r36):
 
-- Closed: both function faults are mended in the RTL, the model and the specification, and the testbench's
-  `edges` and `ring_reset` runs fail on each of them at A0, A1 and B0. A0 and B0 are laid out again and signed
-  off by the clean `make signoff` of `4e5e29a`, every own check with its failing case passing at all three
-  levels. CI runs B0's coverage and mutants, B0's flow through global placement with its equivalence, early
-  sign-off and floorplan, scan and four-state checks, each with its failing case, and A1's early sign-off on its
-  synthesized patched netlist.
-- Open: A1 misses its goal of at most 200 nets rerouted (378), so it is not signed off with the mended RTL; the
-  row in `signoff/pending` gives the cause. Stronger spare repeaters in A0 were tried (run r35) and not kept: with
-  them the closest layout came to about 211 nets but left four nets over the slew limit. A0 and A1 of the mended
-  RTL are 1.38 um wider than release 1.3 and B0, so B0 no longer has exactly their outline. In a trial with A0's core held at release 1.3's size, the routed repair's midpoint
-  buffer made one net worse (0.91 ns). No release is made from the mended RTL.
+- Closed: both function faults of release 1.3 are mended in the RTL, the model and the specification, and the
+  testbench's `edges` and `ring_reset` runs fail on each of them at A0, A1 and B0. Every revision has the outline
+  fixed at RTL freeze, 3,026.3 x 992.8 um, so B0 again has A0's and A1's outline. CI runs B0's
+  coverage and mutants, B0's flow through global placement with its equivalence, early sign-off and floorplan,
+  scan and four-state checks, each with its failing case, and A1's early sign-off on its synthesized patched
+  netlist.
+- Open: A1 misses its goal of at most 200 nets rerouted, at 413, so it is not signed off; the row in
+  `signoff/pending` gives the cause. Nine ways of routing the respin and of choosing its spares were tried in runs
+  r33 to r35. The closest, with a `buf_8` in each spare cluster of A0, came to about 211 nets but left four nets
+  over the slew limit, and was not kept. Two ways were not tried, also not on release 1.4's new A0: a test of
+  `header[3]` taken from a decode that A0 already builds, so that the register output gets no new load, and spare
+  clusters kept out of the channel crossing where the respin's gates gather.
+- Open, found in release 1.4's LEF views: B0's pins lie on A1's edges and in the same window of each edge, but in
+  another order and other places (72 of 74 west pins and 39 of 42 east pins), since the flow places each
+  layout's pins by its own placement. B0's target of the same pin edges and orders as A0 is therefore missed,
+  and the chip's wires to B0 differ from those to A1. One fixed order needs new layouts and was not made here;
+  earlier releases were not checked for it.
 - Open, found while the tests were written and not changed: the framing flop has no reset and clears only at a
   `ring_clk` edge with `ring_in_valid` at 0, so a ring that sends valid bytes with no gap from power-up leaves the
   framing unknown until the first gap; the benches raise `ring_rst_n` well before a `ring_clk` edge, so a
-  synchronizer that takes the rise one edge late is not simulated; B0's bench took 48 to 59 s on a loaded
-  machine, against the bench check's 40 s guide.
+  synchronizer that takes the rise one edge late is not simulated.
 - Open, from the further mutant draws on the mended RTL (run r35): A1's seed 3 misses the bar over all modules
   (24 of 30, 26 needed), as it did before, and B0's seed 2 holds `port_write_valid` stuck at 1, which by reading
   can rewrite a live frame's erased mark of window 0 and which no run observes. The bench may change only for the
   two mends, so no run was added for it.
 
-The rest of this section and the table above give release 1.3.
+Earlier releases, in the state in which each was signed off:
 
 Release 1.3 (run record r31, `doc/design_review.rst` rows B0-7 to B0-13):
 
@@ -185,7 +188,6 @@ Release 1.3 (run record r31, `doc/design_review.rst` rows B0-7 to B0-13):
   few cycles sit behind 17 new gates; the tree aims at 0.20 ns with small buffers for padding.
 - B0's other figures at sign-off (clean run of `de5a03d`): setup +0.642 ns, hold +0.077 ns, clock skew 0.417 ns,
   port skew 0.261 ns (limit 0.3), clock slew 132 ps; SRAM paths setup +1.178 ns at ss, hold +0.136 ns at ff.
-  The B0 column of the table below gives release 1.3's figures.
 - Open: the default mutant draw with the extra runs catches 29 of 30 against release 1.2's 30 of 30, and the
   further draw with seed 2 27 of 30 against 28 (in each, one equivalent survivor from the power changes that the
   check did not prove, and that the locked bench cannot catch); the port registers stand 0.224 ns from the mean `clk`
@@ -241,7 +243,7 @@ Closed in release 1.0 and standing: the die-area goal, the `clk` insertion analy
 listed with its reason, SRAM paths by mode and corner, the size estimate, and A1 by the ECO script with its six taps
 found from named objects (r22).
 
-Open items:
+Open items that stand at release 1.4:
 
 - A1's further draw with seed 3 catches 24 of 30 over all modules, under the 85% bar, also with the extra runs.
   Its six survivors are equivalent, with the reasons in `runs/mutants_a1.rst`, but the check did not prove them.
@@ -256,14 +258,16 @@ Open items:
   `acknowledge` without its reset delays the set resent after a core reset by a `ring_clk` cycle, which the
   interface leaves free.
 - The run `test=bins` takes about 0.9 million cycles (each of its 32 words needs twelve blocks). The sign-off
-  bench check notes its own runs against a 40 s guide: in the clean run of `c5bff87` A0's took 40 s, A1's 45 s
-  and B0's 86 s.
-- B0's worst path at sign-off is a port path, `s_axis_tvalid` into the sample writer (+0.642 ns at release 1.3,
-  +0.168 ns at release 1.2); the fraction flops of review finding B0-1 were not copied. B0's `clk` insertion at
-  ss is 3.78 to 4.16 ns (mean 3.88) at release 1.3, by the clock report; at release 1.2 its mean was 4.67 ns, and
-  it varied between 3.95 and 4.74 ns by sign-off's figure over three placements of nearly the same netlist (r24).
-- Change A of A1 takes 18 logic gates and 22 inverters for its long wires, against an estimate of about 12
-  gates, and change B 9 logic gates and 11 inverters. The respin keeps no slew margin of its own (ECO-1).
+  bench check notes its own runs against a 40 s guide: in the clean run of `33ae1f2` A0's stayed within it, and A1's and
+  B0's took 45 s each.
+- B0's worst path at sign-off is a port path, `s_axis_tvalid` into the sample writer (+0.419 ns at release 1.4,
+  +0.642 ns at release 1.3); the fraction flops of review finding B0-1 were not copied. B0's `clk` insertion at
+  ss is 4.43 to 4.92 ns (mean 4.59) at release 1.4, by the clock report, against a mean of 3.88 ns at release 1.3 and 4.67 ns at
+  release 1.2; it varied between 3.95 and 4.74 ns by sign-off's figure over three placements of nearly the same
+  netlist (r24).
+- Change A of A1 takes 18 logic gates, against an estimate of about 12, and on release 1.4's layout 43
+  repeaters for its long wires; change B takes 9 logic gates and 14 repeaters (`doc/respin.rst`). The respin
+  keeps no slew margin of its own (ECO-1).
 - Sign-off's equivalence check compares A1 with A0's synthesis in which the cones of the eight changed registers
   come from the synthesized patched RTL; the equivalence checker proves the A1 netlist against the whole
   synthesized patched RTL (`make a1-equivalence`).
