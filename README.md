@@ -287,7 +287,7 @@ patches in `eco/`, and B0's is A1's with the patches in `b0/`.
 | `tb/` | self-checking top-level testbench, scored against the model |
 | `tests/` | scan shift and four-state reset benches, and the bad inputs that each own check must fail on (`tests/cases/`) |
 | `constraints/` | SDC of the modes `func`, `capture` and `shift`, and B0's at 10.0 ns |
-| `flow/` | the Tcl flow by stage: floorplan, power grid, pins, scan, spares, placement, clock tree, routing, the routed ECO stage of B0, finish, and the A1 ECO |
+| `flow/` | the Tcl flow by stage: floorplan, power grid, pins, scan, spares, placement, clock tree, routing, the repair stage on the routed database, finish, and the A1 ECO |
 | `scripts/` | own checks (floorplan and scan targets, scan shift, four-state, layer XOR), the A1 cone merge and the landing script |
 | `signoff/` | sign-off configurations of `pte`, `pte_a1` and `pte_b0` and their locked limits |
 | `doc/` | specification, interface, design review, respin notes and integration notes (reStructuredText) |
