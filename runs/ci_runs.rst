@@ -39,6 +39,7 @@ d248ac1     28 passed, 0 failed  the mended RTL and its tests, B0's coverage, mu
                                  the further mutant draws; 746 s, alone
 33ae1f2     28 passed, 0 failed  release 1.4's commit, A0 at the frozen outline; 712 s, beside the
                                  clean make signoff of the same commit
+334a9ba     28 passed, 0 failed  release 1.4's documents, run records and pictures; 700 s, alone
 ==========  ===================  ==================================================================
 
 The landing of release 1.2 (commit a3b9826) was not run through ``.ci/run`` here before it landed, and
